@@ -1,0 +1,451 @@
+Corbina-PME interface
+=====================
+
+Corbina-PME takes one gzip or raw DEFLATE body at a time on its stream input,
+inflates it, scans the inflated bytes with a 512-state automaton and returns a
+record for every match and one record at the end of every body. This document
+gives what you see at the ports and registers. It is complete enough to write a
+testbench or a driver from.
+
+Ports
+-----
+
+Every input meets a register before any logic, and every output leaves a
+register. The only gates after a register are the ones that force ready and
+valid outputs low while their domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.1 GHz (0.909 ns). In scan shift, 200 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low. Also the reset of both stream
+       interfaces.
+   * - ``cfg_phase``
+     - in
+     - 1
+     - High in each core cycle that begins at a rising edge of the 550 MHz
+       configuration clock. Toggles whenever ``s_axil_aresetn`` is high.
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional mode. 1 in test: reset synchronizers are bypassed and
+       every clock gate is forced open.
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - Body bytes, first byte in bits 7:0.
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - Byte enables, contiguous from bit 0 (``8'h00``, ``8'h01``, ``8'h03`` up
+       to ``8'hFF``).
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - Last beat of the body.
+   * - ``s_axis_tuser``
+     - in
+     - 17
+     - Bits 15:0 flow tag, bit 16 set for gzip, clear for raw DEFLATE. Taken
+       from the first beat of a body only.
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1, 1
+     - AXI4-Stream handshake.
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - Match or end-of-body record (see `Records`_).
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - 1 on the end-of-body record.
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - 1 on the end-of-body record.
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1, 1
+     - AXI4-Stream handshake.
+   * - ``s_axil_*``
+     - 
+     - 
+     - AXI4-Lite slave on the configuration clock: ``awaddr[15:0]``,
+       ``awvalid``, ``awready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``,
+       ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[15:0]``,
+       ``arvalid``, ``arready``, ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``,
+       ``rready``. No ``prot`` signals.
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - Configuration reset, asynchronous, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Also the test enable of every clock gate but the
+       configuration gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - Scan chains.
+   * - ``mbist_start``
+     - in
+     - 1
+     - Starts the memory test while ``test_mode`` is 1. Ignored otherwise.
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - Memory test finished, and at least one macro failed it.
+
+Clocks
+------
+
+The configuration clock ``cfg_clk`` is ``clk`` passed through a clock gate
+whose enable is ``cfg_phase`` delayed by one register. It therefore rises on
+every second rising edge of ``clk``, on the same edges as the chip's 550 MHz
+clock, and its high phase lasts half a core cycle. The phase register and the
+gate have no reset, so ``cfg_clk`` keeps running while the core is in reset.
+Paths between the two clocks are synchronous and need no synchronizer.
+
+Stream input
+------------
+
+A body is a sequence of beats that ends with ``s_axis_tlast``. A beat carries
+the bytes that ``s_axis_tkeep`` enables, and any beat may be partial or empty.
+With ``s_axis_tuser[16]`` set on the first beat, the body is a gzip member
+(RFC 1952): the header with its optional fields, a raw DEFLATE stream, and the
+trailer. Otherwise it is a raw DEFLATE stream (RFC 1951). Stored, fixed and
+dynamic Huffman blocks are all accepted.
+
+A new body is accepted only while ``CTRL.ENABLE`` is set and no memory test is
+running. A body that has started is taken to its end even if ``ENABLE`` is
+cleared. ``s_axis_tready`` can fall at any beat when the engine is busy, and
+it stays low between the last beat of a body and the point at which the
+decoder has finished that body.
+
+The trailer's ISIZE field is compared with the inflated length. Its CRC-32
+field is read and not checked. Bytes between the end of the DEFLATE stream
+(raw) or of the trailer (gzip) and ``tlast`` are dropped without an error.
+
+Records
+-------
+
+Every record is one 64-bit beat on the match output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - ``tdata[63:48]``
+     - ``tdata[47:32]``
+     - ``tdata[31:0]``
+     - ``tuser``
+     - ``tlast``
+   * - Match
+     - flow tag
+     - pattern ID
+     - offset of the match's last byte in the inflated body
+     - 0
+     - 0
+   * - End of body
+     - flow tag
+     - status (below), zero-extended
+     - inflated length in bytes
+     - 1
+     - 1
+
+The records of a body come in order of offset. Matches that end at the same
+offset come in the order of the pattern list of the state (see `Pattern
+table`_). The end-of-body record follows the last match of its body, and the
+records of one body are all sent before any of the next.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - The body inflated without error.
+   * - 1
+     - BAD_HEADER
+     - gzip magic bytes other than 1F 8B, or a method other than 8.
+   * - 2
+     - BAD_BLOCK
+     - Block type 3.
+   * - 3
+     - BAD_STORED
+     - A stored block whose NLEN is not the complement of LEN.
+   * - 4
+     - BAD_CODE
+     - A code-length set that is over-subscribed or incomplete (a single
+       distance code is allowed), a repeat code with no previous length, more
+       lengths than HLIT + HDIST, a literal/length symbol of 286 or 287, a
+       distance symbol of 30 or 31, or a code that is not in the table.
+   * - 5
+     - BAD_DISTANCE
+     - A distance larger than the number of bytes inflated so far.
+   * - 6
+     - TRUNCATED
+     - ``tlast`` before the end of the DEFLATE stream or of the gzip trailer.
+   * - 7
+     - BAD_TRAILER
+     - A gzip ISIZE that differs from the inflated length modulo 2\ :sup:`32`.
+   * - 8
+     - BAD_KEEP
+     - A beat whose ``tkeep`` is not contiguous from bit 0.
+
+On an error the decoder stops at the faulty element, drops the rest of the
+body up to ``tlast``, and the end-of-body record carries the status and the
+number of bytes inflated before the error. Those bytes are scanned and their
+matches reported. When several errors apply, the first in stream order is
+reported.
+
+Matching
+--------
+
+Every inflated byte is mapped to one of 24 classes by the class table, and the
+automaton steps once per byte from state 0 at the start of the body. A state
+reports matches when its output-valid bit is set. Its output pointer then
+selects the first entry of its pattern list in the pattern table. Software
+builds the automaton (for example an Aho-Corasick automaton whose failure
+links are folded into the next states) from patterns of 1 to 32 bytes.
+
+The depth of a state is the length of the longest pattern prefix that ends at
+the current byte, 0 to 32. The engine skips parts of long LZ77 copies whose
+source holds no state of depth ``MARK_DEPTH`` or more. A skip never changes
+the records, provided that the following holds for the loaded tables.
+
+- ``MARK_DEPTH`` is no larger than the length of the shortest pattern.
+- Every state's depth is the length of its longest pattern prefix, and its
+  next states are those of a deterministic automaton over the class sequence.
+
+The records are those of a scan of every byte when these hold. What is skipped
+can be read from the counters, and ``CTRL.NO_SKIP`` turns skipping off.
+
+A copy of L bytes at position q with distance d is decided as follows. The
+scanner always scans the copy's head, which ends after the first h bytes
+(h from 0 to 32) at which the depth is no larger than h. The copy is skipped
+when all of these hold:
+
+- L is 32 or more, and ``CTRL.NO_SKIP`` was clear at the start of the body;
+- no mark lies over the copy's source bytes before q (positions q - d up to
+  q - d + L, or up to q when d is less than L);
+- when d is less than L, the head set no mark at an offset below L - d;
+- h is at most L - 31.
+
+A skipped copy's bytes from the point where the scanner stands when the
+decision arrives, up to offset L - 32, get mark 0 and are not scanned, and its
+last 31 bytes are scanned from state 0. The decision takes a few cycles, and
+the scanner goes on scanning the copy meanwhile, so how many bytes are skipped
+depends on timing. Every other copy is scanned whole. A byte's mark is set when
+the depth after it is at least ``MARK_DEPTH``.
+
+Throughput
+----------
+
+The scanner takes one byte a cycle when bytes are ready and the match output
+is not stalled. An unmarked copy of 32 bytes or more costs the scanner at most
+70 cycles from the cycle in which its first byte would be scanned to the cycle
+in which its last byte is scanned.
+
+Registers
+---------
+
+All registers are 32 bits wide at 4-byte aligned addresses. Every write must
+set all four strobes. A write with any strobe clear gets SLVERR and changes
+nothing. An address that is not listed gets DECERR, and reads there return 0.
+Read-only fields ignore writes, which get OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Address
+     - Register
+     - Fields
+   * - 0x0000
+     - CTRL
+     - Bit 0 ENABLE (rw, reset 0): accept new bodies. Bit 1 NO_SKIP (rw,
+       reset 0): scan every copy whole. Bit 4 MBIST_START (write 1, reads 0).
+       Bit 8 CLEAR_COUNTERS (write 1, reads 0).
+   * - 0x0004
+     - STATUS
+     - Read only. Bit 0 BUSY: a body is in the engine. Bit 1 TABLES_VALID.
+       Bit 2 MBIST_BUSY. Bit 3 MBIST_DONE: a memory test has finished since
+       the last core reset. Bit 4 MBIST_FAIL. Bit 5 CORE_RESET: the core is in
+       reset.
+   * - 0x0008
+     - MARK_DEPTH
+     - Bits 5:0 (rw, reset 1). Copied by the core at the start of each body.
+   * - 0x000C
+     - TABLES
+     - Write 1 to bit 0 to declare the tables loaded. It sets
+       ``STATUS.TABLES_VALID``. Reads 0.
+   * - 0x0010
+     - MBIST_RESULT
+     - Read only. Bits 9:0, one per macro (below), set when that macro failed
+       the last test.
+   * - 0x0020
+     - BYTES_INFLATED
+     - Read only. Bytes written to the window.
+   * - 0x0024
+     - BYTES_SCANNED
+     - Read only. Bytes stepped through the automaton.
+   * - 0x0028
+     - BYTES_SKIPPED
+     - Read only. Bytes of skipped copies that were not scanned.
+   * - 0x002C
+     - COPIES_SKIPPED
+     - Read only. Copies that were skipped.
+   * - 0x0030
+     - SCANNER_BUSY
+     - Read only. Cycles in which the scanner held a body.
+   * - 0x0034
+     - UNMARKED_COPY_MAX
+     - Read only. The longest scanner time, in cycles, of one copy of 32 bytes
+       or more whose decision found no mark (saturates at 255).
+   * - 0x1000 to 0x13FC
+     - Class table
+     - Entry b at 0x1000 + 4b, bits 4:0, the class of byte value b.
+   * - 0x2000 to 0x27FC
+     - Pattern table
+     - Entry e at 0x2000 + 8e. The word at +0 is staged, the word at +4
+       writes the entry.
+   * - 0x4000 to 0x7FFC
+     - Automaton
+     - Row r (state r) at 0x4000 + 32r, word w at +4w. Words 0 to 6 are
+       staged, word 7 writes the row.
+
+The counters count from the last core reset or ``CLEAR_COUNTERS`` write, and
+wrap at 2\ :sup:`32`. A read returns the value in the core cycle before the
+read's response is registered.
+
+The macro indexes of ``MBIST_RESULT`` are 0 to 3 for window banks 0 to 3, 4
+and 5 for automaton banks 0 and 1, 6 and 7 for the even and odd bitmap words,
+8 for the pattern table and 9 for the Huffman symbol table.
+
+Tables
+------
+
+Class table
+   256 entries of five bits, one per byte value, in flip-flops. A class of 24
+   to 31 steps the automaton to state 0.
+
+Automaton
+   512 rows of 256 bits, one per state. Bits 9c + 8 to 9c hold the next state
+   for class c (c from 0 to 23). Bits 221:216 hold the depth, bits 229:222
+   the output pointer, and bit 230 the output-valid bit. Bits 255:231 are
+   unused and should be written as 0.
+
+Pattern table
+   256 entries of 64 bits. Bits 15:0, 31:16 and 47:32 hold up to three
+   pattern IDs, bits 49:48 the number of valid IDs (0 to 3), and bit 63 is
+   set when the list goes on in the next entry (entry 255 goes on in entry
+   0). Bits 62:50 are unused. A state's pattern list starts at its output
+   pointer.
+
+A row or entry is written whole. Words 0 to 6 of an automaton row, and word 0
+of a pattern entry, go to a staging register, and the write of the last word
+commits the staged words together with it to the table. The staging register
+has no reset and is shared by both tables, so you write all words of a row or
+entry in order, last word last. A read returns the addressed word of the
+table, not of the staging register.
+
+Table access
+------------
+
+A table is written or read only while the engine is idle (``STATUS.BUSY``
+clear), ``CTRL.ENABLE`` is clear and no memory test runs. Otherwise the access
+gets SLVERR, a write changes nothing and a read returns 0. A table access is
+not accepted while the core is in reset: its address handshake waits until
+the core reset has ended. A table access that was accepted and that a core
+reset interrupts ends at once with SLVERR, and the addressed row or entry must
+be written again.
+
+``STATUS.TABLES_VALID`` is cleared by a configuration reset and by the start
+of a memory test, and set by a write of 1 to ``TABLES``. That write, like a
+write of 1 to ``CTRL.ENABLE`` while the tables are not valid, gets SLVERR and
+changes nothing if the engine is busy or a memory test runs. A core reset
+leaves ``TABLES_VALID`` as it is.
+
+Access order
+------------
+
+The slave serves one access at a time. When a write (address and data both
+present) and a read are waiting in the same cycle, the write is served first,
+so the read returns the written value. Write address and write data can come
+in either order.
+
+A table load never meets traffic, because it is refused while the engine is
+busy. A memory test never meets traffic or a table access, for the same
+reason, and it invalidates the tables.
+
+Inside the engine, the scanner's fetch has priority over the copy engine's
+reads and writes of the window, and a copy beat that meets a bank conflict
+waits a cycle. A window word is overwritten only after the scanner has passed
+or skipped every byte of the word it replaces, so the copy engine stalls when
+it runs 32 KB ahead of the scanner. A bitmap range read returns marks that are
+complete for every byte the scanner has passed, because the decision waits for
+the scanner and takes marks from the write buffer and accumulator when they
+hold the same word. None of this is visible at the ports except as timing.
+
+Memory test
+-----------
+
+A write of 1 to ``CTRL.MBIST_START`` starts the memory test when the engine is
+idle and ``CTRL.ENABLE`` is clear. Otherwise the write gets SLVERR. While
+``test_mode`` is 1, a high ``mbist_start`` starts it too. The test runs March
+C- on all ten macros at once, takes about 2,600 cycles, and destroys the
+tables. ``s_axis_tready`` stays low while it runs. ``MBIST_RESULT``,
+``STATUS.MBIST_FAIL`` and ``mbist_fail`` give the result, and
+``STATUS.MBIST_DONE`` and ``mbist_done`` rise when the test ends. A new test
+clears the result. A core reset ends a running test, and the tables stay
+invalid.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Event
+     - Core reset alone (``rst_n``)
+     - Configuration reset alone (``s_axil_aresetn``)
+   * - Stream input and match output
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The body in
+       flight and all queued records are dropped.
+     - Not affected. A body in flight finishes with the settings it started
+       with.
+   * - AXI4-Lite
+     - Register accesses go on. A table access waits or ends with SLVERR (see
+       `Table access`_). ``STATUS.CORE_RESET`` reads 1.
+     - Every ready and valid output falls at once. An access in flight is
+       dropped without a response.
+   * - Registers
+     - Counters and ``MBIST_DONE`` clear. Settings are kept.
+     - CTRL, MARK_DEPTH and TABLES_VALID return to their reset values.
+   * - Tables
+     - Kept, unless a memory test was running.
+     - Kept. ``TABLES_VALID`` clears.
+
+Both resets are synchronized inside the engine, and each domain leaves reset
+four cycles of its own clock after its reset input rises. The first beat
+accepted after a core reset starts a new body. The first AXI4-Lite access
+after a configuration reset sees the reset values above. The flow manager and
+the aggregator share ``rst_n`` with the engine, so both stream interfaces
+restart together.

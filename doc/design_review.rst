@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults below, each with its failing case. A
+second reading of the plan added the cases R2-1 to R2-5. The last column names
+the testbench run (``test=...``) or the layout run that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Bytes still in the assembly register are not in the window, so a body
+       of short literals and copies inside one word fetched stale data or
+       waited for a word that never completed. A one-byte body never reached
+       the window.
+     - The window publishes a produced-byte pointer, and fetches of the word
+       being assembled or written are forwarded from those registers.
+     - ``test=formats`` (mixes inside one word, one-byte and empty bodies)
+   * - DR-2
+     - serious
+     - A copy at distance 33 to 63 read its second source word from the macro
+       before it was written (literals 0 to 39, then d = 33, L = 33).
+     - Copy source reads are forwarded from the assembly register and the
+       write stage by full word number.
+     - ``test=formats`` (every distance 1 to 96 across word boundaries)
+   * - DR-3
+     - serious
+     - A literal run longer than the window deadlocked because its descriptor
+       never issued.
+     - Literals need no descriptor, and the scanner follows the produced-byte
+       pointer.
+     - ``test=window`` (stored body of 40,000 bytes, Huffman literals over
+       32 KB)
+   * - DR-4
+     - serious
+     - A short unmarked copy whose head reached its last 31 bytes lost head
+       marks in the rescan or reported a match twice ("XYabcd", a 10-byte copy
+       after "XY").
+     - Skip only when h is at most L - 31, else scan the copy whole.
+     - Model property test, ``test=formats`` directed case
+   * - DR-5
+     - serious
+     - At distances above 32,704 the bitmap bypass, chosen by the 9-bit word
+       address, returned this lap's marks for a source in the previous lap, and
+       a mark word could overwrite the older lap before the decision read it.
+     - Bypass only on a full word number match, and no mark word write over an
+       older lap that a pending decision reads.
+     - ``test=window`` (pattern 32,768 bytes before a copy of distance 32,768,
+       distances 32,700 to 32,768)
+   * - DR-6
+     - serious
+     - An overlapping unmarked copy (258 bytes at distance 1) was scanned
+       whole, 258 cycles against the limit of 70.
+     - Overlapping copies are decided too, with the head-mark condition below
+       L - d.
+     - ``test=unmarked`` (overlapping copies at distances 1 to 257)
+   * - DR-7
+     - serious
+     - The configuration clock's enable register was reset by the core reset,
+       so ``cfg_clk`` stopped and AXI4-Lite writes were lost.
+     - The phase register and the gate have no reset.
+     - ``test=core_reset`` (AXI4-Lite traffic during a core reset)
+   * - DR-8
+     - serious
+     - After a core reset alone in mid-body, the rest of the body was taken as
+       a new body, and a beat could be accepted at the first edge of the
+       reset.
+     - ``rst_n`` also resets both stream neighbours, and ready and valid are
+       gated low as soon as the reset asserts.
+     - ``test=core_reset`` (reset in mid-body and before the end record, new
+       body in the first cycle after)
+   * - DR-9
+     - serious
+     - The drop estimate added the macros' required power on top of their
+       Liberty power.
+     - The limits add 4.0 mW to each 256x256 macro and nothing to the 256x64
+       macros. M8 and M9 are sized from the drop.
+     - Sign-off ``ir`` on the first full pass, fed at the bumps only
+   * - DR-10
+     - serious
+     - The skip decision waited on whole-word window writes and came 23 cycles
+       late.
+     - Fixed with DR-1. "Nothing contends" is defined as the scanner caught up
+       and the bitmap port free.
+     - Assertion in the mark bitmap, active in every run
+   * - DR-11
+     - minor
+     - BIST started during traffic took the macros, invented matches and left
+       zero tables with the engine enabled.
+     - BIST starts only while idle with ``ENABLE`` clear, or from the pin in
+       test mode, and invalidates the tables.
+     - ``test=bist``
+   * - DR-12
+     - minor
+     - The class table flip-flops reset with the core and lost the tables.
+     - Table flip-flops have no reset.
+     - ``test=core_reset`` (matches after a core reset without reloading)
+   * - DR-13
+     - minor
+     - Reads and writes of one copy met on one bank in a quarter of the
+       distance classes, halving the copy rate.
+     - One new source word a beat, and a write delay chosen per copy.
+     - ``test=window`` (long copies at distances 32 to 160)
+   * - DR-14
+     - minor
+     - The x-budget left 3.6 um for the scanner and reporter.
+     - West band narrowed to 50 um, and a budget for every region.
+     - First placement and its congestion map
+   * - DR-15
+     - minor
+     - Utilization was counted over the core less the keep-out.
+     - Counted over the whole core, as sign-off does.
+     - Floorplan check in CI
+   * - DR-16
+     - minor
+     - The Huffman loop budget ignored clock-to-output, setup and the derate.
+     - Restated as about 720 ps of logic.
+     - Placed timing at SS
+   * - DR-17
+     - minor
+     - A table access while the core is held in reset can block the
+       configuration bus.
+     - None. No port may accept a transfer while the logic behind it is in
+       reset. The integration notes tell software not to touch the tables of
+       an engine held in reset.
+     - ``test=core_reset`` (a table access during a core reset completes after
+       it)
+   * - R2-1
+     - serious
+     - A window word fetched while partly filled was overwritten during a long
+       output stall, because the stall rule only asked whether the word had
+       been fetched.
+     - A word is released for overwriting only when the scanner has passed or
+       skipped its last byte.
+     - ``test=stalls`` (output stall of about 5,000 cycles during a stored
+       body)
+   * - R2-2
+     - serious
+     - The core reset synchronizer's output, which falls at any point of a
+       cycle, drove synchronous resets and could split a table write between
+       reset and old values.
+     - Two plain stages after the synchronizer drive the synchronous resets.
+       Port gating starts at the synchronizer and holds until they release.
+     - Structure and crossing checks at sign-off, ``test=core_reset``
+   * - R2-3
+     - serious
+     - M9 straps ran under bumps of the other net and under the sensor's bump,
+       so fitted bumps would short the rails.
+     - Each landing is solid M9 of its own net, other straps are broken around
+       it, and no M9 grid metal crosses the sensor's landing.
+     - Floorplan check, sign-off ``lvs`` and ``ir``
+   * - R2-4
+     - serious
+     - A core reset during BIST left destroyed tables marked valid, and a table
+       write during BIST was accepted.
+     - The valid bit lives in the configuration domain, is cleared when BIST
+       starts, and survives a core reset. Table writes during BIST get
+       SLVERR.
+     - ``test=bist``, ``test=core_reset``
+   * - R2-5
+     - serious
+     - A core reset during an accepted table access left the slave waiting for
+       a completion that never came.
+     - The slave ends such an access at once with SLVERR, and the row must be
+       written again.
+     - ``test=cfg_reset``

@@ -1,0 +1,362 @@
+Corbina-PME specification
+=========================
+
+Corbina-PME is the compressed-traffic pattern-match engine of the intrusion
+prevention processor. It inflates one gzip or raw DEFLATE body at a time,
+scans every inflated byte with a 512-state multi-pattern automaton, and
+reports each match with its pattern ID, byte offset and flow tag. The chip
+carries 16 engines behind its flow manager. This level, ``pme`` (top module
+``pme``), is delivered flat in ASAP7 and closes at 1.1 GHz at the slow corner
+(SS, 0.63 V, 100 C).
+
+What you see at the ports and registers is given in the interface
+specification (Corbina-PME interface). This document gives the units, the
+memories, the clocks and modes, the floorplan and the power grid, with the
+sizes and margins they are derived from.
+
+Data flow
+---------
+
+Bytes flow from west to east through five units and three support blocks.
+Units talk over short valid/ready queues, so any unit can stall the ones
+before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 44 14
+
+   * - Unit
+     - Module
+     - Job
+     - Macros
+   * - Input aligner
+     - ``pme_input_aligner``
+     - Input register, gzip header and trailer, 128-bit bit buffer
+     - none
+   * - DEFLATE decoder
+     - ``pme_inflate``
+     - Stored, fixed and dynamic blocks, code-length decoding, table build,
+       tokens
+     - Huffman symbols
+   * - Copy engine
+     - ``pme_copy_engine``, ``pme_window``
+     - Literal and LZ77 copy writes into the 32 KB window, ``COPY_WIDTH``
+       bytes a cycle
+     - window x4
+   * - Mark bitmap
+     - ``pme_mark_bitmap``
+     - Mark writes, source-range reads, skip decision
+     - bitmap x2
+   * - Scanner
+     - ``pme_scanner``
+     - Byte fetch, class table, automaton step, head, skip and tail control
+     - automaton x2
+   * - Match reporter
+     - ``pme_match_reporter``
+     - Pattern list lookup, 16-entry output queue, end-of-body record
+     - pattern IDs
+   * - Configuration
+     - ``pme_axil_slave``
+     - AXI4-Lite slave, registers, table access, counters
+     - none
+   * - Memory BIST
+     - ``pme_mbist``
+     - March C- on all ten macros
+     - none
+
+The decoder emits tokens: up to eight literal bytes of a stored block, one
+Huffman literal, or a copy with its length and distance. It sustains one
+Huffman literal a cycle and takes at most four cycles for a copy.
+
+The copy engine keeps the current destination word in an assembly register
+and writes whole 32-byte words, because the macros have no write mask. A copy
+keeps the source word of its last beat, reads one new word a beat and rotates
+the pair into place. It picks a write delay of two or three cycles from its
+distance so that its read and write banks never coincide. A copy whose
+distance is under ``COPY_WIDTH`` replicates its period. Source reads of the
+word being assembled, or of the word in the write stage, are forwarded from
+those registers when the full word number (position bits 31:5) matches.
+
+The window publishes a produced-byte pointer. The scanner follows that
+pointer, not the copy descriptors, and scans every produced byte in order
+unless a copy's decision lets it skip. Its fetches are forwarded from the
+assembly register and the write stage in the same way as the copy engine's
+reads, so a short body that never fills a word is still scanned. The scanner
+reads through a two-word fetch buffer and scans one byte a cycle. Every byte
+passes the class table (256 entries of five bits in flip-flops), then the
+automaton step, which gives the next state, the state's depth and its output
+pointer. Matches go to the reporter, which looks up the pattern list and
+writes records to the output queue. A full queue stalls the scanner, and the
+back-pressure then reaches ``s_axis_tready``.
+
+A window word is overwritten only after the scanner has passed or skipped the
+last byte of the word it replaces. A word that the scanner fetched while it
+was only partly filled therefore stays in the macro however long the match
+output is stalled, and the copy engine waits instead.
+
+Every copy of 32 bytes or more becomes a descriptor (position, length,
+distance) that goes in order to the scanner, which hands the range to the
+mark bitmap. Shorter copies are always scanned whole, since a skip could not
+save a byte. Literals need no descriptor.
+
+Skip rule
+---------
+
+The rule that the engine applies is stated in the interface specification,
+section Matching. Its proof rests on three facts.
+
+- The head ends after h bytes, at the first point where the depth is no larger
+  than the number of copy bytes scanned. From there on, the state depends only
+  on copy bytes.
+- With no mark over the source and none in the head below offset L - d, every
+  state after the head has a depth below ``MARK_DEPTH``. For d < L this holds
+  by induction over the copy's period. No match can end in the skipped or
+  rescanned bytes, because every pattern is at least ``MARK_DEPTH`` long.
+- A state of depth below 32 is determined by the last 31 bytes, so the rescan
+  of the last 31 bytes from state 0 ends in the state of a full scan. With h at
+  most L - 31 the rescan never overwrites a head mark.
+
+A skipped copy costs the scanner at most 70 cycles: a head of at most 32, a
+jump of at most 4, a tail of 31 and 3 cycles of slack. A copy scanned whole
+because h exceeds L - 31 is at most 62 bytes long.
+
+Marks are collected in a 64-bit accumulator and written a word at a time
+through a one-word write buffer. A range read takes the accumulator's or the
+buffer's bits only when the full bitmap word number (position bits 31:6)
+matches, and a completed mark word is not written while a pending decision
+still has to read the older lap in that macro word. Marks of bytes not yet
+scanned are stale, so a decision waits until the scanner has passed the end of
+its source range.
+
+The decision comes at most six cycles after the copy's distance is decoded
+when nothing contends and the source range lies in one 128-bit bitmap read.
+Nothing contends when the scanner has caught up with the produced bytes and
+the bitmap port is free. The six cycles are spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Distance decoded to copy token offered
+     - 1
+   * - Token accepted to descriptor offered
+     - 1
+   * - Descriptor accepted to decision registered (range mask built while the
+       macro reads, 128-bit AND and OR reduction)
+     - 4
+
+An assertion in the mark bitmap checks the last step in every simulation.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Macro
+     - Count
+     - Organization
+   * - Window
+     - ``fakeram7_256x256``
+     - 4
+     - 32 KB of 32-byte words, bank = word[1:0], row = word[9:2]
+   * - Automaton
+     - ``fakeram7_256x256``
+     - 2
+     - state[8] selects the bank, state[7:0] the row
+   * - Bitmap
+     - ``fakeram_256x64``
+     - 2
+     - 512 words of 64 marks, even and odd words apart
+   * - Pattern IDs
+     - ``fakeram_256x64``
+     - 1
+     - 256 entries
+   * - Huffman symbols
+     - ``fakeram_256x64``
+     - 1
+     - literal/length and distance symbols in canonical order
+
+Every macro sits behind a wrapper (``pme_sram_256x256``, ``pme_sram_256x64``)
+that holds the BIST multiplexer and the compare, so no wide BIST bus crosses
+the die. The macros are single port, their clocks are never gated, and
+``ce_in`` selects an access. The window gives the scanner's fetch priority,
+and a copy beat that meets a bank conflict waits a cycle.
+
+The memory view is typical only. Its 218 ps access and 50 ps setup carry a
+10% derate in timing, so 240 ps and 55 ps are used below. Figures that rest on
+that view are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port ``clk``
+     - 0.909 ns
+     - everything but the configuration slave
+   * - ``cfg_clk``
+     - generated at the output of the configuration clock gate
+     - 1.818 ns
+     - AXI4-Lite slave and configuration registers
+   * - ``clk`` in shift
+     - port ``clk``
+     - 5.0 ns
+     - every scan flip-flop
+
+``cfg_clk`` is ``clk`` gated by a clock gate whose enable is a register fed by
+``cfg_phase``. The chip's clock controller drives ``cfg_phase`` high in each
+core cycle that begins at a rising edge of its 550 MHz clock, so ``cfg_clk``
+rises on the same core edges as that clock. The constraints define
+``cfg_clk`` as a clock generated on the gate's output with edges 1, 2 and 5 of
+``clk``. Paths between ``clk`` and ``cfg_clk`` are synchronous and fully
+timed, with no synchronizers and no exceptions. The phase register and the
+gate have no reset, so ``cfg_clk`` keeps running through a core reset.
+
+``rst_n`` resets the core domain and ``s_axil_aresetn`` the configuration
+domain. Both are asynchronous, active low, and pass a two-stage synchronizer in
+their own domain, whose stages are the only registers with an asynchronous
+reset. The synchronizer output falls at any point of a cycle, so it drives
+only the port gates. Two plain register stages follow it, and only their
+output drives the synchronous resets of the domain. A table write that is
+entering the macro's address registers when the reset arrives is therefore
+either completed or not started, never split. Ready and valid outputs are
+forced low by a gate after their registers from the first stage on, and stay
+low until the delayed reset ends. Table flip-flops and the phase register have
+no reset.
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 5 ns). In test mode the reset
+synchronizers are bypassed from the ports and every clock gate is forced open,
+the configuration gate by ``test_mode`` and the others by ``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at SS
+   * - Automaton step
+     - 909 less 27 of uncertainty, 240 of access and 55 of setup leaves
+       587 ps for the bank select, the 24-way class mux and about 80 um of
+       wire. The class is decoded one stage earlier.
+   * - Huffman code length
+     - About 720 ps of logic after clock-to-output, setup and the 5% derate,
+       for the bit buffer, 15 comparators, the length and the shift. Refill
+       lies outside the loop.
+   * - Range check
+     - 590 ps after the access for the 128-bit AND and a seven-level OR,
+       with the mask built while the macro reads.
+   * - Stream input
+     - 909 less 360 and 27 leaves 522 ps to the first register.
+   * - Match output
+     - 909 less 450 and 27 leaves 432 ps from the clock to the pin.
+   * - AXI4-Lite
+     - 1818 less 820 and 27 leaves 971 ps on each side.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, at 53% utilization.
+Utilization counts standard cells, taps and macros over the whole core, as
+sign-off does. The macros take 19,570 um\ :sup:`2` (six of 33.25 x 84 um and
+four of 16.72 x 42 um). The plan's estimate of 8,200 um\ :sup:`2` of cells
+after scan and repair gives a core of 52,400 um\ :sup:`2`, near 285 x 190 um.
+The outline is fixed from the first full pass at RTL freeze.
+
+Every macro pin lies on the macro's left edge on M4 (read data at the bottom,
+write data in the middle, address and controls at the top), so each macro is
+turned to face its logic with that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region (x, um)
+     - Contents
+   * - West band, 0 to 50
+     - Pins, input aligner, decoder with the Huffman macro, configuration
+       slave
+   * - Window block, 50 to 162
+     - Banks 0 and 1 stacked and mirrored (pins east), a 45 um copy-engine
+       channel with the window multiplexers and the fetch buffer, banks 2 and
+       3 stacked (pins west)
+   * - Scanner region, 162 to 262
+     - Bitmap macros near banks 2 and 3, the two automaton macros side by side
+       in the south half with their pins facing a 20 um channel that holds the
+       class table and the step logic
+   * - East band, 262 to 285
+     - Pattern ID macro and reporter south of the keep-out, output pins
+   * - Northeast corner
+     - 40 x 40 um keep-out for the thermal sensor
+
+The window block is 33.25 + 45 + 33.25 = 111.5 um wide, and two stacked banks
+are 168 um tall, which leaves 22 um of the core's height for the rows that
+join the halves. The keep-out is a placement blockage and a routing blockage
+on M1 to M7. Stream input, AXI4-Lite, clock and resets are on the west edge on
+M4, the match output on the east edge on M4, and scan, test and BIST ports on
+the south edge on M5.
+
+Power grid
+----------
+
+VDD and VSS bumps sit in one 50 um array, alternating as a checkerboard, with
+the first bump (VDD) 25 um from the die's lower-left corner in both axes. Each
+bump lands on a 16 x 16 um area of M9, which is drawn as solid metal of its own
+net. Straps of the other net are broken around it. The bump over the keep-out
+feeds the thermal sensor, and no grid metal on M9 crosses its landing.
+
+The grid is M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps,
+and M8 and M9 straps that carry power alone. Straps over the window and
+automaton macros meet the macros' M4 pins on M5.
+
+The static drop must stay within 3% per rail at 1.25 times the peak workload's
+power. The drop is linear in current, so the limit at the workload's own power
+is 2.4%, or 16.8 mV at 0.7 V. The Liberty view gives each macro about 3.1 mW
+at 1.1 GHz (1.345 pJ at each clock edge and 0.13 mW of leakage). Sign-off
+therefore adds 4.0 mW to each 256x256 macro, for the required 7 mW, and
+nothing to the 256x64 macros, whose Liberty power already exceeds the required
+2.5 mW. With about 80 mW on 0.054 mm\ :sup:`2` and one bump of each rail per
+5,000 um\ :sup:`2`, the first estimate lies near the limit, so M8 and M9 are
+sized from the drop rather than from the stock grid. This level's share of the
+chip's 3% is all of it, because the engine is delivered flat.
+
+Test
+----
+
+Every functional register is a scan flip-flop (ASAP7 ``SDFH``, which inverts)
+except the four reset synchronizer stages. Chains are stitched by location
+after global placement into 16 chains of near-equal length, with no chain
+ending on a synchronizer's first stage. Register banks with enables use the
+clock-gate wrapper (``ICGx1``, test enable from ``scan_en``).
+
+``pme_mbist`` runs March C- on all ten macros at once and reports each macro.
+It starts from a register only while the engine is idle with ``CTRL.ENABLE``
+clear, or from ``mbist_start`` in test mode. ``s_axis_tready`` stays low
+during the test. The tables' valid bit lives in the configuration domain, is
+cleared when a test starts, is left alone by a core reset, and blocks
+``CTRL.ENABLE`` until the tables are loaded again.
+
+Sign-off names
+--------------
+
+The level is ``pme``, configured in the sign-off configuration of that name
+with the specification's limits. The modes are ``func`` and ``shift``, the
+clocks ``clk`` and ``cfg_clk``. The testbench's run ``test=workload`` is the
+peak workload (back-to-back long copies with marked sources) and prints
+``FIGURE scan_rate_pct``, 100 times the bytes scanned over the cycles from the
+first accepted input beat to the end-of-body record. The run with unmarked
+copies of lengths 3 to 258 at distances from 1 to 32,768, overlapping ones
+included, prints ``FIGURE unmarked_copy_cycles``, the largest scanner time of
+one copy.

@@ -1,0 +1,1 @@
+# Corbina-PME reference model

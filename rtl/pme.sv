@@ -166,19 +166,17 @@ module pme
   logic [63:0]  bit_window;
   logic [7:0]   bit_count;
   logic [6:0]   bit_consume;
-  logic         bit_align;
   logic         stream_last;
+  logic         stream_bad_keep;
   logic         body_begin;
   logic [15:0]  body_begin_flow_tag;
-  logic         body_begin_gzip;
   logic         header_done;
   logic [7:0]   header_status;
   logic         deflate_end;
   logic [31:0]  deflate_length;
   logic         trailer_done;
   logic [7:0]   trailer_status;
-  logic         drain;
-  logic         drain_done;
+  logic         decode_done;
 
   // tokens to the copy engine
   logic         tok_valid;
@@ -192,6 +190,7 @@ module pme
   pme_input_aligner u_input_aligner (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .accept_enable       (cfg_enable & ~bist_busy),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tkeep        (s_axis_tkeep),
@@ -202,19 +201,17 @@ module pme
     .bit_window          (bit_window),
     .bit_count           (bit_count),
     .bit_consume         (bit_consume),
-    .bit_align           (bit_align),
     .stream_last         (stream_last),
+    .stream_bad_keep     (stream_bad_keep),
     .body_begin          (body_begin),
     .body_begin_flow_tag (body_begin_flow_tag),
-    .body_begin_gzip     (body_begin_gzip),
     .header_done         (header_done),
     .header_status       (header_status),
     .deflate_end         (deflate_end),
     .deflate_length      (deflate_length),
     .trailer_done        (trailer_done),
     .trailer_status      (trailer_status),
-    .drain               (drain),
-    .drain_done          (drain_done),
+    .decode_done         (decode_done),
     .busy                (aligner_busy)
   );
 
@@ -225,19 +222,17 @@ module pme
     .bit_window          (bit_window),
     .bit_count           (bit_count),
     .bit_consume         (bit_consume),
-    .bit_align           (bit_align),
     .stream_last         (stream_last),
+    .stream_bad_keep     (stream_bad_keep),
     .body_begin          (body_begin),
     .body_begin_flow_tag (body_begin_flow_tag),
-    .body_begin_gzip     (body_begin_gzip),
     .header_done         (header_done),
     .header_status       (header_status),
     .deflate_end         (deflate_end),
     .deflate_length      (deflate_length),
     .trailer_done        (trailer_done),
     .trailer_status      (trailer_status),
-    .drain               (drain),
-    .drain_done          (drain_done),
+    .decode_done         (decode_done),
     .tok_valid           (tok_valid),
     .tok_ready           (tok_ready),
     .tok_kind            (tok_kind),
@@ -265,9 +260,12 @@ module pme
   logic [26:0]  win_write_word;
   logic [255:0] win_write_data;
 
-  // assembly register, seen by the window for forwarding
-  logic [26:0]  assembly_word;
-  logic [255:0] assembly_data;
+  // assembly register and write stage, seen by the window for forwarding
+  logic [26:0]       assembly_word;
+  logic [255:0]      assembly_data;
+  logic [2:0]        stage_valid;
+  logic [2:0][26:0]  stage_word;
+  logic [2:0][255:0] stage_data;
 
   // scanner fetch and pointers
   logic [31:0]  produced_pos;
@@ -314,6 +312,9 @@ module pme
     .win_write_data      (win_write_data),
     .assembly_word       (assembly_word),
     .assembly_data       (assembly_data),
+    .stage_valid         (stage_valid),
+    .stage_word          (stage_word),
+    .stage_data          (stage_data),
     .produced_pos        (produced_pos),
     .scan_pos            (scan_pos),
     .desc_valid          (desc_valid),
@@ -334,6 +335,7 @@ module pme
   pme_window u_window (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .win_read_valid      (win_read_valid),
     .win_read_ready      (win_read_ready),
     .win_read_word       (win_read_word),
@@ -345,6 +347,9 @@ module pme
     .win_write_data      (win_write_data),
     .assembly_word       (assembly_word),
     .assembly_data       (assembly_data),
+    .stage_valid         (stage_valid),
+    .stage_word          (stage_word),
+    .stage_data          (stage_data),
     .fetch_valid         (fetch_valid),
     .fetch_word          (fetch_word),
     .fetch_data_valid    (fetch_data_valid),
@@ -367,6 +372,7 @@ module pme
 
   // marks and copy decisions between the scanner and the bitmap
   logic         mark_valid;
+  logic         mark_ready;
   logic [31:0]  mark_pos;
   logic         mark_bit;
   logic         mark_clear_valid;
@@ -406,6 +412,7 @@ module pme
     .body_status          (body_status),
     .body_release         (body_release),
     .mark_valid           (mark_valid),
+    .mark_ready           (mark_ready),
     .mark_pos             (mark_pos),
     .mark_bit             (mark_bit),
     .mark_clear_valid     (mark_clear_valid),
@@ -419,6 +426,7 @@ module pme
     .decision_valid       (decision_valid),
     .decision_ready       (decision_ready),
     .decision_marked      (decision_marked),
+    .bitmap_idle          (bitmap_idle),
     .event_valid          (event_valid),
     .event_ready          (event_ready),
     .event_end            (event_end),
@@ -456,6 +464,7 @@ module pme
     .request_length   (request_length),
     .request_distance (request_distance),
     .mark_valid       (mark_valid),
+    .mark_ready       (mark_ready),
     .mark_pos         (mark_pos),
     .mark_bit         (mark_bit),
     .mark_clear_valid (mark_clear_valid),

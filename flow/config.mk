@@ -1,0 +1,62 @@
+# Layout settings for pme
+
+# Design
+export DESIGN_NAME     = pme
+export PLATFORM        = asap7
+export PROJECT_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+
+# Synthesis hand-off
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pme.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/pme_func.sdc
+
+# Libraries and macros
+export CORNER          = WC
+export ASAP7_USE_VT    = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+# The outline follows from the cell area, the macro area and the target
+# utilization. PME_CELL_AREA pins the cell area (um2, after scan and repair)
+# and is set once the outline is frozen; empty takes it from the netlist.
+export PME_CELL_AREA      ?=
+export PME_UTILIZATION    ?= 0.53
+export PME_ASPECT         ?= 1.5
+export PME_CORE_MARGIN    ?= 2.16
+export PME_REPAIR_GROWTH  ?= 1.10
+export PME_KEEPOUT_SIZE   ?= 40
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS     = -min_distance 0.192 -min_distance_in_tracks
+
+# Macros and keep-out
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
+export PME_BUMP_PITCH     ?= 50
+export PME_BUMP_FIRST     ?= 25
+export PME_BUMP_LANDING   ?= 16
+
+# Placement and scan
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PME_SCAN_CHAINS    ?= 16
+export PLACE_DENSITY      ?= 0.55
+export GPL_TIMING_DRIVEN  ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Routing
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Reports
+export SKIP_REPORT_METRICS ?= 0

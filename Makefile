@@ -109,7 +109,7 @@ early: $(EARLY_DB)
 
 # sign-off groups that need only the sources
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # four-state check that no control output is unknown after reset
 xcheck:

@@ -19,6 +19,10 @@ simulate = poppy sim --top $(2) --seed 1 --threads $(TOOL_THREADS) -Itb/models $
 # unknown-output check after reset
 xcheck_run = $(TOOLS_DIR)/xcheck.sh
 
+# simulator for the scan and memory test benches, RTL or netlist
+# Arguments of the script: log file, top, source files, plusargs.
+TEST_SIM := $(TOOLS_DIR)/test_sim.sh
+
 # equivalence
 # Arguments: netlist, output folder, RTL, folder of synthesis stages.
 prove_equal = EQ_HINTS=$(4) $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3)

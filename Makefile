@@ -29,7 +29,7 @@ $(BUILD)/stamps/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: help lint sim model cases cases-check synth equiv xcheck early check-vt bench-signoff ci signoff FORCE
+.PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci signoff FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff"
@@ -119,14 +119,29 @@ xcheck:
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
+# scan chains of the placed netlist, shifted in the simulator
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+scan-shift: $(SCAN_NETLIST)
+	TEST_SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_shift
+
+# memory BIST against injected faults, on the RTL and on the synthesized netlist
+bist-fault:
+	TEST_SIM=$(TEST_SIM) tests/bist_fault/run.sh --out $(BUILD)/dft/bist_fault_rtl
+
+bist-fault-netlist: $(SYNTH_NETLIST)
+	TEST_SIM=$(TEST_SIM) tests/bist_fault/run.sh --netlist $(SYNTH_NETLIST) --out $(BUILD)/dft/bist_fault_netlist
+
 ci:
 	$(MAKE) lint
 	$(MAKE) model
 	$(MAKE) bench-signoff
 	$(MAKE) xcheck
+	$(MAKE) bist-fault
 	$(MAKE) synth
 	$(MAKE) layout-place
 	$(MAKE) layout-def
+	$(MAKE) scan-shift
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
 	python3 tests/check_vt_mix.py $(PLACED_NETLIST)
 	$(MAKE) early EARLY_DB=$(PLACED_DEF)

@@ -42,8 +42,10 @@ module pme_inflate
   // symbol table slots, two to a word
   localparam logic [8:0] REGION_LITERAL        = 9'd0;
   localparam logic [8:0] REGION_DISTANCE       = 9'd304;
-  localparam logic [8:0] REGION_CODE_LENGTH    = 9'd352;
-  localparam logic [7:0] LENGTH_WORD_BASE      = 8'd192;
+
+  // Nonzero code lengths are kept in words 176 and up, four runs to a word.
+  // 316 lengths need at most 79 words, which end below the top of the table.
+  localparam logic [7:0] LIST_WORD_BASE        = 8'd176;
 
   // The fixed distance code is given slots 320 to 351, so that the low five bits
   // of a slot are the symbol and no table read is needed.
@@ -51,18 +53,15 @@ module pme_inflate
 
   localparam int TOKEN_DEPTH = 3;
 
-  // entry kinds; the code-length table reuses them for its three cases
+  // entry kinds
   localparam logic [1:0] KIND_LITERAL         = 2'd0;
   localparam logic [1:0] KIND_LENGTH          = 2'd1;
   localparam logic [1:0] KIND_END             = 2'd2;
   localparam logic [1:0] KIND_INVALID         = 2'd3;
-  localparam logic [1:0] KIND_REPEAT_PREVIOUS = 2'd1;
-  localparam logic [1:0] KIND_REPEAT_ZERO     = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     CODE_LITERAL,
-    CODE_DISTANCE,
-    CODE_LENGTHS
+    CODE_DISTANCE
   } code_t;
 
   typedef enum logic [4:0] {
@@ -75,14 +74,14 @@ module pme_inflate
     STATE_STORED_DATA,
     STATE_DYNAMIC,
     STATE_CODE_LENGTH_CODES,
+    STATE_CODE_LENGTH_COUNT,
+    STATE_CODE_LENGTH_BASE,
+    STATE_CODE_LENGTH_ASSIGN,
+    STATE_LENGTHS,
+    STATE_FLUSH,
     STATE_LIMITS,
     STATE_SCATTER_INIT,
-    STATE_SCATTER_FETCH,
-    STATE_SCATTER_LOAD,
     STATE_SCATTER_RUN,
-    STATE_LENGTHS,
-    STATE_REPEAT,
-    STATE_FLUSH,
     STATE_LITERAL,
     STATE_DISTANCE,
     STATE_TRAILER,
@@ -189,21 +188,12 @@ module pme_inflate
     end
   endfunction
 
-  function automatic logic [20:0] code_length_entry(input logic [4:0] symbol);
-    case (symbol)
-      5'd16:   code_length_entry = {KIND_REPEAT_PREVIOUS, 4'd2, 15'd3};
-      5'd17:   code_length_entry = {KIND_REPEAT_ZERO, 4'd3, 15'd3};
-      5'd18:   code_length_entry = {KIND_REPEAT_ZERO, 4'd7, 15'd11};
-      default: code_length_entry = {KIND_LITERAL, 4'd0, 11'd0, symbol[3:0]};
-    endcase
-  endfunction
-
   function automatic logic [20:0] table_entry(input code_t code, input logic [8:0] symbol);
-    case (code)
-      CODE_LITERAL:  table_entry = literal_entry(symbol);
-      CODE_DISTANCE: table_entry = distance_entry(symbol[4:0]);
-      default:       table_entry = code_length_entry(symbol[4:0]);
-    endcase
+    if (code == CODE_DISTANCE) begin
+      table_entry = distance_entry(symbol[4:0]);
+    end else begin
+      table_entry = literal_entry(symbol);
+    end
   endfunction
 
   // fixed literal/length code in canonical order: 256-279, 0-143, 280-287, 144-255
@@ -241,28 +231,38 @@ module pme_inflate
     end
   endfunction
 
-  // order of the code-length code lengths in the stream
-  function automatic logic [4:0] code_length_order(input logic [4:0] index);
-    case (index)
-      5'd0:    code_length_order = 5'd16;
-      5'd1:    code_length_order = 5'd17;
-      5'd2:    code_length_order = 5'd18;
-      5'd3:    code_length_order = 5'd0;
-      5'd4:    code_length_order = 5'd8;
-      5'd5:    code_length_order = 5'd7;
-      5'd6:    code_length_order = 5'd9;
-      5'd7:    code_length_order = 5'd6;
-      5'd8:    code_length_order = 5'd10;
-      5'd9:    code_length_order = 5'd5;
-      5'd10:   code_length_order = 5'd11;
-      5'd11:   code_length_order = 5'd4;
-      5'd12:   code_length_order = 5'd12;
-      5'd13:   code_length_order = 5'd3;
-      5'd14:   code_length_order = 5'd13;
-      5'd15:   code_length_order = 5'd2;
-      5'd16:   code_length_order = 5'd14;
-      5'd17:   code_length_order = 5'd1;
-      default: code_length_order = 5'd15;
+  // locate each code-length length in the stream
+  function automatic logic [4:0] code_length_position(input int symbol);
+    case (symbol)
+      0:       code_length_position = 5'd3;
+      1:       code_length_position = 5'd17;
+      2:       code_length_position = 5'd15;
+      3:       code_length_position = 5'd13;
+      4:       code_length_position = 5'd11;
+      5:       code_length_position = 5'd9;
+      6:       code_length_position = 5'd7;
+      7:       code_length_position = 5'd5;
+      8:       code_length_position = 5'd4;
+      9:       code_length_position = 5'd6;
+      10:      code_length_position = 5'd8;
+      11:      code_length_position = 5'd10;
+      12:      code_length_position = 5'd12;
+      13:      code_length_position = 5'd14;
+      14:      code_length_position = 5'd16;
+      15:      code_length_position = 5'd18;
+      16:      code_length_position = 5'd0;
+      17:      code_length_position = 5'd1;
+      default: code_length_position = 5'd2;
+    endcase
+  endfunction
+
+  // count extra bits of a code-length symbol
+  function automatic logic [2:0] code_length_extra(input int symbol);
+    case (symbol)
+      16:      code_length_extra = 3'd2;
+      17:      code_length_extra = 3'd3;
+      18:      code_length_extra = 3'd7;
+      default: code_length_extra = 3'd0;
     endcase
   endfunction
 
@@ -287,48 +287,18 @@ module pme_inflate
   logic [15:0]  stored_remaining_next;
   logic [8:0]   literal_codes;
   logic [8:0]   literal_codes_next;
-  logic [8:0]   total_codes;
-  logic [8:0]   total_codes_next;
   logic [4:0]   code_length_codes;
   logic [4:0]   code_length_codes_next;
-  logic [4:0]   code_length_index;
-  logic [4:0]   code_length_index_next;
-  logic [2:0]   code_length_length [0:18];
-  logic [3:0]   limit_step;
-  logic [3:0]   limit_step_next;
-  logic [16:0]  unit_a_total;
-  logic [8:0]   unit_a_start;
-  logic         unit_a_over;
-  logic [16:0]  unit_b_total;
-  logic [8:0]   unit_b_start;
-  logic         unit_b_over;
-  logic [8:0]   count_a [1:15];
-  logic [8:0]   count_b [1:15];
-  logic [15:0]  literal_limit [1:15];
-  logic [8:0]   literal_base [1:15];
-  logic [15:0]  distance_limit [1:15];
-  logic [8:0]   distance_base_slot [1:15];
-  logic [14:0]  code_next [1:15];
-  logic [8:0]   pending_symbol [1:15];
-  logic [8:0]   scatter_index;
-  logic [8:0]   scatter_index_next;
-  logic [63:0]  length_word;
-  logic [8:0]   lengths_pointer;
-  logic [63:0]  collector;
-  logic [4:0]   collector_fill;
-  logic         collector_full;
-  logic [4:0]   collector_word;
-  logic [3:0]   previous_length;
-  logic [7:0]   repeat_count;
-  logic [7:0]   repeat_count_next;
-  logic [3:0]   repeat_value;
-  logic [3:0]   repeat_value_next;
   logic [8:0]   copy_length;
   logic [8:0]   copy_length_next;
   logic [31:0]  emitted;
   logic         symbol_pending;
   logic [8:0]   symbol_slot;
   logic         deflate_end_next;
+  logic         fixed_load;
+  logic         limits_clear;
+  logic         bases_load;
+  logic         length_write;
 
   // ---------------------------------------------------------------------------
   // Code length from the canonical limits
@@ -336,6 +306,10 @@ module pme_inflate
 
   logic         use_distance_set;
   logic         use_distance_set_next;
+  logic [15:0]  literal_limit [1:15];
+  logic [8:0]   literal_base [1:15];
+  logic [15:0]  distance_limit [1:15];
+  logic [8:0]   distance_base_slot [1:15];
   logic [15:0]  limit [1:15];
   logic [8:0]   slot_base [1:15];
   logic [14:0]  code_bits;
@@ -344,7 +318,6 @@ module pme_inflate
   logic [3:0]   code_length;
   logic [8:0]   code_slot;
   logic         code_invalid;
-
 
   always_comb begin
     for (int length = 1; length <= 15; length++) begin
@@ -414,7 +387,6 @@ module pme_inflate
   logic [15:0]  distance;
   logic         distance_ok;
   logic [8:0]   length_value;
-  logic [7:0]   repeat_value_total;
 
   always_comb begin
     if (state == STATE_DISTANCE) begin
@@ -422,7 +394,7 @@ module pme_inflate
     end else begin
       fixed_entry = literal_entry(fixed_literal_symbol(symbol_slot));
     end
-    if (fixed_block && state != STATE_LENGTHS) begin
+    if (fixed_block) begin
       entry = fixed_entry;
     end else if (symbol_slot[0]) begin
       entry = ram_rdata[52:32];
@@ -438,66 +410,340 @@ module pme_inflate
   assign distance     = {1'b0, entry_value} + {3'b000, extra_value};
   assign distance_ok  = emitted >= {16'd0, distance};
   assign length_value = entry_value[8:0] + {4'd0, extra_value[4:0]};
-  assign repeat_value_total = entry_value[7:0] + {1'b0, extra_value[6:0]};
 
   // ---------------------------------------------------------------------------
-  // Canonical limits, one length a cycle
+  // Code-length code, decoded from flip-flops
   // ---------------------------------------------------------------------------
 
-  logic [8:0]   unit_a_count;
-  logic [8:0]   unit_b_count;
-  logic [8:0]   unit_a_region;
-  logic [23:0]  unit_a_sum;
-  logic [23:0]  unit_b_sum;
-  logic [8:0]   unit_a_first;
-  logic [8:0]   unit_b_first;
-  logic [8:0]   unit_a_base;
-  logic [8:0]   unit_b_base;
-  logic         unit_a_over_next;
-  logic         unit_b_over_next;
-  logic         unit_a_complete;
-  logic         unit_b_complete;
-  logic         unit_b_single;
+  logic [2:0]   cl_length [0:18];
+  logic [4:0]   cl_count [1:7];
+  logic [17:0]  cl_same [1:18];
+  logic [4:0]   cl_rank [0:18];
+  logic [6:0]   cl_first [1:7];
+  logic [10:0]  cl_total;
+  logic [6:0]   cl_code [0:18];
+  logic [3:0]   cl_consume [0:18];
+  logic         cl_load;
 
-  // fetch the counts of the next step's length a cycle ahead
-  always_ff @(posedge clk) begin
-    logic [3:0] fetch;
-    fetch = limits_start ? 4'd1 : limit_step + 4'd1;
-    unit_a_count <= 9'd0;
-    unit_b_count <= 9'd0;
-    for (int length = 1; length <= 15; length++) begin
-      if (fetch == 4'(length)) begin
-        unit_a_count <= count_a[length];
-        unit_b_count <= count_b[length];
-        if (count_update && count_symbol == 4'(length)) begin
-          if (count_to_b) begin
-            unit_b_count <= count_sum;
-          end else begin
-            unit_a_count <= count_sum;
-          end
+  // take every code-length code length in one cycle
+  logic         cl_length_clk;
+
+  pme_clock_gate u_cl_length_gate (
+    .clk         (clk),
+    .enable      (cl_load),
+    .test_enable (test_enable),
+    .gated_clk   (cl_length_clk)
+  );
+
+  always_ff @(posedge cl_length_clk) begin
+    for (int symbol = 0; symbol < 19; symbol++) begin
+      if (code_length_position(symbol) < code_length_codes) begin
+        cl_length[symbol] <= bit_window[3 * code_length_position(symbol) +: 3];
+      end else begin
+        cl_length[symbol] <= 3'd0;
+      end
+    end
+  end
+
+  // Build the canonical codes in three steps. Each step reads the registers
+  // of the one before, so all three run on the same enable.
+  logic         cl_setup;
+  logic         cl_setup_clk;
+
+  assign cl_setup = (state == STATE_CODE_LENGTH_COUNT) || (state == STATE_CODE_LENGTH_BASE) ||
+                    (state == STATE_CODE_LENGTH_ASSIGN);
+
+  pme_clock_gate u_cl_setup_gate (
+    .clk         (clk),
+    .enable      (cl_setup),
+    .test_enable (test_enable),
+    .gated_clk   (cl_setup_clk)
+  );
+
+  always_ff @(posedge cl_setup_clk) begin
+    logic [4:0]  tally;
+    logic [10:0] total;
+
+    // count each length
+    for (int length = 1; length <= 7; length++) begin
+      tally = 5'd0;
+      for (int symbol = 0; symbol < 19; symbol++) begin
+        tally = tally + 5'(cl_length[symbol] == 3'(length));
+      end
+      cl_count[length] <= tally;
+    end
+
+    // rank each symbol among its length
+    for (int symbol = 1; symbol < 19; symbol++) begin
+      tally = 5'd0;
+      for (int other = 0; other < symbol; other++) begin
+        cl_same[symbol][other] <= cl_length[other] == cl_length[symbol];
+        tally = tally + 5'(cl_same[symbol][other]);
+      end
+      cl_rank[symbol] <= tally;
+    end
+    cl_rank[0] <= 5'd0;
+
+    // left-align each first code in seven bits
+    total = 11'd0;
+    for (int length = 1; length <= 7; length++) begin
+      cl_first[length] <= total[6:0];
+      total = total + ({6'd0, cl_count[length]} << (7 - length));
+    end
+    cl_total <= total;
+
+    // assign each symbol its code and width
+    for (int symbol = 0; symbol < 19; symbol++) begin
+      cl_code[symbol]    <= 7'd0;
+      cl_consume[symbol] <= {1'b0, cl_length[symbol]} + {1'b0, code_length_extra(symbol)};
+      for (int length = 1; length <= 7; length++) begin
+        if (cl_length[symbol] == 3'(length)) begin
+          cl_code[symbol] <= cl_first[length] + 7'(cl_rank[symbol] << (7 - length));
         end
       end
     end
   end
 
-  assign unit_a_region    = (table_select == CODE_LENGTHS) ? REGION_CODE_LENGTH : REGION_LITERAL;
-  assign unit_a_sum       = {7'd0, unit_a_total} + ({15'd0, unit_a_count} << (4'd15 - limit_step));
-  assign unit_b_sum       = {7'd0, unit_b_total} + ({15'd0, unit_b_count} << (4'd15 - limit_step));
-  assign unit_a_first     = 9'(unit_a_total >> (4'd15 - limit_step));
-  assign unit_b_first     = 9'(unit_b_total >> (4'd15 - limit_step));
-  assign unit_a_base      = unit_a_first - unit_a_start - unit_a_region;
-  assign unit_b_base      = unit_b_first - unit_b_start - REGION_DISTANCE;
-  assign unit_a_over_next = unit_a_over | (unit_a_sum > 24'd32768);
-  assign unit_b_over_next = unit_b_over | (unit_b_sum > 24'd32768);
-  assign unit_a_complete  = !unit_a_over_next && unit_a_sum == 24'd32768;
-  assign unit_b_complete  = !unit_b_over_next && unit_b_sum == 24'd32768;
-  assign unit_b_single    = !unit_b_over_next && unit_b_sum == 24'd16384 && count_b[1] == 9'd1;
+  // ---------------------------------------------------------------------------
+  // Code-length symbols
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [6:0] code_mask(input logic [2:0] length);
+    code_mask = 7'(8'h7f << (3'd7 - length));
+  endfunction
+
+  logic [6:0]   cl_bits;
+  logic [18:0]  cl_match;
+  logic [3:0]   cl_take;
+  logic [2:0]   cl_size;
+  logic [3:0]   cl_literal;
+  logic [1:0]   repeat_extra;
+  logic [2:0]   short_zero_extra;
+  logic [6:0]   long_zero_extra;
+  logic [7:0]   run;
+  logic [3:0]   run_value;
+  logic [2:0]   run_literal;
+  logic         run_in_literal;
+  logic         run_in_distance;
+  logic [8:0]   lengths_pointer;
+  logic [8:0]   lengths_left;
+  logic [8:0]   literal_left;
+  logic [3:0]   previous_length;
+
+  // reverse the next seven stream bits
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      cl_bits[6 - i] = bit_window[i];
+    end
+  end
+
+  // The code-length code is complete, so exactly one symbol matches.
+  always_comb begin
+    cl_take    = 4'd0;
+    cl_size    = 3'd0;
+    cl_literal = 4'd0;
+    for (int symbol = 0; symbol < 19; symbol++) begin
+      cl_match[symbol] = (cl_length[symbol] != 3'd0) &&
+                         (((cl_bits ^ cl_code[symbol]) & code_mask(cl_length[symbol])) == 7'd0);
+      cl_take = cl_take | ({4{cl_match[symbol]}} & cl_consume[symbol]);
+      cl_size = cl_size | ({3{cl_match[symbol]}} & cl_length[symbol]);
+      if (symbol < 16) begin
+        cl_literal = cl_literal | ({4{cl_match[symbol]}} & 4'(symbol));
+      end
+    end
+  end
+
+  // take the repeat counts beside the match
+  assign repeat_extra     = 2'(bit_window >> cl_length[16]);
+  assign short_zero_extra = 3'(bit_window >> cl_length[17]);
+  assign long_zero_extra  = 7'(bit_window >> cl_length[18]);
+
+  always_comb begin
+    if (cl_match[16]) begin
+      run       = 8'd3 + {6'd0, repeat_extra};
+      run_value = previous_length;
+    end else if (cl_match[17]) begin
+      run       = 8'd3 + {5'd0, short_zero_extra};
+      run_value = 4'd0;
+    end else if (cl_match[18]) begin
+      run       = 8'd11 + {1'b0, long_zero_extra};
+      run_value = 4'd0;
+    end else begin
+      run       = 8'd1;
+      run_value = cl_literal;
+    end
+  end
+
+  // split a nonzero run at the distance code
+  assign run_literal = (literal_left < {1'b0, run}) ? literal_left[2:0] : run[2:0];
+  assign run_in_literal  = literal_left != 9'd0;
+  assign run_in_distance = literal_left < {1'b0, run};
 
   // ---------------------------------------------------------------------------
-  // Scatter of the symbols into canonical order
+  // Per-length sums, built as the lengths arrive
   // ---------------------------------------------------------------------------
+
+  // Each nonzero run is applied a cycle after its decode.
+  logic         op_valid;
+  logic [3:0]   op_value;
+  logic [8:0]   op_symbol;
+  logic [2:0]   op_run;
+  logic [2:0]   op_literal;
+  logic [2:0]   op_distance;
+  logic         literal_apply;
+  logic         distance_apply;
+  logic [16:0]  literal_step;
+  logic [16:0]  distance_step;
+  logic [3:0]   literal_start_step;
+  logic [3:0]   distance_start_step;
+  logic [15:1]  literal_parity;
+  logic [15:1]  distance_parity;
+  logic [8:0]   literal_start [1:15];
+  logic [8:0]   distance_start [1:15];
+  logic         literal_over;
+  logic         distance_over;
+  logic         literal_complete;
+  logic         distance_complete;
+  logic         distance_single;
+
+  assign literal_step   = 17'(op_literal) << (4'd15 - op_value);
+  assign distance_step  = 17'(op_distance) << (4'd15 - op_value);
+
+  // round each region up to whole words
+  function automatic logic [3:0] rounded_step(input logic [2:0] amount, input logic parity);
+    if (!amount[0]) begin
+      rounded_step = {1'b0, amount};
+    end else if (parity) begin
+      rounded_step = {1'b0, amount} - 4'd1;
+    end else begin
+      rounded_step = {1'b0, amount} + 4'd1;
+    end
+  endfunction
+
+  assign literal_start_step  = rounded_step(op_literal, literal_parity[op_value]);
+  assign distance_start_step = rounded_step(op_distance, distance_parity[op_value]);
+
+  always_ff @(posedge clk) begin
+    for (int length = 1; length <= 15; length++) begin
+      if (limits_clear) begin
+        literal_parity[length] <= 1'b0;
+        literal_start[length]  <= 9'd0;
+      end else if (literal_apply) begin
+        if (op_value == 4'(length)) begin
+          literal_parity[length] <= literal_parity[length] ^ op_literal[0];
+        end
+        if (op_value < 4'(length)) begin
+          literal_start[length] <= literal_start[length] + {5'd0, literal_start_step};
+        end
+      end
+      if (limits_clear) begin
+        distance_parity[length] <= 1'b0;
+        distance_start[length]  <= 9'd0;
+      end else if (distance_apply) begin
+        if (op_value == 4'(length)) begin
+          distance_parity[length] <= distance_parity[length] ^ op_distance[0];
+        end
+        if (op_value < 4'(length)) begin
+          distance_start[length] <= distance_start[length] + {5'd0, distance_start_step};
+        end
+      end
+    end
+  end
+
+  // Flag a set whose code space overflows. The sums only grow, so the
+  // longest length's sum is enough.
+  always_ff @(posedge clk) begin
+    if (limits_clear) begin
+      literal_over  <= 1'b0;
+      distance_over <= 1'b0;
+    end else begin
+      if (literal_apply && ({2'b00, literal_limit[15]} + {1'b0, literal_step}) > 18'd32768) begin
+        literal_over <= 1'b1;
+      end
+      if (distance_apply && ({2'b00, distance_limit[15]} + {1'b0, distance_step}) > 18'd32768) begin
+        distance_over <= 1'b1;
+      end
+    end
+  end
+
+  // A lone distance code of one bit is allowed.
+  assign literal_complete  = !literal_over && literal_limit[15] == 16'h8000;
+  assign distance_complete = !distance_over && distance_limit[15] == 16'h8000;
+  assign distance_single   = !distance_over && distance_limit[15] == 16'h4000 && distance_limit[1] == 16'h4000;
+
+  // ---------------------------------------------------------------------------
+  // List of nonzero runs, four to a table word
+  // ---------------------------------------------------------------------------
+
+  logic         list_state;
+  logic         list_write;
+  logic [63:0]  collector;
+  logic [2:0]   collector_fill;
+  logic [2:0]   collector_base;
+  logic [6:0]   list_words;
+  logic [8:0]   list_runs;
+
+  assign list_state     = (state == STATE_LENGTHS) || (state == STATE_FLUSH) || (state == STATE_LIMITS);
+  assign list_write     = list_state && ((collector_fill == 3'd4) || (state == STATE_LIMITS && collector_fill != 3'd0));
+  assign collector_base = list_write ? 3'd0 : collector_fill;
+
+  logic         collector_clk;
+
+  pme_clock_gate u_collector_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (test_enable),
+    .gated_clk   (collector_clk)
+  );
+
+  always_ff @(posedge collector_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (collector_base[1:0] == 2'(slot)) begin
+        collector[16 * slot +: 16] <= {op_run, op_value, op_symbol};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collector_fill <= 3'd0;
+      list_words     <= 7'd0;
+      list_runs      <= 9'd0;
+    end else if (limits_clear) begin
+      collector_fill <= 3'd0;
+      list_words     <= 7'd0;
+      list_runs      <= 9'd0;
+    end else begin
+      collector_fill <= collector_base + {2'd0, op_valid};
+      list_words     <= list_words + {6'd0, list_write};
+      list_runs      <= list_runs + {8'd0, op_valid};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scatter of the runs into canonical order
+  // ---------------------------------------------------------------------------
+
+  logic [63:0]  run_word;
+  logic         run_word_valid;
+  logic [1:0]   run_position;
+  logic [2:0]   run_offset;
+  logic [63:0]  next_word;
+  logic         next_word_valid;
+  logic         fetch_pending;
+  logic [6:0]   fetch_word;
+  logic [8:0]   runs_left;
+  logic         fetch_state;
+  logic         fetch_issue;
+  logic [15:0]  run_entry;
+  logic [2:0]   run_count;
+  logic         run_end;
+  logic         run_word_free;
+  logic         run_word_load;
+  logic         next_word_load;
 
   logic [3:0]   scatter_length;
+  logic [8:0]   scatter_index;
   logic [8:0]   scatter_symbol;
   logic [14:0]  scatter_code;
   logic [15:0]  scatter_last_code;
@@ -507,17 +753,26 @@ module pme_inflate
   logic [20:0]  scatter_pair_entry;
   logic [8:0]   scatter_slot_base;
   logic [8:0]   scatter_pending;
+  logic         scatter_switch;
+  logic         scatter_active;
+  logic         scatter_write;
+  logic         scatter_hold;
+  logic         scatter_init;
+  logic [14:0]  code_next [1:15];
+  logic [8:0]   pending_symbol [1:15];
+
+  assign run_entry      = run_word[{run_position, 4'd0} +: 16];
+  assign run_count      = run_entry[15:13];
+  assign scatter_length = run_entry[12:9];
+  assign scatter_index  = run_entry[8:0] + {6'd0, run_offset};
+  assign run_end        = run_offset + 3'd1 == run_count;
+
+  // hold a run at the distance code
+  assign scatter_switch = (state == STATE_SCATTER_RUN) && run_word_valid &&
+                          (table_select == CODE_LITERAL) && (scatter_index >= literal_codes);
+  assign scatter_active = (state == STATE_SCATTER_RUN) && run_word_valid && !scatter_switch;
 
   always_comb begin
-    scatter_length = length_word[{scatter_index[3:0], 2'b00} +: 4];
-    if (table_select == CODE_LENGTHS) begin
-      scatter_length = 4'd0;
-      for (int symbol = 0; symbol < 19; symbol++) begin
-        if (scatter_index[4:0] == 5'(symbol)) begin
-          scatter_length = {1'b0, code_length_length[symbol]};
-        end
-      end
-    end
     if (table_select == CODE_DISTANCE) begin
       scatter_symbol = scatter_index - literal_codes;
     end else begin
@@ -537,31 +792,108 @@ module pme_inflate
     end
     scatter_slot       = scatter_code[8:0] - scatter_slot_base;
     scatter_pair_entry = table_entry(table_select, scatter_pending);
-    scatter_last  = {1'b0, scatter_code} + 16'd1 == scatter_last_code;
-    scatter_entry = table_entry(table_select, scatter_symbol);
+    scatter_last       = {1'b0, scatter_code} + 16'd1 == scatter_last_code;
+    scatter_entry      = table_entry(table_select, scatter_symbol);
   end
 
-  // ---------------------------------------------------------------------------
-  // Code-length writer, sixteen lengths to a table word
-  // ---------------------------------------------------------------------------
+  // write a pair, or the last symbol of a length alone
+  assign scatter_write = scatter_active && (scatter_slot[0] || scatter_last);
+  assign scatter_hold  = scatter_active && !(scatter_slot[0] || scatter_last);
 
-  logic         writer_enable;
-  logic [3:0]   writer_value;
-  logic [4:0]   writer_amount;
-  logic [4:0]   collector_fill_base;
-  logic [4:0]   collector_room;
-  logic [8:0]   literal_room;
-  logic [4:0]   repeat_amount;
-  logic         writer_literal;
+  // Fetch list words whenever the port is free, from the first word written
+  // on, so that the scatter rarely waits. At most two words are held.
+  assign fetch_state    = list_state || (state == STATE_SCATTER_INIT) || (state == STATE_SCATTER_RUN);
+  assign fetch_issue    = fetch_state && !list_write && !scatter_write && (fetch_word != list_words) &&
+                          !next_word_valid && !fetch_pending;
+  assign run_word_free  = !run_word_valid || (scatter_active && run_end && run_position == 2'd3);
+  assign run_word_load  = run_word_free && (next_word_valid || fetch_pending);
+  assign next_word_load = fetch_pending && !(run_word_free && !next_word_valid);
 
-  assign collector_fill_base = collector_full ? 5'd0 : collector_fill;
-  assign collector_room      = 5'd16 - collector_fill_base;
-  assign writer_literal      = literal_room != 9'd0;
+  logic         run_word_clk;
+  logic         next_word_clk;
 
-  always_comb begin
-    repeat_amount = (repeat_count < {3'd0, collector_room}) ? repeat_count[4:0] : collector_room;
-    if (writer_literal && {4'd0, repeat_amount} > literal_room) begin
-      repeat_amount = literal_room[4:0];
+  pme_clock_gate u_run_word_gate (
+    .clk         (clk),
+    .enable      (run_word_load),
+    .test_enable (test_enable),
+    .gated_clk   (run_word_clk)
+  );
+
+  pme_clock_gate u_next_word_gate (
+    .clk         (clk),
+    .enable      (next_word_load),
+    .test_enable (test_enable),
+    .gated_clk   (next_word_clk)
+  );
+
+  always_ff @(posedge run_word_clk) begin
+    run_word <= next_word_valid ? next_word : ram_rdata;
+  end
+
+  always_ff @(posedge next_word_clk) begin
+    next_word <= ram_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_word_valid  <= 1'b0;
+      next_word_valid <= 1'b0;
+      fetch_pending   <= 1'b0;
+      fetch_word      <= 7'd0;
+      run_position    <= 2'd0;
+      run_offset      <= 3'd0;
+      runs_left       <= 9'd0;
+    end else if (limits_clear) begin
+      run_word_valid  <= 1'b0;
+      next_word_valid <= 1'b0;
+      fetch_pending   <= 1'b0;
+      fetch_word      <= 7'd0;
+      run_position    <= 2'd0;
+      run_offset      <= 3'd0;
+      runs_left       <= 9'd0;
+    end else begin
+      fetch_pending <= fetch_issue;
+      fetch_word    <= fetch_word + {6'd0, fetch_issue};
+      if (run_word_load) begin
+        run_word_valid <= 1'b1;
+      end else if (run_word_free) begin
+        run_word_valid <= 1'b0;
+      end
+      if (next_word_load) begin
+        next_word_valid <= 1'b1;
+      end else if (run_word_free) begin
+        next_word_valid <= 1'b0;
+      end
+      if (state == STATE_LIMITS) begin
+        runs_left <= list_runs;
+      end else if (scatter_active && run_end) begin
+        runs_left <= runs_left - 9'd1;
+      end
+      if (scatter_active) begin
+        if (run_end) begin
+          run_offset   <= 3'd0;
+          run_position <= run_position + 2'd1;
+        end else begin
+          run_offset <= run_offset + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int length = 1; length <= 15; length++) begin
+      if (scatter_init) begin
+        if (length == 1) begin
+          code_next[length] <= 15'd0;
+        end else begin
+          code_next[length] <= 15'(limit[length - 1] >> (15 - length)) & 15'((1 << length) - 1);
+        end
+      end else if (scatter_active && scatter_length == 4'(length)) begin
+        code_next[length] <= (scatter_code + 15'd1) & 15'((1 << length) - 1);
+      end
+      if (scatter_hold && scatter_length == 4'(length)) begin
+        pending_symbol[length] <= scatter_symbol;
+      end
     end
   end
 
@@ -595,33 +927,17 @@ module pme_inflate
   logic [7:0]   stream_status;
   logic [4:0]   bytes_available;
   logic [3:0]   stored_bytes;
+  logic [6:0]   code_length_bits;
   logic         read_issue;
   logic         decode_state;
-  logic         fixed_load;
-  logic         literal_set_load;
-  logic         distance_set_load;
-  logic         counts_clear_a;
-  logic         counts_clear_b;
-  logic         code_length_clear;
-  logic         code_length_write;
-  logic         count_increment;
-  logic         count_to_b;
-  logic [3:0]   count_symbol;
-  logic [4:0]   count_amount;
-  logic         scatter_init;
-  logic         scatter_write;
-  logic         scatter_hold;
-  logic         limits_start;
-  logic         lengths_start;
   logic         done_pulse;
   logic [6:0]   consume;
-  logic         lengths_last;
 
-  assign enough_for_code = (bit_count >= 8'd32) | stream_last;
-  assign stream_status   = stream_bad_keep ? STATUS_BAD_KEEP : STATUS_TRUNCATED;
-  assign bytes_available = bit_count[7:3];
-  assign decode_state    = (state == STATE_LITERAL) || (state == STATE_DISTANCE) || (state == STATE_LENGTHS);
-  assign lengths_last    = lengths_pointer + 9'd1 == total_codes;
+  assign enough_for_code  = (bit_count >= 8'd32) | stream_last;
+  assign stream_status    = stream_bad_keep ? STATUS_BAD_KEEP : STATUS_TRUNCATED;
+  assign bytes_available  = bit_count[7:3];
+  assign decode_state     = (state == STATE_LITERAL) || (state == STATE_DISTANCE);
+  assign code_length_bits = {1'b0, code_length_codes, 1'b0} + {2'd0, code_length_codes};
 
   always_comb begin
     logic [15:0] stored_limit;
@@ -644,40 +960,24 @@ module pme_inflate
     end_status_next        = end_status;
     stored_remaining_next  = stored_remaining;
     literal_codes_next     = literal_codes;
-    total_codes_next       = total_codes;
     code_length_codes_next = code_length_codes;
-    code_length_index_next = code_length_index;
-    limit_step_next        = limit_step;
-    scatter_index_next     = scatter_index;
-    repeat_count_next      = repeat_count;
-    repeat_value_next      = repeat_value;
     copy_length_next       = copy_length;
     deflate_end_next       = 1'b0;
 
-    consume            = 7'd0;
-    read_issue         = 1'b0;
-    push               = 1'b0;
-    push_kind          = TOKEN_LITERALS;
-    push_count         = 4'd0;
-    push_data          = 64'd0;
-    fixed_load         = 1'b0;
-    literal_set_load   = 1'b0;
-    distance_set_load  = 1'b0;
-    counts_clear_a     = 1'b0;
-    counts_clear_b     = 1'b0;
-    code_length_clear  = 1'b0;
-    code_length_write  = 1'b0;
-    count_increment    = 1'b0;
-    writer_enable      = 1'b0;
-    writer_value       = 4'd0;
-    writer_amount      = 5'd0;
-    scatter_init       = 1'b0;
-    scatter_write      = 1'b0;
-    scatter_hold       = 1'b0;
-    limits_start       = 1'b0;
-    lengths_start      = 1'b0;
-    done_pulse         = 1'b0;
-    decode_allowed     = 1'b0;
+    consume        = 7'd0;
+    read_issue     = 1'b0;
+    push           = 1'b0;
+    push_kind      = TOKEN_LITERALS;
+    push_count     = 4'd0;
+    push_data      = 64'd0;
+    fixed_load     = 1'b0;
+    limits_clear   = 1'b0;
+    bases_load     = 1'b0;
+    cl_load        = 1'b0;
+    length_write   = 1'b0;
+    scatter_init   = 1'b0;
+    done_pulse     = 1'b0;
+    decode_allowed = 1'b0;
 
     case (state)
       STATE_IDLE: begin
@@ -695,19 +995,22 @@ module pme_inflate
         end
       end
 
+      // take the header result as it arrives
       STATE_HEADER: begin
-        if (header_seen) begin
-          if (header_status_held == STATUS_OK) begin
+        if (header_seen || header_done) begin
+          if ((header_seen ? header_status_held : header_status) == STATUS_OK) begin
             state_next = STATE_BLOCK;
           end else begin
-            end_status_next = header_status_held;
+            end_status_next = header_seen ? header_status_held : header_status;
             state_next      = STATE_END;
           end
         end
       end
 
-      // block header
+      // Load the fixed code in every block header cycle, so that the load
+      // does not wait for the stream. A dynamic block clears it again.
       STATE_BLOCK: begin
+        fixed_load = 1'b1;
         if (bit_count >= 8'd3 || stream_last) begin
           consume          = 7'd3;
           final_block_next = bit_window[0];
@@ -721,7 +1024,6 @@ module pme_inflate
               end
               2'd1: begin
                 fixed_block_next  = 1'b1;
-                fixed_load        = 1'b1;
                 table_select_next = CODE_LITERAL;
                 state_next        = STATE_LITERAL;
               end
@@ -785,14 +1087,12 @@ module pme_inflate
 
       // dynamic block header
       STATE_DYNAMIC: begin
+        limits_clear = 1'b1;
         if (bit_count >= 8'd14 || stream_last) begin
           consume                = 7'd14;
           literal_codes_next     = {4'd0, bit_window[4:0]} + 9'd257;
-          total_codes_next       = {4'd0, bit_window[4:0]} + {4'd0, bit_window[9:5]} + 9'd258;
           code_length_codes_next = {1'b0, bit_window[13:10]} + 5'd4;
-          code_length_index_next = 5'd0;
-          code_length_clear      = 1'b1;
-          counts_clear_a         = 1'b1;
+          table_select_next      = CODE_LITERAL;
           if (short_of(7'd14, bit_count, stream_last)) begin
             end_status_next = stream_status;
             state_next      = STATE_END;
@@ -802,168 +1102,92 @@ module pme_inflate
         end
       end
 
+      // read all code-length lengths at once
       STATE_CODE_LENGTH_CODES: begin
-        if (bit_count >= 8'd3 || stream_last) begin
-          consume = 7'd3;
-          if (short_of(7'd3, bit_count, stream_last)) begin
+        if (bit_count >= {1'b0, code_length_bits} || stream_last) begin
+          consume = code_length_bits;
+          if (short_of(code_length_bits, bit_count, stream_last)) begin
             end_status_next = stream_status;
             state_next      = STATE_END;
           end else begin
-            code_length_write      = 1'b1;
-            count_increment        = bit_window[2:0] != 3'd0;
-            code_length_index_next = code_length_index + 5'd1;
-            if (code_length_index + 5'd1 == code_length_codes) begin
-              table_select_next = CODE_LENGTHS;
-              limits_start      = 1'b1;
-              state_next        = STATE_LIMITS;
+            cl_load    = 1'b1;
+            state_next = STATE_CODE_LENGTH_COUNT;
+          end
+        end
+      end
+
+      STATE_CODE_LENGTH_COUNT: begin
+        state_next = STATE_CODE_LENGTH_BASE;
+      end
+
+      STATE_CODE_LENGTH_BASE: begin
+        state_next = STATE_CODE_LENGTH_ASSIGN;
+      end
+
+      STATE_CODE_LENGTH_ASSIGN: begin
+        if (cl_total == 11'd128) begin
+          state_next = STATE_LENGTHS;
+        end else begin
+          end_status_next = STATUS_BAD_CODE;
+          state_next      = STATE_END;
+        end
+      end
+
+      // decode one code-length symbol a cycle
+      STATE_LENGTHS: begin
+        if (enough_for_code) begin
+          consume = {3'd0, cl_take};
+          if (short_of({4'd0, cl_size}, bit_count, stream_last)) begin
+            end_status_next = stream_status;
+            state_next      = STATE_END;
+          end else if (cl_match[16] && lengths_pointer == 9'd0) begin
+            end_status_next = STATUS_BAD_CODE;
+            state_next      = STATE_END;
+          end else if (short_of({3'd0, cl_take}, bit_count, stream_last)) begin
+            end_status_next = stream_status;
+            state_next      = STATE_END;
+          end else if ({1'b0, run} > lengths_left) begin
+            end_status_next = STATUS_BAD_CODE;
+            state_next      = STATE_END;
+          end else begin
+            length_write = 1'b1;
+            if ({1'b0, run} == lengths_left) begin
+              state_next = STATE_FLUSH;
             end
           end
         end
       end
 
-      // canonical limits of one or two codes
+      // let the last run reach the sums
+      STATE_FLUSH: begin
+        state_next = STATE_LIMITS;
+      end
+
+      // check both codes and take their slot bases
       STATE_LIMITS: begin
-        literal_set_load  = 1'b1;
-        distance_set_load = table_select != CODE_LENGTHS;
-        limit_step_next   = limit_step + 4'd1;
-        if (limit_step == 4'd15) begin
-          if (!unit_a_complete ||
-              (table_select != CODE_LENGTHS && !unit_b_complete && !unit_b_single)) begin
-            end_status_next = STATUS_BAD_CODE;
-            state_next      = STATE_END;
-          end else begin
-            table_select_next  = (table_select == CODE_LENGTHS) ? CODE_LENGTHS : CODE_LITERAL;
-            scatter_index_next = 9'd0;
-            state_next         = STATE_SCATTER_INIT;
-          end
+        if (!literal_complete || !(distance_complete || distance_single)) begin
+          end_status_next = STATUS_BAD_CODE;
+          state_next      = STATE_END;
+        end else begin
+          bases_load   = 1'b1;
+          scatter_init = 1'b1;
+          state_next   = STATE_SCATTER_RUN;
         end
       end
 
       STATE_SCATTER_INIT: begin
         scatter_init = 1'b1;
-        if (table_select == CODE_LENGTHS || scatter_index[3:0] != 4'd0) begin
-          state_next = STATE_SCATTER_RUN;
-        end else begin
-          state_next = STATE_SCATTER_FETCH;
-        end
-      end
-
-      STATE_SCATTER_FETCH: begin
-        state_next = STATE_SCATTER_LOAD;
-      end
-
-      STATE_SCATTER_LOAD: begin
-        state_next = STATE_SCATTER_RUN;
+        state_next   = STATE_SCATTER_RUN;
       end
 
       STATE_SCATTER_RUN: begin
-        if (scatter_length != 4'd0) begin
-          if (scatter_slot[0] || scatter_last) begin
-            scatter_write = 1'b1;
-          end else begin
-            scatter_hold = 1'b1;
-          end
-        end
-        scatter_index_next = scatter_index + 9'd1;
-        if (table_select == CODE_LENGTHS) begin
-          if (scatter_index == 9'd18) begin
-            lengths_start = 1'b1;
-            counts_clear_a = 1'b1;
-            counts_clear_b = 1'b1;
-            state_next    = STATE_LENGTHS;
-          end
-        end else if (table_select == CODE_LITERAL && scatter_index + 9'd1 == literal_codes) begin
+        if (scatter_switch) begin
           table_select_next = CODE_DISTANCE;
           state_next        = STATE_SCATTER_INIT;
-        end else if (table_select == CODE_DISTANCE && scatter_index + 9'd1 == total_codes) begin
+        end else if (scatter_active && run_end && runs_left == 9'd1) begin
           table_select_next = CODE_LITERAL;
           state_next        = STATE_LITERAL;
-        end else if (scatter_index[3:0] == 4'd15) begin
-          state_next = STATE_SCATTER_FETCH;
         end
-      end
-
-      // code lengths of the literal/length and distance codes
-      STATE_LENGTHS: begin
-        if (symbol_pending) begin
-          case (entry_kind)
-            KIND_LITERAL: begin
-              writer_enable  = 1'b1;
-              writer_value   = entry_value[3:0];
-              writer_amount  = 5'd1;
-              decode_allowed = !lengths_last;
-              if (lengths_last) begin
-                state_next = STATE_FLUSH;
-              end
-            end
-            KIND_REPEAT_PREVIOUS: begin
-              consume           = {3'd0, entry_extra};
-              repeat_count_next = repeat_value_total;
-              repeat_value_next = previous_length;
-              if (lengths_pointer == 9'd0) begin
-                end_status_next = STATUS_BAD_CODE;
-                state_next      = STATE_END;
-              end else if (short_of({3'd0, entry_extra}, bit_count, stream_last)) begin
-                end_status_next = stream_status;
-                state_next      = STATE_END;
-              end else begin
-                state_next = STATE_REPEAT;
-              end
-            end
-            default: begin
-              consume           = {3'd0, entry_extra};
-              repeat_count_next = repeat_value_total;
-              repeat_value_next = 4'd0;
-              if (short_of({3'd0, entry_extra}, bit_count, stream_last)) begin
-                end_status_next = stream_status;
-                state_next      = STATE_END;
-              end else begin
-                state_next = STATE_REPEAT;
-              end
-            end
-          endcase
-        end else begin
-          decode_allowed = 1'b1;
-        end
-        if (decode_allowed && enough_for_code && !collector_full) begin
-          if (code_invalid) begin
-            end_status_next = STATUS_BAD_CODE;
-            state_next      = STATE_END;
-          end else begin
-            consume = {3'd0, code_length};
-            if (short_of({3'd0, code_length}, bit_count, stream_last)) begin
-              end_status_next = stream_status;
-              state_next      = STATE_END;
-            end else begin
-              read_issue = 1'b1;
-            end
-          end
-        end
-      end
-
-      STATE_REPEAT: begin
-        if ({1'b0, lengths_pointer} + {2'd0, repeat_count} > {1'b0, total_codes}) begin
-          end_status_next = STATUS_BAD_CODE;
-          state_next      = STATE_END;
-        end else begin
-          writer_enable     = 1'b1;
-          writer_value      = repeat_value;
-          writer_amount     = repeat_amount;
-          repeat_count_next = repeat_count - {3'd0, repeat_amount};
-          if (repeat_count == {3'd0, repeat_amount}) begin
-            if (lengths_pointer + {4'd0, repeat_amount} == total_codes) begin
-              state_next = STATE_FLUSH;
-            end else begin
-              state_next = STATE_LENGTHS;
-            end
-          end
-        end
-      end
-
-      STATE_FLUSH: begin
-        table_select_next = CODE_LITERAL;
-        limits_start      = 1'b1;
-        state_next        = STATE_LIMITS;
       end
 
       // literal/length codes
@@ -1089,21 +1313,14 @@ module pme_inflate
     ram_we    = 1'b0;
     ram_addr  = code_slot[8:1];
     ram_wdata = collector;
-    if ((state == STATE_LENGTHS || state == STATE_REPEAT || state == STATE_FLUSH) && collector_full) begin
+    if (list_write) begin
       ram_ce   = 1'b1;
       ram_we   = 1'b1;
-      ram_addr = LENGTH_WORD_BASE + {3'd0, collector_word};
-    end else if (state == STATE_FLUSH) begin
-      ram_ce   = collector_fill != 5'd0;
-      ram_we   = 1'b1;
-      ram_addr = LENGTH_WORD_BASE + {3'd0, collector_word};
+      ram_addr = LIST_WORD_BASE + {1'b0, list_words};
     end else if (decode_state) begin
       ram_ce = 1'b1;
-    end else if (state == STATE_SCATTER_FETCH) begin
+    end else if (scatter_write) begin
       ram_ce   = 1'b1;
-      ram_addr = LENGTH_WORD_BASE + {3'd0, scatter_index[8:4]};
-    end else if (state == STATE_SCATTER_RUN) begin
-      ram_ce   = scatter_write;
       ram_we   = 1'b1;
       ram_addr = scatter_slot[8:1];
       if (scatter_slot[0]) begin
@@ -1111,6 +1328,9 @@ module pme_inflate
       end else begin
         ram_wdata = {43'd0, scatter_entry};
       end
+    end else if (fetch_issue) begin
+      ram_ce   = 1'b1;
+      ram_addr = LIST_WORD_BASE + {1'b0, fetch_word};
     end
   end
 
@@ -1130,13 +1350,7 @@ module pme_inflate
       header_status_held <= STATUS_OK;
       stored_remaining  <= 16'd0;
       literal_codes     <= 9'd0;
-      total_codes       <= 9'd0;
       code_length_codes <= 5'd0;
-      code_length_index <= 5'd0;
-      limit_step        <= 4'd1;
-      scatter_index     <= 9'd0;
-      repeat_count      <= 8'd0;
-      repeat_value      <= 4'd0;
       copy_length       <= 9'd0;
       emitted           <= 32'd0;
       symbol_pending    <= 1'b0;
@@ -1152,13 +1366,7 @@ module pme_inflate
       end_status        <= end_status_next;
       stored_remaining  <= stored_remaining_next;
       literal_codes     <= literal_codes_next;
-      total_codes       <= total_codes_next;
       code_length_codes <= code_length_codes_next;
-      code_length_index <= code_length_index_next;
-      limit_step        <= limits_start ? 4'd1 : limit_step_next;
-      scatter_index     <= scatter_index_next;
-      repeat_count      <= repeat_count_next;
-      repeat_value      <= repeat_value_next;
       copy_length       <= copy_length_next;
       symbol_pending    <= read_issue;
       symbol_slot       <= code_slot;
@@ -1191,86 +1399,51 @@ module pme_inflate
   assign busy = (state != STATE_IDLE) | queue_valid[0];
 
   // ---------------------------------------------------------------------------
-  // Code-length code lengths and counts
+  // Code-length writer registers
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    for (int symbol = 0; symbol < 19; symbol++) begin
-      if (code_length_clear) begin
-        code_length_length[symbol] <= 3'd0;
-      end else if (code_length_write && code_length_order(code_length_index) == 5'(symbol)) begin
-        code_length_length[symbol] <= bit_window[2:0];
-      end
-    end
-  end
-
-  // select the counter once and add to it
-  always_comb begin
-    if (writer_enable) begin
-      count_symbol = writer_value;
-      count_amount = writer_amount;
-      count_to_b   = !writer_literal;
+    if (!rst_n) begin
+      lengths_pointer <= 9'd0;
+      lengths_left    <= 9'd0;
+      literal_left    <= 9'd0;
+      previous_length <= 4'd0;
+      op_valid        <= 1'b0;
+      literal_apply   <= 1'b0;
+      distance_apply  <= 1'b0;
     end else begin
-      count_symbol = {1'b0, bit_window[2:0]};
-      count_amount = 5'd1;
-      count_to_b   = 1'b0;
-    end
-  end
-
-  logic [8:0] count_sum;
-  logic       count_update;
-
-  assign count_update = count_increment || (writer_enable && writer_value != 4'd0);
-  always_comb begin
-    logic [8:0] count_old;
-    count_old = 9'd0;
-    for (int length = 1; length <= 15; length++) begin
-      if (count_symbol == 4'(length)) begin
-        count_old = count_to_b ? count_b[length] : count_a[length];
+      op_valid       <= length_write && run_value != 4'd0;
+      literal_apply  <= length_write && run_value != 4'd0 && run_in_literal;
+      distance_apply <= length_write && run_value != 4'd0 && run_in_distance;
+      if (limits_clear) begin
+        lengths_pointer <= 9'd0;
+        lengths_left    <= {4'd0, bit_window[4:0]} + {4'd0, bit_window[9:5]} + 9'd258;
+        literal_left    <= {4'd0, bit_window[4:0]} + 9'd257;
+        previous_length <= 4'd0;
+      end else if (length_write) begin
+        lengths_pointer <= lengths_pointer + {1'b0, run};
+        lengths_left    <= lengths_left - {1'b0, run};
+        literal_left    <= (literal_left > {1'b0, run}) ? literal_left - {1'b0, run} : 9'd0;
+        previous_length <= run_value;
       end
     end
-    count_sum = count_old + {4'd0, count_amount};
   end
 
   always_ff @(posedge clk) begin
-    for (int length = 1; length <= 15; length++) begin
-      if (counts_clear_a) begin
-        count_a[length] <= 9'd0;
-      end else if (count_update && !count_to_b && count_symbol == 4'(length)) begin
-        count_a[length] <= count_sum;
-      end
-      if (counts_clear_b) begin
-        count_b[length] <= 9'd0;
-      end else if (count_update && count_to_b && count_symbol == 4'(length)) begin
-        count_b[length] <= count_sum;
-      end
-    end
+    op_value    <= run_value;
+    op_symbol   <= lengths_pointer;
+    op_run      <= run[2:0];
+    op_literal  <= run_literal;
+    op_distance <= run[2:0] - run_literal;
   end
 
   // ---------------------------------------------------------------------------
-  // Limit units
+  // Limit sets
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (limits_start) begin
-      unit_a_total <= 17'd0;
-      unit_a_start <= 9'd0;
-      unit_a_over  <= 1'b0;
-      unit_b_total <= 17'd0;
-      unit_b_start <= 9'd0;
-      unit_b_over  <= 1'b0;
-    end else if (state == STATE_LIMITS) begin
-      unit_a_total <= unit_a_sum[16:0];
-      unit_a_start <= unit_a_start + unit_a_count + {8'd0, unit_a_count[0]};
-      unit_a_over  <= unit_a_over_next;
-      unit_b_total <= unit_b_sum[16:0];
-      unit_b_start <= unit_b_start + unit_b_count + {8'd0, unit_b_count[0]};
-      unit_b_over  <= unit_b_over_next;
-    end
-  end
-
-  // Each length has its own gated limit and base. Bits below a limit's
-  // length are forced to zero so that they fold away.
+  // Each length has its own gated limit, which sums its own and all shorter
+  // lengths as they arrive. Bits below a limit's length are forced to zero so
+  // that they fold away.
   for (genvar length = 1; length <= 15; length++) begin : g_limit_sets
     localparam logic [15:0] LIMIT_MASK = 16'hffff << (15 - length);
 
@@ -1278,9 +1451,20 @@ module pme_inflate
     logic distance_load;
     logic literal_clk;
     logic distance_clk;
+    logic [8:0] literal_first;
+    logic [8:0] distance_first;
 
-    assign literal_load  = fixed_load | (literal_set_load && limit_step == 4'(length));
-    assign distance_load = fixed_load | (distance_set_load && limit_step == 4'(length));
+    logic covered;
+
+    // add every run of this length or shorter
+    if (length == 15) begin : g_all
+      assign covered = 1'b1;
+    end else begin : g_shorter
+      assign covered = op_value <= 4'(length);
+    end
+
+    assign literal_load  = fixed_load | limits_clear | (literal_apply && covered);
+    assign distance_load = fixed_load | limits_clear | (distance_apply && covered);
 
     pme_clock_gate u_literal_gate (
       .clk         (clk),
@@ -1304,20 +1488,39 @@ module pme_inflate
     always_ff @(posedge literal_clk) begin
       if (fixed_load) begin
         literal_limit_q <= fixed_literal_limit(length) & LIMIT_MASK;
-        literal_base_q  <= fixed_literal_base(length);
+      end else if (limits_clear) begin
+        literal_limit_q <= 16'd0;
       end else begin
-        literal_limit_q <= unit_a_sum[15:0] & LIMIT_MASK;
-        literal_base_q  <= unit_a_base;
+        literal_limit_q <= (literal_limit_q + literal_step[15:0]) & LIMIT_MASK;
       end
     end
 
     always_ff @(posedge distance_clk) begin
       if (fixed_load) begin
         distance_limit_q <= (length < 5 ? 16'd0 : 16'd32768) & LIMIT_MASK;
-        distance_base_q  <= (length == 5) ? FIXED_DISTANCE_BASE : 9'd0;
+      end else if (limits_clear) begin
+        distance_limit_q <= 16'd0;
       end else begin
-        distance_limit_q <= unit_b_sum[15:0] & LIMIT_MASK;
-        distance_base_q  <= unit_b_base;
+        distance_limit_q <= (distance_limit_q + distance_step[15:0]) & LIMIT_MASK;
+      end
+    end
+
+    // take the first code from the shorter limit
+    if (length == 1) begin : g_first
+      assign literal_first  = 9'd0;
+      assign distance_first = 9'd0;
+    end else begin : g_next
+      assign literal_first  = 9'(literal_limit[length - 1] >> (15 - length));
+      assign distance_first = 9'(distance_limit[length - 1] >> (15 - length));
+    end
+
+    always_ff @(posedge clk) begin
+      if (fixed_load) begin
+        literal_base_q  <= fixed_literal_base(length);
+        distance_base_q <= (length == 5) ? FIXED_DISTANCE_BASE : 9'd0;
+      end else if (bases_load) begin
+        literal_base_q  <= literal_first - literal_start[length] - REGION_LITERAL;
+        distance_base_q <= distance_first - distance_start[length] - REGION_DISTANCE;
       end
     end
 
@@ -1325,93 +1528,6 @@ module pme_inflate
     assign literal_base[length]       = literal_base_q;
     assign distance_limit[length]     = distance_limit_q;
     assign distance_base_slot[length] = distance_base_q;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Scatter state
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    for (int length = 1; length <= 15; length++) begin
-      if (scatter_init) begin
-        if (length == 1) begin
-          code_next[length] <= 15'd0;
-        end else begin
-          code_next[length] <= 15'(limit[length - 1] >> (15 - length)) & 15'((1 << length) - 1);
-        end
-      end else if (state == STATE_SCATTER_RUN && scatter_length == 4'(length)) begin
-        code_next[length] <= (scatter_code + 15'd1) & 15'((1 << length) - 1);
-      end
-      if (scatter_hold && scatter_length == 4'(length)) begin
-        pending_symbol[length] <= scatter_symbol;
-      end
-    end
-  end
-
-  logic length_word_clk;
-
-  pme_clock_gate u_length_word_gate (
-    .clk         (clk),
-    .enable      (state == STATE_SCATTER_LOAD),
-    .test_enable (test_enable),
-    .gated_clk   (length_word_clk)
-  );
-
-  always_ff @(posedge length_word_clk) begin
-    length_word <= ram_rdata;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Code-length writer registers
-  // ---------------------------------------------------------------------------
-
-  logic       collector_clk;
-  logic [4:0] collector_end;
-
-  assign collector_end = collector_fill_base + writer_amount;
-
-  pme_clock_gate u_collector_gate (
-    .clk         (clk),
-    .enable      (writer_enable),
-    .test_enable (test_enable),
-    .gated_clk   (collector_clk)
-  );
-
-  always_ff @(posedge collector_clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (5'(i) >= collector_fill_base && 5'(i) < collector_end) begin
-        collector[4 * i +: 4] <= writer_value;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lengths_pointer <= 9'd0;
-      literal_room    <= 9'd0;
-      collector_fill  <= 5'd0;
-      collector_full  <= 1'b0;
-      collector_word  <= 5'd0;
-      previous_length <= 4'd0;
-    end else if (lengths_start) begin
-      lengths_pointer <= 9'd0;
-      literal_room    <= literal_codes;
-      collector_fill  <= 5'd0;
-      collector_full  <= 1'b0;
-      collector_word  <= 5'd0;
-      previous_length <= 4'd0;
-    end else if (writer_enable) begin
-      lengths_pointer <= lengths_pointer + {4'd0, writer_amount};
-      literal_room    <= writer_literal ? literal_room - {4'd0, writer_amount} : 9'd0;
-      collector_fill  <= collector_end;
-      collector_full  <= collector_end == 5'd16;
-      collector_word  <= collector_word + {4'd0, collector_full};
-      previous_length <= writer_value;
-    end else if (collector_full) begin
-      collector_fill <= 5'd0;
-      collector_full <= 1'b0;
-      collector_word <= collector_word + 5'd1;
-    end
   end
 
   // ---------------------------------------------------------------------------

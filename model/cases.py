@@ -9,10 +9,12 @@ from pathlib import Path
 
 from . import malformed
 from .automaton import Automaton
-from .codes import distance_symbol
-from .deflate import deflate, expand, gzip_member
-from .inflate import (BAD_KEEP, OK, STATUS_NAMES, TRUNCATED, body_bytes,
-                      inflate_beats)
+from .codes import (DISTANCE_BASE, END_OF_BLOCK, distance_symbol,
+                    limited_lengths)
+from .deflate import (BitWriter, deflate, dynamic_header, expand, gzip_member,
+                      run_length, write_stored, write_tokens)
+from .inflate import (BAD_KEEP, BAD_STORED, OK, STATUS_NAMES, TRUNCATED,
+                      body_bytes, inflate_beats)
 from .records import body_records
 from .scanner import Scanner, full_scan, skip_scan
 
@@ -220,6 +222,24 @@ def positions(tokens):
             spans.append((position, token[0], token[1]))
             position += token[0]
     return spans
+
+
+def skewed_lengths(symbols, size):
+    """Complete code lengths that grow by one a symbol, up to 15 bits."""
+    frequencies = [0] * size
+    weight, next_weight = 1, 1
+    for symbol in reversed(symbols):
+        frequencies[symbol] = weight
+        weight, next_weight = next_weight, weight + next_weight
+    return limited_lengths(frequencies, 15, complete=True)
+
+
+def dynamic_block(writer, tokens, litlen_lengths, distance_lengths, final):
+    """Write a dynamic block with the code lengths given."""
+    litlen_codes, distance_codes = dynamic_header(
+        writer, final, litlen_lengths, distance_lengths)
+    write_tokens(writer, tokens, litlen_codes, distance_codes)
+    writer.huffman(litlen_codes[END_OF_BLOCK])
 
 
 # workload
@@ -521,6 +541,46 @@ def case_formats():
              flow=0xFFFF)
     case.add("flow tag 0000", deflate([("fixed", lz77(data))]), data=data,
              flow=0x0000)
+
+    # sweep the code-length list size with distance codes of 1 to 15 bits
+    history = sample(300)
+    writer = BitWriter()
+    write_stored(writer, history, 0)
+    data = bytearray(history)
+    profiles = (list(range(16)), list(range(15, -1, -1)))
+    needed = {END_OF_BLOCK} | set(letters) | set(range(257, 265))
+    sizes = range(150, 212, 3)
+    for runs in sizes:
+        for order in profiles:
+            tokens = [(rng.randint(3, 10), rng.randint(
+                DISTANCE_BASE[symbol], DISTANCE_BASE[symbol + 1] - 1))
+                for symbol in order]
+            tokens += [rng.choice(letters) for _ in range(8)]
+            rng.shuffle(tokens)
+            distance_lengths = skewed_lengths(order, 16)
+
+            # draw literal codes until the header has that many runs
+            others = sorted(set(range(286)) - needed)
+            count = runs - 16
+            while True:
+                symbols = sorted(needed) + rng.sample(others,
+                                                      count - len(needed))
+                frequencies = [0] * 286
+                for symbol in symbols:
+                    frequencies[symbol] = 1 << rng.randint(0, 14)
+                litlen_lengths = limited_lengths(frequencies, 15)
+                sequence = run_length(litlen_lengths + distance_lengths)
+                found = sum(1 for symbol, _ in sequence if symbol <= 16) - \
+                    sequence.count((0, 0))
+                if found == runs:
+                    break
+                count += 1 if found < runs else -1
+            final = int(runs == sizes[-1] and order is profiles[-1])
+            dynamic_block(writer, tokens, litlen_lengths, distance_lengths,
+                          final)
+            data += expand(tokens, bytes(data))
+    case.add("dynamic headers of 150 to 210 runs, distance codes of 1 to 15 "
+             "bits", writer.getvalue(), data=bytes(data))
     return case
 
 
@@ -610,6 +670,29 @@ def case_window():
     member = gzip_member(deflate([("dynamic", tokens)]), data)
     case.add("258-byte copies at distances 32 to 160", member, True,
              data=data)
+
+    # copy sources whose one mark sweeps every bit of a bitmap read
+    # The mark is a pattern's last byte, and the copy repeats the pattern
+    # past its head, so a mark that the read misses loses that match.
+    chunk_size = 192
+    tokens = []
+    for bit in range(128):
+        here = 2 * chunk_size * bit
+        end = 32 + (bit - here - 32) % 128
+        pattern = (b"wxyz", b"vwxy", b"zyxw", b"yyzz")[bit % 4]
+        chunk = bytearray(text(rng, chunk_size, others, others, 1.0))
+        chunk[end - 3:end + 1] = pattern
+        tokens += list(chunk) + [(chunk_size, chunk_size)]
+    tokens += list(b"..yyzz..")
+    data = expand(tokens)
+    marks = full_scan(data, automaton, mark_depth).marks
+    for bit in range(128):
+        source = marks[2 * chunk_size * bit:(2 * bit + 1) * chunk_size]
+        assert source.count(1) == 1
+        assert (2 * chunk_size * bit + source.index(1)) % 128 == bit
+    case.add("one source mark at every bit of a bitmap read",
+             deflate([("dynamic", tokens[:20000]),
+                      ("dynamic", tokens[20000:])]), data=data)
     return case
 
 
@@ -724,6 +807,19 @@ def case_malformed():
     item = malformed.distance_too_far(prefix)
     bad(item._replace(name="bad distance, then a bad keep"),
         bad_keep=(len(item.stream) - 4, 0x0C))
+
+    # flip each NLEN bit of an empty final stored block
+    for bit in range(16):
+        writer = BitWriter()
+        write_stored(writer, prefix_data, 0)
+        write_stored(writer, b"", 1, nlen=0xFFFF ^ (1 << bit))
+        writer.data(malformed.JUNK)
+        stream = writer.getvalue()
+        name = f"empty stored block with NLEN bit {bit} wrong"
+        case.add(name, stream, status=BAD_STORED, length=len(prefix_data))
+        case.add(f"gzip {name}", gzip_member(stream, prefix_data), True,
+                 BAD_STORED, length=len(prefix_data))
+    good()
     return case
 
 

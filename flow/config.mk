@@ -18,11 +18,18 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Timing corners
+# The memories have one typical view, which both corners load.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 # The outline follows from the cell area, the macro area and the target
 # utilization. PME_CELL_AREA pins the cell area (um2, after scan and repair)
-# and is set once the outline is frozen; empty takes it from the netlist.
-export PME_CELL_AREA      ?=
+# is frozen at the first full pass (core 288.36 x 192.24 um); empty takes it
+# from the netlist.
+export PME_CELL_AREA      ?= 9327
 export PME_UTILIZATION    ?= 0.53
 export PME_ASPECT         ?= 1.5
 export PME_CORE_MARGIN    ?= 2.16
@@ -49,14 +56,31 @@ export PME_BUMP_LANDING   ?= 16
 
 # Placement and scan
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL     = $(FLOW_DIR)/place_repair.tcl
 export PME_SCAN_CHAINS    ?= 16
 export PLACE_DENSITY      ?= 0.55
 export GPL_TIMING_DRIVEN  ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
+# Clock tree
+# The tree step's own repair is skipped, so that its hook repairs against the
+# SDC read again after the tree (PME_CONSTRAINTS).
+export PRE_CTS_TCL         = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL        = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PME_CONSTRAINTS     = $(SDC_FILE)
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                             -max_skew 40 -max_sink_slew 55
+export HOLD_SLACK_MARGIN  ?= 15
+export SETUP_SLACK_MARGIN ?= 0
+
 # Routing
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # Reports
 export SKIP_REPORT_METRICS ?= 0

@@ -1,5 +1,8 @@
 # Core outline from area
 
+# Free the scan enable
+source $::env(FLOW_DIR)/scan_timing.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]

@@ -14,7 +14,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   OPENROAD_EXE=$(PNR_EXE)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-synth layout-floorplan layout-place layout-congestion layout-def layout-picture layout-check layout-sources
+.PHONY: layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout \
+  layout-congestion layout-def layout-picture layout-check layout-sources layout-paths layout-clock
 
 # Take the netlist into the flow
 layout-synth:
@@ -28,6 +29,26 @@ layout-floorplan: layout-synth
 layout-place: layout-floorplan
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) place
 
+# Clock tree, its repair and legal placement
+layout-cts: layout-place
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) cts
+
+# Global route, antenna repair and timing repair
+layout-grt: layout-cts
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) grt
+
+# Detailed route and fill cells
+layout-route: layout-grt
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) route
+
+# Fill, final report and the GDS merge
+layout-final: layout-route
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) finish
+
+# Every stage to GDS, and the DEF that sign-off reads
+layout: layout-final
+	$(MAKE) layout-def LAYOUT_STAGE=6_final
+
 # Estimate congestion by a global route of the placed layout
 layout-congestion:
 	PME_DB=$(LAYOUT_RESULTS)/3_place.odb PME_CONGESTION=$(LAYOUT_REPORTS)/3_congestion.rpt \
@@ -40,11 +61,14 @@ layout-def:
 	  PME_NETLIST=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).v \
 	  $(PNR_EXE) -exit $(dir $(LAYOUT_CONFIG))write_def.tcl
 
-# Draw the placed layout
+# Draw the placed layout, and a copy in 16 colors for the documents
+LAYOUT_PICTURE ?= $(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_small.png
 layout-picture: layout-def
 	QT_QPA_PLATFORM=offscreen PME_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def \
 	  PME_PICTURE=$(LAYOUT_REPORTS)/$(LAYOUT_STAGE).png \
 	  openroad -no_init -exit $(dir $(LAYOUT_CONFIG))picture.tcl
+	convert $(LAYOUT_REPORTS)/$(LAYOUT_STAGE).png -colors 16 $(LAYOUT_PICTURE)
+	@echo "layout-picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"
 
 # Hold the placed layout to the floorplan and scan targets
 layout-check: layout-def
@@ -54,3 +78,26 @@ layout-check: layout-def
 # Print the supply feed points for sign-off
 layout-sources:
 	cat $(LAYOUT_RESULTS)/power_sources.toml
+
+# Group the failing or near paths of a stage by unit
+SLACK_MAX ?= 0
+layout-paths:
+	rm -f $(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.*
+	$(LAYOUT_MAKE) vars > /dev/null
+	PME_VARS=$(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.tcl \
+	  PME_DB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb PME_SDC=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).sdc \
+	  PME_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_paths.rpt PME_SLACK_MAX=$(SLACK_MAX) \
+	  PME_SPEF=$(wildcard $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).spef) \
+	  $(PNR_EXE) -exit $(dir $(LAYOUT_CONFIG))unit_paths.tcl
+
+# Report clock insertion and skew of a stage at both corners
+layout-clock:
+	rm -f $(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.*
+	$(LAYOUT_MAKE) vars > /dev/null
+	for corner in slow fast; do \
+	  PME_VARS=$(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.tcl PME_CORNER=$$corner \
+	    PME_DB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb PME_SDC=$(SDC_FUNC) \
+	    PME_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_clock_$$corner.rpt \
+	    PME_SPEF=$(wildcard $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).spef) \
+	    $(PNR_EXE) -exit tests/clock_report.tcl || exit 1; \
+	done

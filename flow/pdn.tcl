@@ -20,14 +20,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
 # Upper straps in step with the bump array
-# Straps of one net repeat every 5 um on M9, so three of them lie under every
+# Straps of one net repeat every 5 um on M9, so three or four lie under every
 # 16 um landing whatever its net; the other net's straps are cut there later.
+# They are 1.5 um wide and 1.0 um apart, the spacing that wires as long as the
+# core need. A VDD strap ends flush with the right edge of every landing and
+# crosses its left edge, and the VSS straps keep 1.0 um clear of both edges,
+# because a narrower gap between a strap and a landing of its own net breaks
+# the spacing rule.
 set bump_first $::env(PME_BUMP_FIRST)
-set m9_width 1.6
-set m9_offset [expr {fmod($bump_first - 1.25 - $core_xlo + 50.0, 5.0)}]
+set landing_half [expr {$::env(PME_BUMP_LANDING) / 2.0}]
+set m9_offset [expr {fmod($bump_first + $landing_half - 0.75 - $core_xlo + 50.0, 5.0)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 \
   -offset [expr {fmod($bump_first - 2.5 - $core_ylo + 50.0, 10.0)}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 0.9 -pitch 5.0 \
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 \
   -offset $m9_offset -starts_with POWER
 
 # Vias between layers

@@ -100,7 +100,8 @@ proc port_net {block name} {
 
 # Place a new scan cell where its loads are
 # Placement's buffer removal would take the scan cells out again, so they are
-# marked do-not-touch.
+# marked do-not-touch. The nets of new cells carry an _out suffix, because a
+# net and a cell of one name clash in a Verilog netlist.
 proc place_at {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -110,7 +111,55 @@ proc place_at {inst x y} {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set scan_enable [port_net $block scan_en]
+set port_enable [port_net $block scan_en]
+
+# Put one root buffer at the scan_en port
+set root [odb::dbInst_create $block $trunk_master scan_en_root]
+set scan_enable [odb::dbNet_create $block scan_en_root_out]
+[$root findITerm A] connect $port_enable
+[$root findITerm Y] connect $scan_enable
+set gates {}
+foreach iterm [$port_enable getITerms] {
+  if {[$iterm getInst] ne $root} {
+    lappend gates [concat [list $iterm] [center [$iterm getInst]]]
+  }
+}
+
+# Feed the clock gates' test enables from leaves of their own
+set gate_trunk [odb::dbInst_create $block $trunk_master scan_en_trunk_gates]
+set gate_trunk_net [odb::dbNet_create $block scan_en_trunk_gates_out]
+[$gate_trunk findITerm A] connect $scan_enable
+[$gate_trunk findITerm Y] connect $gate_trunk_net
+set gates [lsort -integer -index 1 $gates]
+set sum_x 0
+set sum_y 0
+for {set start 0} {$start < [llength $gates]} {incr start $group_size} {
+  set leaf [odb::dbInst_create $block $leaf_master "scan_en_gate_leaf_$start"]
+  set leaf_net [odb::dbNet_create $block "scan_en_gate_leaf_${start}_out"]
+  [$leaf findITerm A] connect $gate_trunk_net
+  [$leaf findITerm Y] connect $leaf_net
+  set group [lrange $gates $start [expr {$start + $group_size - 1}]]
+  set group_x 0
+  set group_y 0
+  foreach gate $group {
+    lassign $gate iterm x y
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr group_x $x
+    incr group_y $y
+  }
+  set group_x [expr {$group_x / [llength $group]}]
+  set group_y [expr {$group_y / [llength $group]}]
+  place_at $leaf $group_x $group_y
+  incr sum_x $group_x
+  incr sum_y $group_y
+}
+set leaves [expr {([llength $gates] + $group_size - 1) / $group_size}]
+if {$leaves > 0} {
+  place_at $gate_trunk [expr {$sum_x / $leaves}] [expr {$sum_y / $leaves}]
+}
+set trunk_places [list [center $gate_trunk]]
+puts "Scan stitch: [llength $gates] clock gate enables on $leaves leaves"
 set chains [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set lockups 0
 
@@ -118,6 +167,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {($chain * $total) / $chain_count}]
   set last [expr {(($chain + 1) * $total) / $chain_count - 1}]
   set members [lrange $order $first $last]
+
+  # Keep the reset release stages off the chain ends
+  # The first release stage takes its data from a synchronizer that test mode
+  # bypasses, so a chain that ends there looks like an unsynchronized crossing.
+  set end [expr {[llength $members] - 1}]
+  for {set i $end} {$i > 0 && [regexp {rst_stage_n|reset_sync} [[lindex $members $i 0] getName]]} {incr i -1} {}
+  if {$i != $end} {
+    set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+  }
 
   # Stitch from scan_in through every flop
   set previous [port_net $block "scan_in\[$chain\]"]
@@ -169,7 +227,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Build the scan enable tree, a trunk buffer per chain and a leaf per group
   set trunk [odb::dbInst_create $block $trunk_master "scan_en_trunk_$chain"]
-  set trunk_net [odb::dbNet_create $block "scan_en_trunk_$chain"]
+  set trunk_net [odb::dbNet_create $block "scan_en_trunk_${chain}_out"]
   [$trunk findITerm A] connect $scan_enable
   [$trunk findITerm Y] connect $trunk_net
   set trunk_x 0
@@ -177,7 +235,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   for {set start 0} {$start < [llength $members]} {incr start $group_size} {
     set group [lrange $members $start [expr {$start + $group_size - 1}]]
     set leaf [odb::dbInst_create $block $leaf_master "scan_en_leaf_${chain}_$start"]
-    set leaf_net [odb::dbNet_create $block "scan_en_leaf_${chain}_$start"]
+    set leaf_net [odb::dbNet_create $block "scan_en_leaf_${chain}_${start}_out"]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net
     set sum_x 0
@@ -197,9 +255,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set leaves [expr {([llength $members] + $group_size - 1) / $group_size}]
   place_at $trunk [expr {$trunk_x / $leaves}] [expr {$trunk_y / $leaves}]
+  lappend trunk_places [center $trunk]
   puts "Scan stitch: chain $chain has [llength $members] flops, ends on [$previous_inst getName]"
 }
 close $chains
+
+# Put the root among its trunks
+set sum_x 0
+set sum_y 0
+foreach place $trunk_places {
+  incr sum_x [lindex $place 0]
+  incr sum_y [lindex $place 1]
+}
+place_at $root [expr {$sum_x / [llength $trunk_places]}] [expr {$sum_y / [llength $trunk_places]}]
 
 # Remove the tie cell that held scan_out low, now that nothing reads it
 foreach inst [$block getInsts] {

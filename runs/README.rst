@@ -1,11 +1,21 @@
 Layout runs
 ===========
 
-Each row is one run of the layout flow through placement, at the SS corner.
-The first runs used a placeholder netlist with the top level's ports, clocks,
-reset synchronizers and the ten macros under their final instance names, so
-their timing says nothing about the design. Slack is the setup figure after
-legal placement, and overflow comes from a global route of the placed layout.
+Each row is one run of the layout flow, at the SS corner for setup and the
+FF corner for hold. The first runs used a placeholder netlist with the top
+level's ports, clocks, reset synchronizers and the ten macros under their
+final instance names, so their timing says nothing about the design. Runs 1
+to 8 took the synthesized design of 46,454 cells, and the later runs the
+netlist synthesized again after a change to the decoder (52,448 cells, 11,735
+registers), whose outline grew to 288.36 x 192.24 um. The base runs are
+``make layout`` from an empty build folder, and sign-off read them.
+
+Slack is that of the last stage reached: with ideal clocks after placement,
+with the tree and global-route wires after global routing, and from the
+extracted layout after detailed routing. Hold is the worst hold slack at the
+fast corner, where the tree stands. Overflow counts gcell edges of the global
+route, and DRC the router's own violations. Area is that of the standard
+cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +70,133 @@ legal placement, and overflow comes from a global route of the placed layout.
      - not run
      - 27,607
      - `keepout_rails.rst`
+   * - run1
+     - synthesized
+     - placement
+     - -153.4
+     - -76,506
+     - not run
+     - not run
+     - not run
+     - 27,817
+     - `scan_enable_timing.rst`
+   * - run2
+     - synthesized
+     - global route
+     - +16.0
+     - 0
+     - +10.0
+     - 193 edges (M6 173)
+     - not run
+     - 28,580
+     - `west_band_congestion.rst`, `macro_clock_pins.rst`
+   * - run3
+     - synthesized
+     - global route
+     - +19.5
+     - 0
+     - +10.1
+     - 20 edges
+     - not run
+     - 28,370
+     - `west_band_congestion.rst`, `macro_clock_pins.rst`
+   * - run4
+     - synthesized
+     - detailed route
+     - +20.8 (global route)
+     - 0
+     - +10.1 (global route)
+     - 4 edges
+     - 257 (254 M9, 3 M4)
+     - 28,434
+     - `m9_strap_spacing.rst`
+   * - run5
+     - synthesized
+     - detailed route
+     - +23.9 (global route)
+     - 0
+     - +10.0 (global route)
+     - 6 edges
+     - 11 (M9)
+     - 28,357
+     - `m9_strap_spacing.rst`
+   * - run6
+     - synthesized
+     - global route
+     - +23.9
+     - 0
+     - +10.0
+     - 1 edge
+     - not run
+     - 28,357
+     - `west_band_congestion.rst`
+   * - run7
+     - synthesized
+     - GDS
+     - +28.9
+     - 0
+     - +0.9
+     - 1 edge
+     - 12 (M9)
+     - 28,357
+     - `m9_strap_spacing.rst`
+   * - run8
+     - synthesized
+     - GDS
+     - +28.9
+     - 0
+     - +1.0
+     - 1 edge
+     - 0
+     - 28,357
+     - `m9_strap_spacing.rst`
+   * - base1
+     - resynthesized (52,448 cells)
+     - GDS, sign-off
+     - +11.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 29,268
+     - `port_buffers.rst`
+   * - run9
+     - resynthesized
+     - GDS
+     - +12.9
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - not counted
+     - `port_buffers.rst`
+   * - run10
+     - resynthesized
+     - GDS
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 29,562
+     - `port_buffers.rst`
+   * - base2
+     - resynthesized
+     - GDS, sign-off
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 29,562
+     - `port_buffers.rst`
+   * - base3
+     - resynthesized
+     - GDS, sign-off
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 29,562
+     - `netlist_names.rst`

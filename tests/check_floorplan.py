@@ -23,6 +23,7 @@ MACRO_UNITS = [
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
 SYNC_STAGE = re.compile(r"^u_(core|cfg)_reset_sync[./]")
+RESET_STAGE = re.compile(r"^(u_(core|cfg)_reset_sync[./]|(core|cfg)_rst_stage_n)")
 failures = []
 
 
@@ -352,8 +353,8 @@ def main():
             last_domain, lockup_pending = flop_domain, False
             net = net_of.get((comp, "QN"))
         lengths.append(len(flops))
-        if flops and SYNC_STAGE.match(flops[-1]):
-            problems.append(f"chain {chain} ends on the synchronizer stage {flops[-1]}")
+        if flops and RESET_STAGE.match(flops[-1]):
+            problems.append(f"chain {chain} ends on the reset stage {flops[-1]}")
     report("chain count", len(lengths) == 16 and min(lengths) > 0, f"{len(lengths)} chains traced")
     spread = max(lengths) - min(lengths) if lengths else 0
     report("chain lengths", spread <= 1 and not problems,

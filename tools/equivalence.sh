@@ -44,6 +44,11 @@ if [ -d "$stages" ]; then
 fi
 
 # the gated configuration clock is proved as an enable of clk; scan is held off
+# Let an x of the reference take any value. The decoder reads its parity flags past the end
+# (SV-276 in ref.log), and under golden_x: free that x reaches registers, so no netlist can
+# match every value of it and the proof ends without an answer.
+# Search only for registers moved like gates, since synthesis keeps every register by name.
+# A fault then ends within a minute, with a trace where a port shows it, not at the budget.
 cat > "$out/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -52,13 +57,14 @@ verilog_design1_top: pme
 verilog_design2_top: pme
 liberty_files: [$(IFS=,; echo "${libs[*]}")]
 mode: replace
-golden_x: free
+search: moved
+golden_x: dont_care
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}
 hints: $hints
 threads: ${TOOL_THREADS:-4}
-budget_wall_s: 600
+budget_wall_s: 300
 report_json: report.json
 log_file: eqcheck.log
 EOF

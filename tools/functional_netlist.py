@@ -8,9 +8,14 @@ LOCKUP = re.compile(r"\bDLLx1_ASAP7_75t_(\w+)\s+(\\?scan_lockup_\S+)\s*\((.*?)\)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
+def net(name):
+    # end an escaped name with its space, or the closing parenthesis joins it
+    return name + " " if name.startswith("\\") else name
+
+
 def transparent(match):
     pins = dict(PIN.findall(match.group(3)))
-    return f"BUFx2_ASAP7_75t_{match.group(1)} {match.group(2)} (.A({pins['D']}), .Y({pins['Q']}));"
+    return f"BUFx2_ASAP7_75t_{match.group(1)} {match.group(2)} (.A({net(pins['D'])}), .Y({net(pins['Q'])}));"
 
 
 def main():

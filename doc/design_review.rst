@@ -155,8 +155,9 @@ the testbench run (``test=...``) or the layout run that covers each fix.
      - serious
      - M9 straps ran under bumps of the other net and under the sensor's bump,
        so fitted bumps would short the rails.
-     - Each landing is solid M9 of its own net, other straps are broken around
-       it, and no M9 grid metal crosses the sensor's landing.
+     - Each landing holds only its own net's M9 straps, the other net's
+       straps are broken 1 um clear of it, and no M9 grid metal crosses the
+       sensor's landing. A solid landing breaks M9's 2 um maximum width.
      - Floorplan check, sign-off ``lvs`` and ``ir``
    * - R2-4
      - serious

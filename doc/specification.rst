@@ -270,10 +270,14 @@ Floorplan
 
 The outline is a 3:2 rectangle, wider than tall, at 53% utilization.
 Utilization counts standard cells, taps and macros over the whole core, as
-sign-off does. The macros take 19,570 um\ :sup:`2` (six of 33.25 x 84 um and
-four of 16.72 x 42 um). The plan's estimate of 8,200 um\ :sup:`2` of cells
-after scan and repair gives a core of 52,400 um\ :sup:`2`, near 285 x 190 um.
-The outline is fixed from the first full pass at RTL freeze.
+sign-off does. The macros take 19,567 um\ :sup:`2` (six of 33.25 x 84 um and
+four of 16.72 x 42 um). The first full pass synthesized 7,624 um\ :sup:`2` of
+cells with 11,731 flip-flops. Scan adds 855 um\ :sup:`2` and repair is allowed
+10%, which gives 9,327 um\ :sup:`2` of cells. With the taps, the core must be
+55,430 um\ :sup:`2`. Rounded to whole M4 tracks and rows at 3:2, it is
+288.36 x 192.24 um, and the die is 292.68 x 196.56 um with a 2.16 um margin.
+The outline was fixed from this pass at RTL freeze, and the routed layout
+reaches 53.3%.
 
 Every macro pin lies on the macro's left edge on M4 (read data at the bottom,
 write data in the middle, address and controls at the top), so each macro is
@@ -286,8 +290,8 @@ turned to face its logic with that edge.
    * - Region (x, um)
      - Contents
    * - West band, 0 to 50
-     - Pins, input aligner, decoder with the Huffman macro, configuration
-       slave
+     - Pins, input aligner, decoder with the Huffman macro at the bottom of
+       the band against window bank 0, configuration slave
    * - Window block, 50 to 162
      - Banks 0 and 1 stacked and mirrored (pins east), a 45 um copy-engine
        channel with the window multiplexers and the fetch buffer, banks 2 and
@@ -302,8 +306,11 @@ turned to face its logic with that edge.
      - 40 x 40 um keep-out for the thermal sensor
 
 The window block is 33.25 + 45 + 33.25 = 111.5 um wide, and two stacked banks
-are 168 um tall, which leaves 22 um of the core's height for the rows that
-join the halves. The keep-out is a placement blockage and a routing blockage
+are 168 um tall, which leaves 24 um of the core's height for the rows that
+join the halves. The Huffman macro sat at the top of the west band at first,
+where the global route overflowed between the west band's logic and the
+window block. At the bottom of the band, against bank 0, the route has no
+overflow. The keep-out is a placement blockage and a routing blockage
 on M1 to M7. Stream input, AXI4-Lite, clock and resets are on the west edge on
 M4, the match output on the east edge on M4, and scan, test and BIST ports on
 the south edge on M5.
@@ -313,8 +320,9 @@ Power grid
 
 VDD and VSS bumps sit in one 50 um array, alternating as a checkerboard, with
 the first bump (VDD) 25 um from the die's lower-left corner in both axes. Each
-bump lands on a 16 x 16 um area of M9, which is drawn as solid metal of its own
-net. Straps of the other net are broken around it. The bump over the keep-out
+bump lands on a 16 x 16 um area of M9 that holds only the straps of its own
+net. Straps of the other net are broken 1 um clear of it. The landing is not
+drawn as solid metal, because M9 may be at most 2 um wide. The bump over the keep-out
 feeds the thermal sensor, and no grid metal on M9 crosses its landing.
 
 The grid is M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps,
@@ -347,6 +355,13 @@ clear, or from ``mbist_start`` in test mode. ``s_axis_tready`` stays low
 during the test. The tables' valid bit lives in the configuration domain, is
 cleared when a test starts, is left alone by a core reset, and blocks
 ``CTRL.ENABLE`` until the tables are loaded again.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f875055``, after the first full pass from
+synthesis to a routed GDS. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Sign-off names
 --------------

@@ -116,12 +116,10 @@ foreach net {VDD VSS} {
   }
 }
 
-# Draw each landing as solid M9 of its own net
-foreach landing $landings {
-  lassign $landing net x y
-  set swire [lindex [[$block findNet $net] getSWires] 0]
-  odb::dbSBox_create $swire $m9 {*}[landing_box $x $y $half 0] STRIPE
-}
+# Leave each landing as its own net's straps
+# M9 may be at most 2 um wide, so a solid 16 um landing breaks the rules. The
+# bump lands on the three or four straps of its net that cross the landing,
+# with no metal of the other net within a micron of it.
 
 # Keep routing off the sensor's landing
 if {$sensor ne {}} {

@@ -26,9 +26,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The outline follows from the cell area, the macro area and the target
-# utilization. PME_CELL_AREA pins the cell area (um2, after scan and repair)
-# is frozen at the first full pass (core 288.36 x 192.24 um); empty takes it
-# from the netlist.
+# utilization. PME_CELL_AREA pins the cell area (um2, after scan and repair).
+# It was frozen at the first full pass (core 288.36 x 192.24 um). Left empty,
+# the area is taken from the netlist.
 export PME_CELL_AREA      ?= 9327
 export PME_UTILIZATION    ?= 0.53
 export PME_ASPECT         ?= 1.5

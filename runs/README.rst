@@ -200,3 +200,30 @@ cells and macros.
      - 0
      - 29,562
      - `netlist_names.rst`
+
+Sign-off runs
+-------------
+
+``runs/signoff.csv`` is written by ``signoff run signoff/pme.toml --record``
+and holds the main figures of the last whole run, which later runs are held to
+within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Drop (VDD, VSS)
+     - DRC
+     - Record
+   * - full1
+     - base3
+     - FAIL, drc only
+     - +27.6
+     - +6.1
+     - 0.83%, 0.78%
+     - 12 markers of M9.W.5
+     - `signoff_full1.rst`

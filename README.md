@@ -9,41 +9,70 @@ for each match (pattern ID, byte offset, flow tag) on a second 64-bit
 AXI4-Stream. Tables load over AXI4-Lite. The block `pme` is delivered flat in
 ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 
-The layout picture is added once the design has been placed on its floorplan.
+![Placed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: not signed off.** The RTL, the testbench and the reference model are
-complete. The layout flow is being taken through placement and routing on the
-real netlist. What is open is listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit `f875055`. The first
+whole sign-off run passed every group but the design rule check, which found
+the solid M9 bump landings wider than M9's 2 um limit. The grid script now
+leaves each landing as its own net's straps, and the layout is being rebuilt
+and judged again. Open items are in `signoff/pending` and under "Open" below.
 
 ## Targets and results
 
-Figures are from commit `453e690`, sign-off run `--only lock,design,bench`
-(`build/signoff/bench1`), and from synthesis of the same RTL.
+Figures are from sign-off run `full1` (`signoff run signoff/pme.toml`), on the
+layout built by the scripts of commit `968edb4` from the RTL and testbench of
+commit `a7d5325`. `runs/signoff.csv` holds that run's figures and
+`runs/signoff_full1.rst` its record. Figures that touch the memories rest on
+their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Scan rate on the peak workload (`bench_scan_rate_pct`) | at least 99% | 98.21% | open |
+| Scan rate on the peak workload (`bench_scan_rate_pct`) | at least 99% | 99.39% | met |
 | Longest unmarked copy (`bench_max_unmarked_copy_cycles`) | at most 70 cycles | 45 | met |
-| Cells (synthesized netlist) | at most 100,000 (planned 50,000) | 46,454 | met |
-| Testbench runs | 12 pass | 12 pass | met |
+| Cells (synthesized netlist) | at most 100,000 (planned 50,000) | 52,438 | met |
+| Setup at SS, 0.909 ns, func and shift | no violation | +27.6 ps | met |
+| Hold at FF, func and shift | no violation | +6.1 ps | met |
+| Static IR drop at the workload's power | 2.4% per rail | 0.83% VDD, 0.78% VSS | met |
+| Power on the peak workload, macros at the specification's figure | | 62.2 mW | recorded |
+| Utilization, as sign-off counts it | 53% | 53.3% | met |
+| Outline | 3:2 | core 288.36 x 192.24 um, die 292.68 x 196.56 um | met |
+| SLVT share | at most 32% of cells | 0.8% after synthesis | met |
+| Testbench runs on RTL and on both netlists | all pass | 12 of 12 | met |
 | Line and branch coverage | 90% | passed | met |
-| Mutants | 26 of 30, 14 of 20 | not judged | open |
-| Setup at SS, 0.909 ns | no violation | not yet routed | open |
-| Hold at FF | no violation | not yet routed | open |
-| Static IR drop | 2.4% at the workload's power | not yet run | open |
-| SLVT share | at most 32% of cells | 1.0% after synthesis | met at synthesis |
-| Utilization | 53% | not yet placed | open |
-| DRC, LVS | clean | not yet run | open |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20 | met |
+| Equivalence, RTL check, crossings, structure | pass | pass | met |
+| Routing, LVS, grid, macros, electrical | pass | pass | met |
+| DRC | no class beyond a stock block's | 12 markers of M9.W.5 at the bump landings | open, fix in the layout |
+
+The worst VDD drop lies at the pattern ID macro, next to the keep-out whose
+bump feeds the thermal sensor. The clock tree has 26.6 ps of skew and 426 ps of
+insertion delay at SS.
+
+## Open
+
+- The design rule fault above: the fixed grid script is being rebuilt and run
+  through sign-off again.
+- The decoder reads its code-length parity arrays (`pme_inflate`) at index 0,
+  which lies outside their declared range, so the RTL holds an unknown there.
+  Sign-off's RTL and equivalence checks pass, and the project's own equivalence
+  job lets that unknown take synthesis's value, which is a weaker claim than
+  before. The fix is an RTL change after freeze.
+- The project's equivalence job answers a single-gate fault deep in the decoder
+  with no verdict (which fails) rather than with a counterexample.
+- Four control mutants survive, listed in `runs/signoff_full1.rst`.
+- The layout stages rerun by file date inside the flow, not by content.
+- Scan shift and BIST fault simulations run at zero delay.
 
 ## Documents
 
 - `doc/specification.rst`: units, memories, clocks, floorplan, power grid, test
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
+- `doc/handoff.rst`: the hand-off views
 - `doc/design_review.rst`: review findings and the runs that cover them
-- `tb/README.rst`: the testbench runs
-- `tests/cases/README.rst`: the generated test cases
-- `runs/README.rst`: layout runs
+- `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
+  own checks and test cases
+- `runs/README.rst`: layout and sign-off runs
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -51,8 +80,7 @@ Figures are from commit `453e690`, sign-off run `--only lock,design,bench`
 Every step runs from the repository root through make. It needs the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, the tools listed in
 `tools/README.rst`, and the installed `signoff` command, which is the project's
-sign-off and judges every result. A stage runs again when the content of its
-inputs changes, not their dates.
+sign-off and judges every result.
 
 | Command | What it does |
 |---|---|
@@ -63,7 +91,11 @@ inputs changes, not their dates.
 | `make synth` | Synthesizes the netlist at SS and prints cells per unit |
 | `make equiv` | Proves the netlist equal to the RTL |
 | `make xcheck` | Four-state check that no control output is unknown after reset |
+| `make bist-fault`, `make scan-shift` | Memory test against injected faults, and a shift through every scan chain |
+| `make layout` | Floorplan to GDS, and the DEF that sign-off reads |
+| `make layout-check` | Holds the layout to the floorplan and scan targets |
 | `make early` | Sign-off's early constraint checks |
+| `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC |
 | `make ci` | Everything CI runs (the test command) |
 | `make signoff` | Rebuilds the layout to GDS and runs the whole sign-off |
 

@@ -200,6 +200,16 @@ cells and macros.
      - 0
      - 29,562
      - `netlist_names.rst`
+   * - base4
+     - resynthesized
+     - GDS, sign-off
+     - +21.1
+     - 0
+     - +6.1 (sign-off)
+     - 1 edge
+     - 0
+     - 29,562
+     - `signoff_full1.rst` (M9 landings as straps)
 
 Sign-off runs
 -------------
@@ -227,3 +237,11 @@ within 2%.
      - 0.83%, 0.78%
      - 12 markers of M9.W.5
      - `signoff_full1.rst`
+   * - full2
+     - base4
+     - FAIL, only the stale open row of drc
+     - +27.4
+     - +6.1
+     - 0.83%, 0.78%
+     - 0
+     - `signoff_full2.rst`

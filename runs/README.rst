@@ -245,3 +245,11 @@ within 2%.
      - 0.83%, 0.78%
      - 0
      - `signoff_full2.rst`
+   * - full3
+     - base4
+     - PASS
+     - +27.4
+     - +6.1
+     - 0.83%, 0.78%
+     - 0
+     - `signoff_full2.rst`

@@ -47,3 +47,9 @@ check is a sample, not a full-die check. A run with another ``--seed`` draws
 other windows. The scan shift simulation and the BIST fault simulation also
 passed on this layout's final netlist (16 chains of 733 and 734 flip-flops,
 and 23 fault tests).
+
+The third whole run (``full3``) on the same layout and sources, with the open
+row removed, ended in ``SIGNOFF PASS pme: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` after 40 minutes, with the same
+figures as ``full2``.
+

@@ -11,27 +11,28 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 
 ![Placed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit `f875055`. The first
-whole sign-off run passed every group but the design rule check, which found
-the solid M9 bump landings wider than M9's 2 um limit. The grid script now
-leaves each landing as its own net's straps, and the layout is being rebuilt
-and judged again. Open items are in `signoff/pending` and under "Open" below.
+**Status: signed off.** The whole sign-off run `full3` gives SIGNOFF PASS at
+this level (28 checks passed, six not applicable), and the project's own
+checks pass. The RTL is frozen at commit `f875055`, and the outline at a core
+of 288.36 x 192.24 um. Open items are listed under "Open"
+below; `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from sign-off run `full1` (`signoff run signoff/pme.toml`), on the
-layout built by the scripts of commit `968edb4` from the RTL and testbench of
-commit `a7d5325`. `runs/signoff.csv` holds that run's figures and
-`runs/signoff_full1.rst` its record. Figures that touch the memories rest on
-their typical-only timing view and are estimates.
+Figures are from the whole sign-off run `full3` (`signoff run
+signoff/pme.toml`, 40 minutes on eight cores) on the layout built by the
+scripts of commit `2613ad1` from the RTL and testbench of commit `a7d5325`.
+`runs/signoff.csv` holds its figures, and `runs/signoff_full1.rst` and
+`runs/signoff_full2.rst` record the two runs before it. Figures that touch the
+memories rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Scan rate on the peak workload (`bench_scan_rate_pct`) | at least 99% | 99.39% | met |
 | Longest unmarked copy (`bench_max_unmarked_copy_cycles`) | at most 70 cycles | 45 | met |
 | Cells (synthesized netlist) | at most 100,000 (planned 50,000) | 52,438 | met |
-| Setup at SS, 0.909 ns, func and shift | no violation | +27.6 ps | met |
-| Hold at FF, func and shift | no violation | +6.1 ps | met |
+| Setup at SS, 0.909 ns, func and shift | no violation | +27.4 ps | met |
+| Hold at SS and FF, func and shift | no violation | +6.1 ps | met |
 | Static IR drop at the workload's power | 2.4% per rail | 0.83% VDD, 0.78% VSS | met |
 | Power on the peak workload, macros at the specification's figure | | 62.2 mW | recorded |
 | Utilization, as sign-off counts it | 53% | 53.3% | met |
@@ -41,22 +42,24 @@ their typical-only timing view and are estimates.
 | Line and branch coverage | 90% | passed | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20 | met |
 | Equivalence, RTL check, crossings, structure | pass | pass | met |
-| Routing, LVS, grid, macros, electrical | pass | pass | met |
-| DRC | no class beyond a stock block's | 12 markers of M9.W.5 at the bump landings | open, fix in the layout |
+| Routing, LVS, grid, macros, electrical, DRC | pass | pass | met |
+| Scan shift through all 16 chains, final netlist | pass | 733 and 734 flops a chain | met |
+| BIST against injected faults, RTL and netlists | each macro flagged | 23 of 23 tests | met |
+| CI (`make ci`) | about 20 minutes | 10.5 minutes, pass | met |
 
 The worst VDD drop lies at the pattern ID macro, next to the keep-out whose
-bump feeds the thermal sensor. The clock tree has 26.6 ps of skew and 426 ps of
-insertion delay at SS.
+bump feeds the thermal sensor, and the worst VSS rise at the odd bitmap macro.
+The clock tree has about 27 ps of skew and 426 ps of insertion delay at SS.
 
 ## Open
 
-- The design rule fault above: the fixed grid script is being rebuilt and run
-  through sign-off again.
+- The design rule check samples 120 of the die's 600 windows in each run, as
+  the installed deck does, so DRC is a sample and not a full-die result.
 - The decoder reads its code-length parity arrays (`pme_inflate`) at index 0,
   which lies outside their declared range, so the RTL holds an unknown there.
-  Sign-off's RTL and equivalence checks pass, and the project's own equivalence
-  job lets that unknown take synthesis's value, which is a weaker claim than
-  before. The fix is an RTL change after freeze.
+  Sign-off's RTL and equivalence checks pass, and the project's own
+  equivalence job lets that unknown take synthesis's value, which is a weaker
+  claim. The fix is an RTL change after freeze.
 - The project's equivalence job answers a single-gate fault deep in the decoder
   with no verdict (which fails) rather than with a counterexample.
 - Four control mutants survive, listed in `runs/signoff_full1.rst`.

@@ -620,8 +620,19 @@ module pme_inflate
     end
   endfunction
 
-  assign literal_start_step  = rounded_step(op_literal, literal_parity[op_value]);
-  assign distance_start_step = rounded_step(op_distance, distance_parity[op_value]);
+  // Length 0 has no region, so its parity reads as 0 and every index is in range.
+  logic [15:0]  literal_parity_view;
+  logic [15:0]  distance_parity_view;
+
+  assign literal_parity_view  = {literal_parity, 1'b0};
+  assign distance_parity_view = {distance_parity, 1'b0};
+
+  assign literal_start_step  = rounded_step(op_literal, literal_parity_view[op_value]);
+  assign distance_start_step = rounded_step(op_distance, distance_parity_view[op_value]);
+
+  // A run of length 0 is never applied, so the value read at index 0 is never used.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (literal_apply || distance_apply) |-> op_value != 4'd0);
 
   always_ff @(posedge clk) begin
     for (int length = 1; length <= 15; length++) begin

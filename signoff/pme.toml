@@ -1,10 +1,14 @@
 include = "signoff/pme.limits.toml"
 design = "design.json"
 
+# layout variant that sign-off reads; experiments give another with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/pme.v"
-def = "build/layout/results/asap7/pme/base/6_final.def"
-gds = "build/layout/results/asap7/pme/base/6_final.gds"
+def = "build/layout/results/asap7/pme/$variant/6_final.def"
+gds = "build/layout/results/asap7/pme/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -174,3 +174,70 @@ the testbench run (``test=...``) or the layout run that covers each fix.
      - The slave ends such an access at once with SLVERR, and the row must be
        written again.
      - ``test=cfg_reset``
+
+Review of the decoder's table build
+-----------------------------------
+
+The dynamic table build was rewritten after the plan's review, to build the
+tables in about 170 cycles instead of 560. It was reviewed in the same way,
+from the specification, the interface specification and ``pme_inflate``
+alone. The reviewer worked the header at its largest (286 literal and length
+codes with 32 distance codes), a single distance code, an empty distance set,
+code 16 across the literal to distance boundary, codes 17 and 18 at their
+longest, code length 15, over-subscribed and incomplete sets, a header that
+ends at a 64-bit word, an output stall during a build and a core reset at
+every cycle of a build. Each case was simulated on a unit testbench of the
+decoder (304 directed cases, 6,200 random headers, and 1,024 reset points).
+The findings are listed below. D-3 to D-5 were not shown as faults and are
+listed with what decides them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D-1
+     - serious
+     - A dynamic block of literals alone that declares no distance code
+       (HDIST = 0 with a length of 0, or every distance length 0) ended the
+       body with BAD_CODE and no output. RFC 1951 allows this form, and zlib
+       inflates it, although its own encoder never writes it.
+     - The set check accepts an empty distance set. A length code in such a
+       block finds no distance code and ends the body with BAD_CODE. The
+       reference model had the same fault and was fixed with it.
+     - ``test=malformed`` (no distance code with HDIST of 1 and 30, and a
+       length code after 32 distance lengths of 0)
+   * - D-2
+     - minor
+     - An over-subscribed or incomplete literal/length set followed by a cut
+       inside the distance lengths reported TRUNCATED, although the set was
+       bad before the cut and the first error in stream order is reported.
+       No output differs.
+     - None in the RTL. The interface specification now states that both
+       sets are checked once all lengths have been read, as zlib does.
+     - Interface specification, error status
+   * - D-3
+     - not shown
+     - With a single distance code and a body cut where its code starts, a 1
+       in the bits past the valid count would give BAD_CODE instead of
+       TRUNCATED, because the invalid code is tested first.
+     - None needed. The input aligner masks disabled lanes and shifts in
+       zeros, so the bits past the valid count read 0, which gives TRUNCATED.
+     - ``pme_input_aligner`` bit buffer, read for this purpose
+   * - D-4
+     - not shown
+     - A header that ends exactly at a 64-bit word passed with a model of the
+       aligner, not with the aligner itself.
+     - None.
+     - Not tested at the top level
+   * - D-5
+     - not shown
+     - A literal/length set with no end-of-block code is accepted. The block
+       can never end, so the body ends TRUNCATED at ``tlast``. Neither RFC
+       1951 nor the specification forbids the set.
+     - None.
+     - Not tested

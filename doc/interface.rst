@@ -191,10 +191,13 @@ records of one body are all sent before any of the next.
      - A stored block whose NLEN is not the complement of LEN.
    * - 4
      - BAD_CODE
-     - A code-length set that is over-subscribed or incomplete (a single
-       distance code is allowed), a repeat code with no previous length, more
-       lengths than HLIT + HDIST, a literal/length symbol of 286 or 287, a
-       distance symbol of 30 or 31, or a code that is not in the table.
+     - A code-length set that is over-subscribed or incomplete (a distance
+       set of one code of one bit, or of no code at all, is allowed), a
+       repeat code with no previous length, more lengths than HLIT + HDIST,
+       a literal/length symbol of 286 or 287, a distance symbol of 30 or 31,
+       or a code that is not in the table. A block that declares no distance
+       code holds literals only, and a length code in it ends the body with
+       this status.
    * - 5
      - BAD_DISTANCE
      - A distance larger than the number of bytes inflated so far.
@@ -212,7 +215,10 @@ On an error the decoder stops at the faulty element, drops the rest of the
 body up to ``tlast``, and the end-of-body record carries the status and the
 number of bytes inflated before the error. Those bytes are scanned and their
 matches reported. When several errors apply, the first in stream order is
-reported.
+reported. The two code sets of a dynamic header are checked once all HLIT +
+HDIST lengths have been read, as zlib does, so a body that ends inside the
+lengths reports TRUNCATED even where the lengths read so far already
+over-subscribe the literal/length set.
 
 Matching
 --------

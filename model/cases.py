@@ -819,6 +819,12 @@ def case_malformed():
         case.add(name, stream, status=BAD_STORED, length=len(prefix_data))
         case.add(f"gzip {name}", gzip_member(stream, prefix_data), True,
                  BAD_STORED, length=len(prefix_data))
+
+    # declare no distance code, then use one
+    for hdist in (1, 30):
+        item = malformed.no_distance_codes(literal_prefix, hdist)
+        case.add(item.name, item.stream, data=bytes(literal_prefix))
+    bad(malformed.copy_without_distance_codes(literal_prefix))
     good()
     return case
 

@@ -74,9 +74,11 @@ def check_lengths(lengths, single_allowed=False):
         if left < 0:
             raise StreamError(BAD_CODE)
 
-    # One distance code of one bit is accepted, as zlib does.
-    if left > 0 and not (single_allowed and counts[1] == 1
-                         and sum(counts[1:]) == 1):
+    # A distance set may hold one code of one bit, or no code at all for a
+    # block of literals (RFC 1951, section 3.2.7).
+    used = sum(counts[1:])
+    if left > 0 and not (single_allowed and (used == 0 or (counts[1] == 1
+                                                           and used == 1))):
         raise StreamError(BAD_CODE)
 
 

@@ -9,7 +9,7 @@ from .deflate import (BitWriter, deflate, dynamic_header, dynamic_lengths,
                       run_length, write_dynamic, write_fixed, write_stored,
                       write_tokens)
 from .inflate import (BAD_BLOCK, BAD_CODE, BAD_DISTANCE, BAD_HEADER,
-                      BAD_STORED, BAD_TRAILER, TRUNCATED)
+                      BAD_STORED, BAD_TRAILER, OK, TRUNCATED)
 
 # Expected length None means that the reference inflate decides it.
 Malformed = namedtuple("Malformed", "name stream gzip status length")
@@ -183,6 +183,33 @@ def missing_distance_code(prefix):
     writer.data(JUNK)
     return Malformed("distance code not in the table", writer.getvalue(),
                      False, BAD_CODE, len(prefix))
+
+
+def no_distance_codes(prefix, hdist):
+    """Literals only, with every distance length 0."""
+    writer = BitWriter()
+    litlen, _ = dynamic_lengths(list(prefix))
+    litlen_codes, _ = dynamic_header(writer, 1, litlen, [0] * hdist)
+    write_tokens(writer, prefix, litlen_codes, None)
+    writer.huffman(litlen_codes[256])
+    return Malformed(f"no distance code, HDIST {hdist}", writer.getvalue(),
+                     False, OK, len(prefix))
+
+
+def copy_without_distance_codes(prefix):
+    """Every distance length 0, then a length code."""
+    if any(not isinstance(t, int) for t in prefix):
+        raise ValueError("prefix must be literals only")
+    writer = BitWriter()
+    litlen, _ = dynamic_lengths(list(prefix) + [(3, 1)])
+    litlen_codes, _ = dynamic_header(writer, 1, litlen, [0] * 32)
+    write_tokens(writer, prefix, litlen_codes, None)
+    writer.huffman(litlen_codes[length_symbol(3)[0]])
+    writer.bits(0, 1)
+    writer.align()
+    writer.data(JUNK)
+    return Malformed("length code with no distance code declared",
+                     writer.getvalue(), False, BAD_CODE, len(prefix))
 
 
 def distance_too_far(prefix, kind="fixed"):

@@ -605,6 +605,7 @@ module pme_inflate
   logic         literal_complete;
   logic         distance_complete;
   logic         distance_single;
+  logic         distance_empty;
 
   assign literal_step   = 17'(op_literal) << (4'd15 - op_value);
   assign distance_step  = 17'(op_distance) << (4'd15 - op_value);
@@ -681,6 +682,9 @@ module pme_inflate
   assign literal_complete  = !literal_over && literal_limit[15] == 16'h8000;
   assign distance_complete = !distance_over && distance_limit[15] == 16'h8000;
   assign distance_single   = !distance_over && distance_limit[15] == 16'h4000 && distance_limit[1] == 16'h4000;
+
+  // A block of literals alone may declare no distance code at all.
+  assign distance_empty    = !distance_over && distance_limit[15] == 16'h0000;
 
   // ---------------------------------------------------------------------------
   // List of nonzero runs, four to a table word
@@ -1176,7 +1180,7 @@ module pme_inflate
 
       // check both codes and take their slot bases
       STATE_LIMITS: begin
-        if (!literal_complete || !(distance_complete || distance_single)) begin
+        if (!literal_complete || !(distance_complete || distance_single || distance_empty)) begin
           end_status_next = STATUS_BAD_CODE;
           state_next      = STATE_END;
         end else begin

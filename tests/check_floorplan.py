@@ -2,10 +2,11 @@
 """Floorplan and scan check"""
 
 import argparse
+import functools
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 MACRO_ORIENT = {
     "window0": "FN", "window1": "FN", "window2": "N", "window3": "N",
@@ -21,7 +22,9 @@ MACRO_UNITS = [
     ("huffman", "u_inflate", "fakeram_256x64", 1),
 ]
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
-PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
+TOKEN = re.compile(r"[()]|[^\s()]+")
+WIRING_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SYNC_STAGE = re.compile(r"^u_(core|cfg)_reset_sync[./]")
 RESET_STAGE = re.compile(r"^(u_(core|cfg)_reset_sync[./]|(core|cfg)_rst_stage_n)")
 failures = []
@@ -43,24 +46,44 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    sizes, directions = {}, defaultdict(dict)
+    """Return sizes, pin directions and classes of the cells, vias and default wire widths."""
+    sizes, directions, classes = {}, defaultdict(dict), {}
+    vias, widths = {}, {}
     for path in paths:
-        macro = pin = None
+        macro = pin = via = layer = None
         for line in open(path):
-            words = line.split()
+            words = line.split("#")[0].replace(";", " ").split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
+            elif words[0] == "CLASS" and macro:
+                classes[macro] = " ".join(words[1:])
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and macro:
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin:
                 directions[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = None
-    return sizes, directions
+            elif words[0] == "VIA" and len(words) > 1 and not macro:
+                via, layer = words[1], None
+                vias[via] = []
+            elif words[0] == "LAYER" and len(words) > 1:
+                layer = words[1]
+            elif words[0] == "RECT" and via and layer:
+                vias[via].append((layer, tuple(float(w) for w in words[1:5])))
+            elif words[0] == "WIDTH" and len(words) == 2 and layer and not via and not macro:
+                widths.setdefault(layer, float(words[1]))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == macro:
+                    macro = pin = None
+                elif words[1] == via:
+                    via = layer = None
+                elif words[1] == pin:
+                    pin = None
+                elif words[1] == layer:
+                    layer = None
+    return sizes, directions, classes, vias, widths
 
 
 def statements(text, section):
@@ -70,14 +93,225 @@ def statements(text, section):
     return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
 
 
-def read_def(path):
+@functools.lru_cache(maxsize=None)
+def level(layer):
+    """Place a metal or cut layer in the stack, cuts halfway between their metals."""
+    match = re.fullmatch(r"([MV])(\d+)", layer)
+    if not match:
+        return None
+    return int(match.group(2)) + (0.5 if match.group(1) == "V" else 0.0)
+
+
+def generated_via(words):
+    """Return the shapes of a DEF via made from a via rule."""
+    options, index = {}, 0
+    while index < len(words):
+        if words[index] == "+":
+            key = words[index + 1]
+            count = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4,
+                     "ROWCOL": 2, "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}.get(key, 0)
+            options[key] = words[index + 2:index + 2 + count]
+            index += 2 + count
+        else:
+            index += 1
+    bottom, cut, top = options["LAYERS"]
+    cut_x, cut_y = map(int, options["CUTSIZE"])
+    space_x, space_y = map(int, options["CUTSPACING"])
+    rows, columns = map(int, options.get("ROWCOL", ["1", "1"]))
+    bottom_x, bottom_y, top_x, top_y = map(int, options["ENCLOSURE"])
+    origin_x, origin_y = map(int, options.get("ORIGIN", ["0", "0"]))
+    offsets = list(map(int, options.get("OFFSET", ["0", "0", "0", "0"])))
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = []
+    for layer, grow_x, grow_y, shift_x, shift_y in (
+            (bottom, bottom_x, bottom_y, offsets[0], offsets[1]), (cut, 0, 0, 0, 0),
+            (top, top_x, top_y, offsets[2], offsets[3])):
+        x0, y0 = origin_x + shift_x, origin_y + shift_y
+        shapes.append((layer, (x0 - half_x - grow_x, y0 - half_y - grow_y,
+                               x0 + half_x + grow_x, y0 + half_y + grow_y)))
+    return shapes
+
+
+def box_of(values):
+    return (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+
+
+class Wiring:
+    """Keep the counts and the faults of the routed shapes, without keeping the shapes."""
+
+    def __init__(self, keepout, vias):
+        self.keepout = keepout
+        self.vias = {}
+        for name, shapes in vias.items():
+            metals = sorted((layer for layer, _ in shapes if layer.startswith("M") and level(layer) is not None),
+                            key=level)
+            self.vias[name] = (metals, [level(layer) for layer in metals], shapes)
+        self.shapes = Counter()
+        self.keepout_hits = defaultdict(list)
+        self.off_layer = []
+        self.pin_vias = 0
+        self.routed = set()
+        self.unknown_vias = Counter()
+
+    def add(self, group, net, layer, box, kind):
+        height = level(layer)
+        if kind != "via":
+            self.shapes[(group, kind)] += 1
+        if group == "signal":
+            self.routed.add(net)
+            if kind != "via" and (height is None or not 2 <= height <= 7):
+                self.off_layer.append((net, layer, kind))
+        if height is not None and 1 <= height <= 7 and overlaps(box, self.keepout):
+            self.keepout_hits[group].append((net, layer, kind))
+
+    def add_via(self, group, net, name, x, y):
+        if name not in self.vias:
+            self.unknown_vias[name] += 1
+            return None
+        metals, heights, shapes = self.vias[name]
+        self.shapes[(group, "via")] += 1
+        if group == "signal":
+            if max(heights) > 7:
+                self.off_layer.append((net, name, "via"))
+            elif min(heights) < 2:
+                self.pin_vias += 1
+        for layer, box in shapes:
+            self.add(group, net, layer, (x + box[0], y + box[1], x + box[2], y + box[3]), "via")
+        return metals
+
+
+def walk_piece(tokens, group, net, width_of, wiring):
+    """Draw one piece of routing: a layer, then points, patches and vias."""
+    layer = tokens[0]
+    index = 1
+    width = None
+    if group == "supply" and index < len(tokens) and tokens[index].lstrip("-").isdigit():
+        width = int(tokens[index])
+        index += 1
+    taper = False
+    point = None
+    virtual = False
+    last_via = None
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 and values[2] != "*" else None
+            if point is not None and not virtual:
+                wide = width if width is not None else width_of(layer, taper)
+                half = wide / 2
+                along = half if group == "signal" else 0
+                along = along if extension is None else extension
+                if point[1] == y:
+                    box = (min(point[0], x) - along, y - half, max(point[0], x) + along, y + half)
+                else:
+                    box = (x - half, min(point[1], y) - along, x + half, max(point[1], y) + along)
+                wiring.add(group, net, layer, box, "wire")
+            point, virtual = (x, y), False
+            index = close + 1
+        elif token == "RECT":
+            dx1, dy1, dx2, dy2 = map(int, tokens[index + 2:index + 6])
+            wiring.add(group, net, layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2),
+                       "patch")
+            index += 7
+        elif token == "VIRTUAL":
+            virtual = True
+            index += 1
+        elif token == "TAPER":
+            taper = True
+            index += 1
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif token == "+":
+            index += 3
+        elif token == "DO" and last_via:
+            # a via array repeats the via on a grid of steps
+            across, down = int(tokens[index + 1]), int(tokens[index + 3])
+            step_x, step_y = int(tokens[index + 5]), int(tokens[index + 6])
+            for column in range(across):
+                for row in range(down):
+                    if column or row:
+                        wiring.add_via(group, net, last_via, point[0] + column * step_x, point[1] + row * step_y)
+            index += 7
+        elif token in ORIENTS and last_via:
+            index += 1
+        else:
+            metals = wiring.add_via(group, net, token, *point)
+            last_via = token
+            if metals and layer in metals:
+                layer = metals[-1] if layer == metals[0] else metals[0]
+            index += 1
+
+
+def walk_net(text, group, net, width_of, wiring):
+    """Split a net's routing into pieces and draw each of them."""
+    tokens = TOKEN.findall(text)
+    piece = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+" and index + 1 < len(tokens):
+            key = tokens[index + 1]
+            if piece is not None and key in ("SHAPE", "STYLE", "MASK"):
+                piece.extend(tokens[index:index + 3])
+                index += 3
+                continue
+            if piece:
+                walk_piece(piece, group, net, width_of, wiring)
+            piece = None
+            if key in WIRING_STARTS or key == "SHIELD":
+                piece = []
+                index += 3 if key == "SHIELD" else 2
+                continue
+            if key == "RECT":
+                values = [int(v) for v in tokens[index + 3:index + 10] if v not in "()"]
+                wiring.add(group, net, tokens[index + 2], box_of(values), "patch")
+            elif key == "POLYGON":
+                close = index + 3
+                while close < len(tokens) and tokens[close] != "+":
+                    close += 1
+                values = [int(v) for v in tokens[index + 3:close] if v not in "()"]
+                wiring.add(group, net, tokens[index + 2], box_of(values), "patch")
+            elif key == "VIA":
+                values = [v for v in tokens[index + 3:] if v not in "()"]
+                coordinates = []
+                for value in values:
+                    if value in ORIENTS:
+                        continue
+                    if not value.lstrip("-").isdigit():
+                        break
+                    coordinates.append(int(value))
+                for x, y in zip(coordinates[0::2], coordinates[1::2]):
+                    wiring.add_via(group, net, tokens[index + 2], x, y)
+            index += 2
+            continue
+        if token == "NEW" and piece is not None:
+            if piece:
+                walk_piece(piece, group, net, width_of, wiring)
+            piece = []
+        elif piece is not None:
+            piece.append(token)
+        index += 1
+    if piece:
+        walk_piece(piece, group, net, width_of, wiring)
+
+
+def read_def(path, lef_vias, widths, keepout_size):
     text = open(path).read()
     design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    units = design["units"]
     numbers = list(map(int, re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text).group(1))))
     design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
     design["rows"] = []
     for m in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
         design["rows"].append(tuple(map(int, m.groups())))
+    die = design["die"]
+    keepout = (die[2] - keepout_size, die[3] - keepout_size, die[2], die[3])
+    design["keepout"] = keepout
 
     design["components"] = {}
     for s in statements(text, "COMPONENTS"):
@@ -99,33 +333,55 @@ def read_def(path):
                                 net.group(1) if net else None)
 
     design["blockages"] = []
-    for s in re.findall(r"^\s*- (LAYER \S+|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                        text, re.M):
-        design["blockages"].append((s[0].replace("LAYER ", ""), tuple(map(int, s[1:]))))
+    for s in statements(text, "BLOCKAGES"):
+        m = re.match(r"- (LAYER \S+|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", s, re.S)
+        if m:
+            design["blockages"].append((m.group(1).replace("LAYER ", ""), tuple(map(int, m.groups()[1:]))))
 
-    design["special"] = []
+    # Take the vias that the DEF defines over those of the LEF
+    vias = {name: [(layer, tuple(round(v * units) for v in box)) for layer, box in shapes]
+            for name, shapes in lef_vias.items()}
+    for s in statements(text, "VIAS"):
+        words = TOKEN.findall(s)
+        name = words[1]
+        if "VIARULE" in words:
+            vias[name] = generated_via(words[2:])
+        else:
+            vias[name] = [(words[i + 1], box_of([int(v) for v in words[i + 2:i + 10] if v not in "()"]))
+                          for i, word in enumerate(words) if word == "RECT"]
+
+    design["vias"] = len(vias)
+
+    # Read the non-default wire widths
+    rules = {}
+    match = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    for rule in re.split(r"^\s*- ", match.group(1), flags=re.M)[1:] if match else []:
+        rules[rule.split()[0]] = {layer: int(width) for layer, width in
+                                  re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule)}
+
+    # Draw the supply grid and the signal routing
+    wiring = Wiring(keepout, vias)
+    design["wiring"] = wiring
     for s in statements(text, "SPECIALNETS"):
         net = s.split(None, 2)[1]
-        for m in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)((?: \+ \S+ \S+)*) \( (-?\d+) (-?\d+) \)"
-                             r"(?: \( (\S+) (\S+) \))?", s):
-            layer, width = m.group(1), int(m.group(2))
-            x1, y1 = int(m.group(4)), int(m.group(5))
-            if m.group(6) is None:
-                continue
-            x2 = x1 if m.group(6) == "*" else int(m.group(6))
-            y2 = y1 if m.group(7) == "*" else int(m.group(7))
-            half = width // 2
-            box = (min(x1, x2) - (half if x1 == x2 else 0), min(y1, y2) - (half if y1 == y2 else 0),
-                   max(x1, x2) + (half if x1 == x2 else 0), max(y1, y2) + (half if y1 == y2 else 0))
-            design["special"].append((net, layer, box))
+        walk_net(s, "supply", net, None, wiring)
 
     design["nets"] = {}
-    design["wires"] = []
     for s in statements(text, "NETS"):
         name = s.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", s.split("+")[0])
-        for m in re.finditer(r"(?:ROUTED|NEW) (M\d+)", s):
-            design["wires"].append((name, m.group(1)))
+        head = s.split("+")[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
+        if not any(f"+ {key}" in s for key in WIRING_STARTS):
+            continue
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", s)
+        rule_widths = rules.get(rule.group(1), {}) if rule else {}
+
+        def width_of(layer, taper, rule_widths=rule_widths):
+            if not taper and layer in rule_widths:
+                return rule_widths[layer]
+            return round(widths.get(layer, 0.0) * units)
+
+        walk_net(s[len(head):], "signal", name, width_of, wiring)
     return design
 
 
@@ -153,14 +409,33 @@ def main():
     # Read settings, libraries and layout
     settings = read_settings(args.config)
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-    lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(lef_dir, f) for f in ("fakeram7_256x256.lef", "fakeram_256x64.lef")]
-    sizes, directions = read_lefs(lefs)
+    sizes, directions, classes, vias, widths = read_lefs(lefs)
     print(f"check reading {args.def_file}", flush=True)
-    design = read_def(args.def_file)
-    units = design["units"]
+    keepout_um = float(settings.get("PME_KEEPOUT_SIZE", "40"))
+    try:
+        with open(args.def_file) as handle:
+            units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", handle.read(4096)).group(1))
+    except (OSError, AttributeError) as error:
+        print(f"FAIL (no readable DEF: {error})")
+        return 1
+    design = read_def(args.def_file, vias, widths, round(keepout_um * units))
     die = design["die"]
-    print(f"check read {len(design['components'])} components, {len(design['nets'])} nets", flush=True)
+    keepout = design["keepout"]
+    wiring = design["wiring"]
+    print(f"check read {len(design['components'])} components, {len(design['nets'])} nets, "
+          f"{len(wiring.routed)} nets with wiring", flush=True)
+
+    # Tell a routed layout from a placed one by its wiring
+    # Fill cells go in after detailed routing, so a DEF that holds them but no
+    # wiring was written without its routes.
+    spacers = sum(1 for c in design["components"].values() if classes.get(c[0], "").startswith("CORE SPACER"))
+    routed = bool(wiring.routed)
+    report("stage", routed or spacers == 0,
+           f"routed, {len(wiring.routed)} nets with wiring" if routed else
+           f"{spacers} fill and decap cells but no wiring" if spacers else "placed, no wiring in this DEF")
 
     # Hold the flow settings to the targets
     report("routing layers", settings.get("MIN_ROUTING_LAYER") == "M2" and
@@ -182,33 +457,65 @@ def main():
            f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
 
     # Count utilization as sign-off does, taps and macros included
+    # The LEF class sorts the cells. Fill and decap cells are CORE SPACER and
+    # are left out, taps are CORE WELLTAP and count.
     unplaced = [n for n, c in design["components"].items() if c[1] is None]
     report("all placed", not unplaced, f"{len(unplaced)} unplaced components")
-    area = 0.0
+    areas = Counter()
+    unknown = sorted({c[0] for c in design["components"].values() if c[0] not in sizes})
     for master, *_ in design["components"].values():
-        if not PHYSICAL_ONLY.match(master):
-            width, height = sizes[master]
-            area += width * height
-    utilization = 100.0 * area / (core_width * core_height)
-    report("utilization", abs(utilization - 53.0) <= args.tolerance,
-           f"{utilization:.1f}% of the core (53 +/- {args.tolerance:.1f})")
+        if master not in sizes:
+            continue
+        cell_class = classes.get(master, "")
+        group = ("macros" if cell_class.startswith("BLOCK") else
+                 "fill" if cell_class.startswith("CORE SPACER") else
+                 "taps" if cell_class.startswith(("CORE WELLTAP", "ENDCAP")) else "cells")
+        width, height = sizes[master]
+        areas[group] += width * height
+    utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / (core_width * core_height)
+    report("utilization", abs(utilization - 53.0) <= args.tolerance and not unknown,
+           f"{utilization:.1f}% of the core (53 +/- {args.tolerance:.1f}), "
+           f"cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, macros {areas['macros']:.0f} um2, "
+           f"fill and decap {areas['fill']:.0f} um2 not counted"
+           + (f"; {len(unknown)} cells without LEF, such as {unknown[0]}" if unknown else ""))
 
     # Keep the sensor corner free of cells and of M1 to M7
-    size = round(float(settings.get("PME_KEEPOUT_SIZE", "40")) * units)
-    keepout = (die[2] - size, die[3] - size, die[2], die[3])
     inside = [n for n, c in design["components"].items()
-              if c[1] is not None and overlaps(component_box(design, sizes, n), keepout)]
+              if c[1] is not None and c[0] in sizes and overlaps(component_box(design, sizes, n), keepout)]
     report("keep-out cells", not inside, f"{len(inside)} cells in the keep-out {inside[:3]}")
-    shapes = [s for s in design["special"] if s[1] in SIGNAL_LAYERS and overlaps(s[2], keepout)]
-    report("keep-out supply", not shapes, f"{len(shapes)} grid shapes on M1 to M7 in the keep-out")
+    hits = wiring.keepout_hits["supply"]
+    report("keep-out supply", not hits,
+           f"{len(hits)} grid shapes and vias on M1 to M7 in the keep-out {hits[:3]}, "
+           f"of {wiring.shapes[('supply', 'wire')] + wiring.shapes[('supply', 'patch')]} shapes "
+           f"and {wiring.shapes[('supply', 'via')]} vias")
+    hits = wiring.keepout_hits["signal"]
+    if routed:
+        report("keep-out wires", not hits,
+               f"{len(hits)} signal wires and vias on M1 to M7 in the keep-out {hits[:3]}, "
+               f"of {wiring.shapes[('signal', 'wire')] + wiring.shapes[('signal', 'patch')]} wires "
+               f"and {wiring.shapes[('signal', 'via')]} vias")
+    else:
+        report("keep-out wires", True, "no signal wiring in this DEF, nothing to check")
     covered = {layer for layer, box in design["blockages"]
                if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
     missing = (SIGNAL_LAYERS | {"PLACEMENT"}) - covered
     report("keep-out blockages", not missing, f"missing {sorted(missing)}" if missing else "placement and M1 to M7")
+    report("via definitions", not wiring.unknown_vias,
+           f"{len(wiring.unknown_vias)} vias without a definition, such as {next(iter(wiring.unknown_vias))}"
+           if wiring.unknown_vias else f"{design['vias']} vias defined in the LEF and DEF, all used ones found")
 
-    # Keep signal wires on M1 to M7
-    high = [w for w in design["wires"] if w[1] not in SIGNAL_LAYERS]
-    report("signal layers", not high, f"{len(high)} signal wires above M7")
+    # Keep signal wires on M2 to M7
+    # Vias from M1 to M2 land on the cell pins and are allowed.
+    if routed:
+        off = wiring.off_layer
+        report("signal layers", not off,
+               f"{len(off)} signal wires or vias outside M2 to M7 {off[:3]}, "
+               f"{wiring.pin_vias} pin vias from M1")
+        unrouted = sorted(n for n, pins in design["nets"].items() if len(pins) > 1 and n not in wiring.routed)
+        report("routed nets", not unrouted,
+               f"{len(unrouted)} nets of two or more pins without wiring {unrouted[:3]}")
+    else:
+        report("signal layers", True, "no signal wiring in this DEF, only the settings are checked")
 
     # Check the edge and layer of every port
     wrong = []

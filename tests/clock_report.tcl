@@ -1,36 +1,97 @@
 # Clock skew and insertion report
 
+foreach name {PME_DB PME_SDC PME_VARS PME_CORNER PME_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "clock: FAIL, $name is not set"
+    exit 1
+  }
+}
 set db_file $::env(PME_DB)
 set sdc_file $::env(PME_SDC)
 source $::env(PME_VARS)
 set corner $::env(PME_CORNER)
 set skew_limit [expr {[info exists ::env(PME_SKEW_LIMIT)] ? $::env(PME_SKEW_LIMIT) : 60.0}]
 set macro_limit [expr {[info exists ::env(PME_MACRO_LIMIT)] ? $::env(PME_MACRO_LIMIT) : 60.0}]
+set spef_file [expr {[info exists ::env(PME_SPEF)] ? $::env(PME_SPEF) : ""}]
 set failures {}
+
+# Check the inputs before the long reads
+set lib_variable [string toupper $corner]_LIB_FILES
+if {$corner ni {slow fast} || ![info exists ::env($lib_variable)] || $::env($lib_variable) eq ""} {
+  puts "clock: FAIL, no libraries for the corner '$corner' (slow or fast)"
+  exit 1
+}
+foreach file [list $db_file $sdc_file {*}$::env($lib_variable)] {
+  if {![file readable $file]} {
+    puts "clock: FAIL, cannot read $file"
+    exit 1
+  }
+}
 
 # Load one corner, so that every arrival is that corner's
 puts "clock: loading $db_file at the $corner corner"
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+foreach lib $::env($lib_variable) {
   read_liberty $lib
 }
 read_db $db_file
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Measure the tree without the on-chip variation derate
+# The derate is a timing margin, not part of the insertion delay, and the
+# timing checks apply it themselves.
+unset_timing_derate
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(PME_SPEF)] && $::env(PME_SPEF) ne ""} {
-  read_spef $::env(PME_SPEF)
-  puts "clock: wires from $::env(PME_SPEF)"
-} elseif {[[ord::get_db_block] getGCellGrid] ne "NULL"} {
+
+# Tell a routed database from a placed one
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Take the wires from the SPEF once routed, and estimate them before
+# An estimate on a routed database would hide the real clock wires, so a
+# routed database without its SPEF fails.
+if {$spef_file ne ""} {
+  if {![file readable $spef_file]} {
+    puts "clock: FAIL, cannot read $spef_file"
+    exit 1
+  }
+  read_spef $spef_file
+  set wire_source "SPEF $spef_file"
+  with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "clock: FAIL, no annotation summary after reading $spef_file"
+    exit 1
+  }
+  set dangling 0
+  foreach net [$block getNets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      incr dangling
+    }
+  }
+  puts "clock: SPEF leaves $unannotated drivers unannotated ($dangling nets have no load), $partial in part"
+  if {$unannotated > $dangling || $partial > 0} {
+    lappend failures "$spef_file does not match the database: $unannotated drivers unannotated, $partial in part"
+  }
+} elseif {$routed} {
+  puts "clock: FAIL, $db_file is routed but no SPEF is given (PME_SPEF)"
+  exit 1
+} elseif {[$block getGCellGrid] ne "NULL"} {
   estimate_parasitics -global_routing
-  puts "clock: wires from the global route"
+  set wire_source "the global route"
 } else {
   estimate_parasitics -placement
-  puts "clock: wires estimated from placement"
+  set wire_source "placement estimates"
 }
 
 # Sort the clock sinks into groups
-set block [ord::get_db_block]
 proc behind_gate {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -57,7 +118,9 @@ proc behind_gate {net} {
   return undriven
 }
 
-array set arrivals {}
+array set by_clock {}
+set all {}
+set macros {}
 set unclocked {}
 set gate_cache [dict create]
 foreach inst [$block getInsts] {
@@ -65,7 +128,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set pin_name clk
     set group macros
-  } elseif {[regexp {^(SDFH|DFF|DLL|ICG)} [$master getName]]} {
+  } elseif {[regexp {^(SDFH|DFF|DLL|DHL|ICG)} [$master getName]]} {
     set pin_name CLK
     set group registers
   } else {
@@ -87,9 +150,7 @@ foreach inst [$block getInsts] {
     } elseif {$gate eq "undriven"} {
       lappend unclocked [$inst getName]
       continue
-    } elseif {$gate eq "u_cfg_clock_gate.u_icg"} {
-      set group cfg_clk
-    } elseif {$gate ne ""} {
+    } elseif {$gate ne "" && $gate ne "u_cfg_clock_gate.u_icg"} {
       set group gated
     } else {
       set group ungated
@@ -97,38 +158,73 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin_name]
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || [llength $clocks] == 0} {
     lappend unclocked [$inst getName]
     continue
   }
-  lappend arrivals($group) [list $arrival [$inst getName]]
+  set entry [list $arrival [$inst getName]]
+  foreach clock $clocks {
+    lappend by_clock($clock,$group) $entry
+  }
+  if {$group in {ungated gated}} {
+    lappend all $entry
+  } elseif {$group eq "macros"} {
+    lappend macros $entry
+  }
 }
 
 # Print insertion and spread by group
+file mkdir [file dirname $::env(PME_REPORT)]
 set report [open $::env(PME_REPORT) w]
 proc say {text} {
   global report
   puts $text
   puts $report $text
 }
-say [format "%-10s %7s %9s %9s %9s %9s" group sinks "min ps" "mean ps" "max ps" "spread"]
-set all {}
-foreach group {ungated gated gates cfg_clk macros} {
-  if {![info exists arrivals($group)]} {
-    continue
-  }
-  set values [lsort -real -index 0 $arrivals($group)]
+proc spread {values} {
+  set values [lsort -real -index 0 $values]
   set sum 0.0
   foreach value $values {
     set sum [expr {$sum + [lindex $value 0]}]
   }
-  set low [lindex $values 0 0]
-  set high [lindex $values end 0]
-  set mean($group) [expr {$sum / [llength $values]}]
-  say [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $values] $low $mean($group) $high \
-    [expr {$high - $low}]]
-  if {$group in {ungated gated cfg_clk}} {
-    lappend all {*}$values
+  return [list [llength $values] [lindex $values 0 0] [expr {$sum / [llength $values]}] [lindex $values end 0] \
+    [lindex $values 0 1] [lindex $values end 1]]
+}
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+say "clock: $corner corner, wires from $wire_source"
+say [format "%-8s %-9s %7s %9s %9s %9s %9s" clock group sinks "min ps" "mean ps" "max ps" "spread"]
+foreach clock $clocks {
+  foreach group {ungated gated gates macros} {
+    if {[info exists by_clock($clock,$group)]} {
+      lassign [spread $by_clock($clock,$group)] count low mean high
+      say [format "%-8s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $clock $group $count $low $mean $high [expr {$high - $low}]]
+    }
+  }
+}
+
+# Print one line per clock and sink kind for scripts
+proc summary {corner clock kind values {extra ""}} {
+  lassign [spread $values] count low mean high
+  say [format "clock_report corner=%s clock=%s sinks=%s count=%d insertion_min_ps=%.1f insertion_mean_ps=%.1f insertion_max_ps=%.1f skew_ps=%.1f%s" \
+    $corner $clock $kind $count $low $mean $high [expr {$high - $low}] $extra]
+}
+foreach clock $clocks {
+  set registers {}
+  foreach group {ungated gated} {
+    if {[info exists by_clock($clock,$group)]} {
+      lappend registers {*}$by_clock($clock,$group)
+    }
+  }
+  if {[llength $registers] == 0} {
+    lappend failures "clock $clock reaches no register"
+    continue
+  }
+  summary $corner $clock registers $registers
+  foreach kind {gates macros} {
+    if {[info exists by_clock($clock,$kind)]} {
+      summary $corner $clock $kind $by_clock($clock,$kind)
+    }
   }
 }
 
@@ -139,22 +235,18 @@ if {[llength $unclocked] > 0} {
 if {[llength $all] == 0} {
   lappend failures "no register has a clock arrival"
 } else {
-  set all [lsort -real -index 0 $all]
-  set skew [expr {[lindex $all end 0] - [lindex $all 0 0]}]
-  say [format "registers: insertion %.1f to %.1f ps, skew %.1f ps (limit %.1f)" \
-    [lindex $all 0 0] [lindex $all end 0] $skew $skew_limit]
-  say "  earliest [lindex $all 0 1], latest [lindex $all end 1]"
-  if {[lindex $all end 0] <= 0.0} {
+  lassign [spread $all] count low register_mean high earliest latest
+  set skew [expr {$high - $low}]
+  summary $corner all registers $all [format " limit_ps=%.1f" $skew_limit]
+  say [format "registers: insertion %.1f to %.1f ps, skew %.1f ps (limit %.1f)" $low $high $skew $skew_limit]
+  say "  earliest $earliest, latest $latest"
+  if {$high <= 0.0} {
     lappend failures "no clock tree: every register is clocked at time 0"
   }
   if {$skew > $skew_limit} {
     lappend failures [format "register skew %.1f ps over %.1f" $skew $skew_limit]
   }
-  set register_mean [expr {[tcl::mathop::+ {*}[lmap value $all {lindex $value 0}]] / [llength $all]}]
-  if {![info exists arrivals(macros)]} {
-    set arrivals(macros) {}
-  }
-  foreach value $arrivals(macros) {
+  foreach value $macros {
     lassign $value arrival name
     set offset [expr {$arrival - $register_mean}]
     say [format "macro %-48s %7.1f ps, %+6.1f from the register mean" $name $arrival $offset]
@@ -166,6 +258,8 @@ if {[llength $all] == 0} {
 foreach failure $failures {
   say "FAIL $failure"
 }
-say [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
+set result [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
+say "clock_report corner=$corner result=$result failures=[llength $failures]"
+say $result
 close $report
 exit [expr {[llength $failures] == 0 ? 0 : 1}]

@@ -15,6 +15,9 @@ package bist_fault_pkg;
   int          fault_address;
   int          fault_bit;
 
+  // memory models found for each index
+  int          macro_models [10];
+
   // Find a macro's index from its instance path
   function automatic int macro_index(input string path);
     string keys [10];

@@ -60,6 +60,8 @@ module bist_fault_tb;
   longint cycle;
   int     errors;
   int     tests;
+  int     clean_passes;
+  int     flagged [string];
   real    period_ns;
 
   task automatic fail(input string message);
@@ -197,6 +199,8 @@ module bist_fault_tb;
     end else begin
       $display("[%0d] bist fault: %s start, %s: MBIST_RESULT %h, mbist_fail %b, as expected",
                cycle, start, fault_text(macro), result[9:0], mbist_fail);
+      if (macro < 0) clean_passes++;
+      else flagged[start]++;
     end
   endtask
 
@@ -250,6 +254,9 @@ module bist_fault_tb;
 
     errors = 0;
     tests = 0;
+    clean_passes = 0;
+    flagged["register"] = 0;
+    flagged["pin"] = 0;
     if (!$value$plusargs("only=%d", only)) only = -1;
     rst_n = 0;
     s_axil_aresetn = 0;
@@ -282,6 +289,11 @@ module bist_fault_tb;
     ticks(20);
     reg_read(REG_STATUS, status);
     if (status[STATUS_CORE_RESET] !== 1'b0) fail($sformatf("core still in reset, STATUS %h", status));
+
+    // Check that each macro has exactly one memory model
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_models[macro] != 1) fail($sformatf("macro %0d has %0d memory models", macro, macro_models[macro]));
+    end
 
     // Check that the pin is ignored outside test mode
     mbist_start = 1;
@@ -316,6 +328,8 @@ module bist_fault_tb;
     set_fault(-1, FAULT_NONE);
     run_by_register(-1);
 
+    $display("bist fault: macros flagged %0d of %0d by register start, %0d of %0d by pin start, %0d clean runs passed",
+             flagged["register"], MACROS, flagged["pin"], MACROS, clean_passes);
     if (errors == 0) $display("BIST FAULT PASS, %0d tests", tests);
     else $display("BIST FAULT FAIL, %0d errors in %0d tests", errors, tests);
     $finish;

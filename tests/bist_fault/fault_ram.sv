@@ -20,6 +20,7 @@ module fault_ram
   initial begin
     index = macro_index($sformatf("%m"));
     if (index < 0) $fatal(1, "bist fault: no macro index for %m");
+    macro_models[index]++;
   end
 
   // Apply the selected fault on the way in and out of the array

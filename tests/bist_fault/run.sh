@@ -36,6 +36,7 @@ if [ -n "$netlist" ]; then
   out=${out:-build/dft/bist_fault_netlist}
   mkdir -p "$out"
   [ -f "$netlist" ] || fail "no netlist $netlist"
+  [ ${#replacements[@]} -eq 0 ] || fail "${replacements[0]} can replace an RTL file only, not part of a netlist"
   python3 tests/scan_shift/cell_models.py "$out/cells.v" || fail "no cell models"
   design=("$out/cells.v" tests/scan_shift/seq_cells.sv "$netlist")
   echo "bist fault: netlist $netlist"

@@ -60,18 +60,19 @@ def next_stages(instances, loads, net, ports):
     seen = set()
     while pending:
         current, inversions, depth = pending.pop()
-        if current in seen or depth > 16:
+        # Allow long runs, because hold repair can string many buffers between two flops.
+        if current in seen or depth > 128:
             continue
         seen.add(current)
         if current in ports:
-            found.append(("port", current, inversions))
+            found.append(("port", current, inversions, depth))
         for name, pin in loads.get(current, []):
             cell, connections = instances[name]
             role = kind(cell)
             if role == "flop" and pin == "SI":
-                found.append(("flop", name, inversions))
+                found.append(("flop", name, inversions, depth))
             elif role == "lockup" and pin == "D":
-                found.append(("lockup", name, inversions))
+                found.append(("lockup", name, inversions, depth))
             elif role in ("buffer", "inverter") and pin == "A" and "Y" in connections:
                 pending.append((connections["Y"], inversions + (role == "inverter"), depth + 1))
     return found
@@ -81,21 +82,25 @@ def trace(instances, loads, chain, ports):
     """Walk one chain from its scan_in to its scan_out."""
     net = f"scan_in[{chain}]"
     flops = []
+    stages = []
     lockups = 0
     inversions = 0
+    longest = 0
     while True:
-        stages = next_stages(instances, loads, net, ports)
-        if len(stages) != 1:
+        reached = next_stages(instances, loads, net, ports)
+        if len(reached) != 1:
             where = flops[-1] if flops else net
-            names = ", ".join(f"{role} {name}" for role, name, _ in stages) or "nothing"
+            names = ", ".join(f"{role} {name}" for role, name, *_ in reached) or "nothing"
             raise ValueError(f"chain {chain}: after {where} the path reaches {names}")
-        role, name, inverted = stages[0]
+        role, name, inverted, depth = reached[0]
         inversions += inverted
+        longest = max(longest, depth)
         if role == "port":
             if name != f"scan_out[{chain}]":
                 raise ValueError(f"chain {chain}: ends on {name}")
-            return flops, lockups, inversions
+            return flops, stages, lockups, inversions, longest
         cell, connections = instances[name]
+        stages.append(plain_name(name))
         if role == "flop":
             if name in flops:
                 raise ValueError(f"chain {chain}: loops back to {name}")
@@ -121,7 +126,7 @@ def drivers_of(instances):
 def enable_source(instances, drivers, net):
     """Follow a scan enable back through buffers and inverters to its port."""
     inversions = 0
-    for _ in range(32):
+    for _ in range(64):
         if net == "scan_en":
             return inversions
         if net not in drivers:
@@ -133,12 +138,21 @@ def enable_source(instances, drivers, net):
 
 
 def read_record(path):
-    """Return the stitch record's flops by chain."""
+    """Return the stitch record's flops and lockup latches by chain, in shift order."""
     record = collections.defaultdict(list)
-    for line in pathlib.Path(path).read_text().splitlines():
+    chain = None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) >= 3 and fields[0] == "chain":
-            record[int(fields[1])].append(plain_name(fields[2]))
+        if not fields:
+            continue
+        if len(fields) >= 3 and fields[0] == "chain" and fields[1].isdigit():
+            chain = int(fields[1])
+            record[chain].append(plain_name(fields[2]))
+        elif len(fields) >= 2 and fields[0] == "lockup" and chain is not None:
+            # A lockup latch follows the flop listed just before it.
+            record[chain].append(plain_name(fields[1]))
+        else:
+            raise ValueError(f"{path}:{number}: unreadable line '{line}'")
     return record
 
 
@@ -150,21 +164,39 @@ def main():
     parser.add_argument("--plusargs", help="file to write the testbench plusargs to")
     args = parser.parse_args()
 
-    # read the netlist
+    # Read the netlist and the stitch record
     print(f"chains: reading {args.netlist}", flush=True)
-    instances, loads = read_netlist(args.netlist)
+    try:
+        instances, loads = read_netlist(args.netlist)
+    except (OSError, ValueError) as error:
+        print(f"chains: FAIL, netlist: {error}")
+        sys.exit(1)
     flop_total = sum(1 for cell, _ in instances.values() if kind(cell) == "flop")
-    print(f"chains: {len(instances)} instances, {flop_total} scan flops")
+    unconnected = sum(1 for cell, connections in instances.values() if not connections)
+    print(f"chains: {len(instances)} instances, {unconnected} of them without connections "
+          f"(fill, decap, tap), {flop_total} scan flops")
     ports = {f"scan_out[{chain}]" for chain in range(args.chains)}
-    record = read_record(args.record) if args.record else None
+    record = None
+    if args.record:
+        try:
+            record = read_record(args.record)
+        except (OSError, ValueError) as error:
+            print(f"chains: FAIL, stitch record: {error}")
+            sys.exit(1)
+        print(f"chains: stitch record {args.record}, {len(record)} chains, "
+              f"{sum(len(stages) for stages in record.values())} stages")
+        extra = sorted(set(record) - set(range(args.chains)))
+        if extra:
+            print(f"chains: FAIL, the stitch record has chain {extra[0]}, beyond the {args.chains} chains")
+            sys.exit(1)
 
-    # trace each chain
+    # Trace each chain
     errors = []
     plusargs = []
     traced = 0
     for chain in range(args.chains):
         try:
-            flops, lockups, inversions = trace(instances, loads, chain, ports)
+            flops, stages, lockups, inversions, longest = trace(instances, loads, chain, ports)
         except ValueError as error:
             errors.append(str(error))
             print(f"chains: {error}")
@@ -172,16 +204,15 @@ def main():
         traced += len(flops)
         polarity = "inverting" if inversions % 2 else "true"
         print(f"chains: chain {chain:2d} has {len(flops)} flops, {lockups} lockup latches, "
-              f"{inversions} inversions ({polarity})")
+              f"{inversions} inversions ({polarity}), up to {longest} buffers between stages")
         plusargs.append(f"+length{chain}={len(flops)} +invert{chain}={inversions % 2}")
-        plain = [plain_name(name) for name in flops]
-        if record is not None and record[chain] != plain:
-            changed = next((i for i, (a, b) in enumerate(zip(record[chain], plain)) if a != b),
-                           min(len(record[chain]), len(plain)))
-            errors.append(f"chain {chain}: differs from the stitch record at position {changed}")
+        if record is not None and record[chain] != stages:
+            changed = next((i for i, (a, b) in enumerate(zip(record[chain], stages)) if a != b),
+                           min(len(record[chain]), len(stages)))
+            errors.append(f"chain {chain}: differs from the stitch record at stage {changed}")
             print(f"chains: {errors[-1]}")
 
-    # check that scan_en selects the scan input of every flop
+    # Check that scan_en selects the scan input of every flop
     drivers = drivers_of(instances)
     sources = {}
     cut = []
@@ -196,7 +227,7 @@ def main():
         errors.append(f"{len(cut)} scan flops have an enable that is not scan_en, first {cut[0]}")
         print(f"chains: {errors[-1]}")
 
-    # check that every scan flop is on a chain
+    # Check that every scan flop is on a chain
     if traced != flop_total:
         errors.append(f"{flop_total - traced} scan flops are on no traced chain")
         print(f"chains: {errors[-1]}")

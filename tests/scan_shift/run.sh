@@ -19,17 +19,16 @@ fail() {
   exit 1
 }
 
-# Make the combinational cell models
+# Find the netlist and the stitch record written with it
+[ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$record" ] || fail "no stitch record $record (set SCAN_RECORD to name another)"
+echo "scan shift: netlist $netlist, stitch record $record"
+
+# Make the cell models
 python3 tests/scan_shift/cell_models.py "$out/cells.v" || fail "no cell models"
 
 # Trace every chain in the netlist
-record_option=()
-if [ -f "$record" ]; then
-  record_option=(--record "$record")
-else
-  echo "scan shift: no stitch record at $record, chains are not compared with it"
-fi
-python3 tests/scan_shift/chains.py "$netlist" "${record_option[@]}" --plusargs "$out/chains.txt" \
+python3 tests/scan_shift/chains.py "$netlist" --record "$record" --plusargs "$out/chains.txt" \
   | tee "$out/chains.log" || fail "chain trace, see $out/chains.log"
 
 # Shift the patterns through

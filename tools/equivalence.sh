@@ -1,18 +1,23 @@
 #!/bin/bash
-# Netlist against RTL with eqcheck
+# Netlist against RTL
 
 set -euo pipefail
 
-netlist=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$(readlink -f "$1")
+stages=$(readlink -m "${EQ_HINTS:-$(dirname "$netlist")/stages}")
 out=$2
 shift 2
-rtl=("$@")
+rtl=()
+for file in "$@"; do
+    rtl+=("$(readlink -f "$file")")
+done
 
 # eqcheck refuses paths through links, so work in the real folder with the inputs one level down
 mkdir -p "$out"
 out=$(readlink -f "$out")
-rm -rf "$out/in"
-mkdir -p "$out/in"
+rm -rf "$out/in" "$out/bench"
+mkdir -p "$out/in" "$out/bench"
 
 libs=()
 for vt in L R SL; do
@@ -31,24 +36,61 @@ done
 gatesyn ref --top pme "${lib_flags[@]}" --remove-port scan_out --findings "$out/in/findings.txt" \
     -o "$out/in/ref.v" "${rtl[@]}" > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
 
+# list the unknowns and warnings of the reference
+grep -E '^(x|z|undriven|full_case|parallel_case|warning) ' "$out/in/findings.txt" \
+    | sed 's/^/equivalence: reference finding: /' || true
+
 # copy the netlist without scan
 echo "equivalence: netlist $netlist"
-python3 "$(dirname "$0")/functional_netlist.py" "$netlist" "$out/in/net.v"
+python3 "$root/tools/functional_netlist.py" "$netlist" "$out/in/net.v"
+
+# Run two testbench cases on the netlist before the proof. The formats case holds dynamic headers
+# with every code length from 1 to 15 and the malformed case every end status, so a fault deep in
+# the decoder shows there as a wrong record within seconds, where the proof ends without an answer.
+cd "$root"
+bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+python3 tests/scan_shift/cell_models.py "$out/bench/cells.v" > /dev/null
+
+bench_run() {
+    local log=$1
+    local name=$2
+    shift 2
+    local status=0
+    timeout 600 poppy sim --top "$bench_top" --seed 1 --threads "${TOOL_THREADS:-4}" "$@" \
+        "${bench_files[@]}" +test="$name" +period_ns="$period_ns" > "$log" 2> "$log.err" || status=$?
+    if [ "$status" -ne 0 ] || grep -q 'BENCH FAIL' "$log" || [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
+        return 1
+    fi
+}
+
+for name in formats malformed; do
+    echo "equivalence: testbench case $name on the netlist, log in $out/bench/$name.netlist.log"
+    if bench_run "$out/bench/$name.netlist.log" "$name" -nospecify "$out/bench/cells.v" \
+            tests/scan_shift/seq_cells.sv "$netlist" tb/models/fakeram*.sv; then
+        continue
+    fi
+    grep -h 'BENCH FAIL' "$out/bench/$name.netlist.log" || tail -n 5 "$out/bench/$name.netlist.log.err"
+    echo "equivalence: testbench case $name on the RTL, log in $out/bench/$name.rtl.log"
+    if bench_run "$out/bench/$name.rtl.log" "$name" -Itb/models "${rtl[@]}" tb/models/*.sv; then
+        echo "equivalence: FAIL (the netlist fails case $name, which the RTL passes)"
+    else
+        echo "equivalence: FAIL (the netlist and the RTL both fail case $name)"
+    fi
+    exit 1
+done
 
 # take the synthesis stages as hints where they exist, also for a placed netlist
 hints="[]"
-stages=${EQ_HINTS:-$(dirname "$netlist")/stages}
 if [ -d "$stages" ]; then
     cp -r "$stages" "$out/in/stages"
     hints="['in/stages']"
 fi
 
-# the gated configuration clock is proved as an enable of clk; scan is held off
-# Let an x of the reference take any value. The decoder reads its parity flags past the end
-# (SV-276 in ref.log), and under golden_x: free that x reaches registers, so no netlist can
-# match every value of it and the proof ends without an answer.
+# The gated configuration clock is proved as an enable of clk, and scan is held off.
+# An x of the reference stays free, so the netlist has to match every value it can take.
 # Search only for registers moved like gates, since synthesis keeps every register by name.
-# A fault then ends within a minute, with a trace where a port shows it, not at the budget.
 cat > "$out/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -58,7 +100,7 @@ verilog_design2_top: pme
 liberty_files: [$(IFS=,; echo "${libs[*]}")]
 mode: replace
 search: moved
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}

@@ -155,3 +155,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
 include flow/handoff.mk
+include flow/pictures.mk

@@ -2,17 +2,28 @@ Hand-off views
 ==============
 
 The engine is delivered to chip integration as one hard block, ``pme``. Its
-views are written from the routed database of the layout flow, so that every
-view describes the same layout. Run ``make handoff`` once the layout is
-complete. The views are written into ``build/handoff/``, and the run ends with
-a check of the ports and corners.
+views and reports are written from the routed database of the layout flow, so
+that every view describes the same layout. Run ``make handoff`` once the layout
+is complete and sign-off has judged it. The views are written into
+``build/handoff/`` and the reports into ``build/handoff/reports/``, and the run
+ends with a check of each view against its source.
 
-By default the database is ``6_final.odb`` of the base layout variant, and the
-GDS is the one beside it. You can take another routed database with
-``make handoff HANDOFF_DB=PATH``. Each view is written by ``flow/handoff.tcl``
-in a router session of its own, and its log is kept in ``build/handoff/work/``.
-The sessions are independent, so ``make -j 4 handoff`` takes about half a
-minute.
+By default the database is ``6_final.odb`` of the base layout variant, with the
+GDS and the DEF beside it, and the sign-off run is ``build/signoff/pme``, which
+``signoff run`` writes. You can take another routed database or run:
+
+.. code-block:: text
+
+   make handoff HANDOFF_DB=PATH/6_final.odb HANDOFF_SIGNOFF=build/signoff/RUN
+
+Each view and report is written by a router session of its own, and its log is
+kept in ``build/handoff/work/``. Every target has a content stamp, so only the
+views and reports whose inputs changed in content are written again. Set
+``BUILD`` to another folder to keep a whole hand-off, stamps included, apart
+from the default one, and ``HANDOFF_THREADS`` (default 4) for the threads of
+each session. The sessions are independent, so ``make -j`` runs them side by
+side. From an empty folder, the views, reports and checks of layout
+``base4`` took 4 minutes with one job and two threads.
 
 Views
 -----
@@ -75,8 +86,9 @@ the smallest and largest delay over the arcs reads both correctly.
 
 The models describe functional mode, with ``test_mode`` and ``scan_en`` held
 low, so these two pins have no arcs. Shift timing must be taken from the
-netlist and the parasitics. The configuration clock is made inside the block,
-so the AXI4-Lite pins are timed against ``clk``.
+netlist and the parasitics, or from the shift reports below. The configuration
+clock is made inside the block, so the AXI4-Lite pins are timed against
+``clk``.
 
 Note that the input checks depend on the driver that you put at the pins. With
 an ideal driver, the stream inputs need a hold time at SS that the block's own
@@ -86,11 +98,232 @@ Abstract
 --------
 
 The signal pins are the block's ports, on M4 and M5 at the edges. VDD and VSS
-are given as the 16 x 16 um M9 landings under the bumps, 50 um apart in a
-checkerboard. Bumps must land on them. The rest of the block's grid is not in
-the abstract, so M8 is blocked over the whole block and M9 everywhere outside
-the landings. The landing in the northeast corner belongs to the thermal sensor.
-It is blocked and has no pin, and must not be joined to the grid.
+are given on the 16 x 16 um landings under the bumps, 50 um apart in a
+checkerboard. A landing holds three or four M9 straps of its own net and no
+metal of the other net, and those straps, cut to the landing, are the pins
+(44 shapes of VDD in 11 landings, 36 of VSS in 12). Bumps must land on them.
+The rest of the block's grid is not in the abstract, so M8 is blocked over the
+whole block and M9 everywhere outside the landings. The landing in the
+northeast corner belongs to the thermal sensor. It is blocked and has no pin,
+and must not be joined to the grid.
+
+Reports
+-------
+
+The reports are timed on the routed database with the hand-off SPEF of their
+corner and the committed constraints, one corner in each session, in the way
+sign-off times the block. Sign-off extracts the wires again with its own
+rules, so its slack differs a little. On layout ``base4`` the worst setup
+slack in func at SS was +21.1 ps here and +27.4 ps in sign-off run ``full3``.
+Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``timing_func_ss.rpt``, ``timing_shift_ss.rpt``
+     - Setup at SS in each mode: endpoints, failing endpoints, worst and
+       total negative slack by capture clock and by path group, the latency
+       and skew of each clock, and the five worst paths of every group
+   * - ``timing_func_ff.rpt``, ``timing_shift_ff.rpt``
+     - Hold at FF, laid out as for setup
+   * - ``ports_MODE_CORNER.rpt``
+     - Every port against its budget, with the worst port of each bus first
+   * - ``clocks_ss.rpt``, ``clocks_ff.rpt``
+     - Insertion delay and skew of each clock by kind of sink (registers,
+       clock gates, macros), from the clock report of the test suite
+   * - ``power.rpt``
+     - Power at the peak workload by component, group and unit, from the
+       sign-off run
+   * - ``ir.rpt``
+     - Static drop on each rail, with its worst pins and the worst pin of
+       each unit, from the sign-off run
+   * - ``source.txt``
+     - The database, the DEF and the sign-off run behind the reports, and
+       the commit of the scripts
+   * - ``view_check.rpt``, ``arcs_ss.rpt``, ``arcs_ff.rpt``
+     - The view checks described below
+
+The path groups are ``reg2reg``, ``in2reg``, ``reg2out`` and ``in2out``, in
+which the memories count as registers. Paths into clock-gate enables stay in
+the group of their clock (``clk``, ``cfg_clk``), and the reset paths under
+``set_max_delay`` form the group ``path delay``. Their endpoints have no
+capture clock and are listed under ``none``.
+
+A port's budget is the maximum (setup, SS) or minimum (hold, FF) input or
+output delay that the constraints give it, counted from the mean clock arrival
+at the registers. The pin time is what a timing model of the block gives for
+the port, from the clock edge at ``clk``. At an input it is the setup or hold
+time, without the clock uncertainty, and at an output the clock-to-output
+delay. The resets have no budget, and their slack is against their
+``set_max_delay``. ``clk`` is a clock source, and ``test_mode`` and
+``scan_en`` have no timed path because each mode holds them constant.
+
+Power and drop are not measured again. They are the figures of the sign-off
+run that judged this layout, and the step fails unless the DEF named in the
+run's ``report.json`` has the same content as the DEF beside the database.
+Power is at the TT corner on the peak workload (``test=workload``), which
+sign-off takes from its testbench. The component figures are those of the
+cells and of the memories' Liberty power, and the power that the sign-off
+limits add to the memories, 4.0 mW to each 256x256 macro as derived under
+Power grid in the specification, is listed apart. It is not split by unit
+either. The drop is the static drop of each rail from ideal supplies at the
+bumps, taken from the run's solution at every cell pin.
+
+``make handoff-excerpts`` writes the excerpts of the run record Hand-off
+reports from the reports in ``build/handoff/reports/``. Give it the same
+``BUILD``, ``HANDOFF_DB`` and ``HANDOFF_SIGNOFF`` as ``make handoff``. It runs
+the checks again where they failed, records them as failed from their reports
+in ``build/handoff/work/``, and keeps the notes that follow the excerpts.
+
+Static IR drop
+--------------
+
+The block takes VDD and VSS through its M9 bump landings, 11 of VDD and 12 of
+VSS in the 50 um checkerboard. Sign-off solves the static drop of each rail
+with ideal supplies at the feed points under the landings (176 on VDD, 144 on
+VSS) and the power of the peak workload, 62.18 mW on ``test=workload``, of
+which the ten macros take 54.95 mW. Each rail must stay within 2.4% of 0.7 V,
+which is 16.8 mV. The package, the bumps themselves and the dynamic drop are
+not part of this analysis.
+
+The figures below are from sign-off run ``full3`` on layout ``base4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 16 40
+
+   * - Rail
+     - Worst drop
+     - Margin to 2.4%
+     - Place (um)
+     - Instance beneath (unit)
+   * - VDD
+     - 5.89 mV (0.842%)
+     - 1.56% (10.9 mV)
+     - (282.16, 135.26)
+     - Pattern ID macro ``u_match_reporter.u_pattern_table.u_macro``
+       (``u_match_reporter``)
+   * - VSS
+     - 6.20 mV (0.886%)
+     - 1.51% (10.6 mV)
+     - (43.80, 22.94)
+     - Huffman macro ``u_inflate.u_symbol_table.u_macro`` (``u_inflate``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Rail
+     - Nearest bumps of the rail that feed the grid
+     - Other bump sites nearby
+   * - VDD
+     - (225, 125) at 58.1 um, (275, 75) at 60.7 um
+     - The VDD site (275, 175) over the keep-out, at 40.4 um, feeds only
+       the thermal sensor
+   * - VSS
+     - (75, 25) at 31.3 um, (25, 75) at 55.3 um
+     - The corner site (25, 25), at 18.9 um, is a VDD bump
+
+.. figure:: ir_vdd.png
+
+   VDD drop in sign-off run ``full3``. The blue squares are the VDD landings,
+   the grey square is the sensor's bump and the hatched corner the keep-out.
+   Each macro is shaded by the drop at its supply pins.
+
+.. figure:: ir_vss.png
+
+   VSS drop in sign-off run ``full3``, drawn in the same way with the VSS
+   landings.
+
+``make ir-maps`` draws both pictures again with ``flow/ir_map.py`` from a
+sign-off run folder (``PICTURE_RUN``) and the routed DEF that it read. The
+script also prints the worst node of each rail with its instance, unit and
+nearest bumps, the drop of every macro and the worst strap current per layer.
+
+The macros draw most of the current, so the worst node of each rail is a
+macro's supply pin. Every macro lies 1.5 to 3.3 mV above the median of the
+cells within 12 um of it, which is the share of its own M4 pins and of the M5
+to M7 straps above it. The rest is the drop across the grid between the bumps
+and the macro. The worst logic cells are buffers of the scanner's clock tree, at
+4.53 mV on VDD (199.64, 53.19) and 5.27 mV on VSS (166.37, 89.10).
+
+Worst VDD node
+~~~~~~~~~~~~~~
+
+The pattern ID macro lies in the east band, between the keep-out and the
+die's east edge. The bump site over the keep-out is a VDD site, but its landing
+feeds the thermal sensor and no grid metal, so the VDD bumps that reach the
+macro are 58 and 61 um away instead of 40 um. The map shows a raised area
+around the macro and the reporter's output logic south of it. The cells within
+12 um of the macro, most of them the reporter's, lie at 1.6 to 3.3 mV with a
+median of 2.6 mV, against 1.6 mV over all cells. The worst logic cells there
+are the reporter's output registers (``u_match_reporter.output_data_q``) at
+3.32 mV. The macro's own 3.1 mW adds 3.3 mV on top, through its M4 pins and the
+three VDD straps on M5 that cross it, about as much as at the Huffman macro.
+The keep-out north of the macro holds no M5 to M7 straps. On VSS the same macro
+reaches only 3.3 mV, because the VSS bump at (275, 125) lies 12.2 um away.
+
+Worst VSS node
+~~~~~~~~~~~~~~
+
+The Huffman macro lies in the south-west corner, where the corner bump
+(25, 25) is VDD. Its nearest VSS bumps are (75, 25), which also lands over
+window bank 0, and (25, 75). The cells within 12 um of the macro lie at 3.1 to
+4.5 mV with a median of 3.6 mV, the highest surroundings of any macro on
+either rail, and the macro's 3.1 mW adds 2.6 mV. On VDD the same macro reaches
+4.5 mV next to the corner's VDD bump.
+
+Checks
+------
+
+``make handoff`` writes the reports before the checks, so a failed check
+leaves every report in place. It fails unless the following hold:
+
+- The abstract has exactly the DEF's signal pins, plus VDD and VSS. Each
+  signal pin has the DEF's layer, rectangle and direction and lies on the
+  die's edge, and the abstract's size is the DEF's die.
+- Every VDD and VSS shape of the abstract lies on an M9 strap of its own net
+  in the DEF and touches no strap of the other net, and each supply has at
+  least one shape.
+- Every timing model has a pin for every port. The late clock-to-output of
+  ``m_axis_tdata`` falls from SS through TT to FF, and the FF figure is under
+  80% of the SS figure. A fast model that was written with the slow corner
+  loaded fails here.
+- The netlist for timing has every instance of the database but the taps,
+  fill and decap, each with the same cell, and as many signal nets as the
+  database, port bits included. The physical netlist has every instance and
+  declares VDD and VSS.
+- The SS and FF models agree with the block's own timing within
+  ``HANDOFF_ARC_LIMIT`` (10 ps). Every setup and hold arc of an input and every
+  late and early clock-to-output arc of an output is compared, rise and fall
+  apart, with the same paths timed on the database with the hand-off SPEF and
+  the models' constraints. Slews are ideal and output loads are those of the
+  constraints. The flat figures leave out the clock uncertainty, and at the
+  outputs the derates, because the models leave them out too. Reset inputs
+  under ``set_max_delay`` have no counterpart and are skipped.
+- The clock tree meets the limits of the clock report at SS and FF.
+- The sign-off run judged the same DEF, and its power and drop figures are
+  present.
+
+A check or report whose input is missing or unreadable fails. The following
+are not checked:
+
+- The connections of the netlists. They are compared by counts and by cell
+  names only. A proof against the RTL is the equivalence tool's
+  (``make equiv EQ_NETLIST=build/handoff/pme.v``) and is not part of
+  ``make handoff``.
+- The GDS, which is a copy of the flow's. Sign-off's LVS and design rule
+  check judge it.
+- The abstract's obstructions, which are not compared with the routing of the
+  DEF.
+- The TT model against the block's timing. It is held only to the ports and to
+  the order of the corners.
+- The models' combinational arcs, minimum period and pulse width.
+- The SPEF files against sign-off's extraction, and ``pme.sdc`` against the
+  committed constraints.
 
 Caveats
 -------
@@ -101,21 +334,15 @@ Caveats
 - The platform has one set of extraction rules, so both SPEF files come from
   the same extraction. They differ only in the last digit of a few values.
 - The input checks of the models include the block's derates (5% on cells and
-  wires), but the clock-to-output arcs came out the same with and without
-  them. Derate those arcs at the top as for any other cell.
+  wires), but the clock-to-output arcs leave them out. Derate those arcs at the
+  top as for any other cell.
+- The models' clock-to-output arcs leave out most of the delay of the net from
+  an output's driver to its pin. On layout ``base4`` the input arcs agreed with
+  the block's timing within 0.1 ps, but 91 of the 254 late output arcs at SS
+  were more than 10 ps short, the worst ``s_axil_bresp[1]`` by 194 ps, whose
+  port buffer sits about 200 um from its pin. Until the port buffers sit at
+  their pins, take output timing from the netlist and the SPEF, or add the
+  differences listed in ``arcs_ss.rpt`` and ``arcs_ff.rpt``.
 - ``pme.sdc`` sets its port delays against clock pins of the block's registers
   (``-reference_pin``). It describes the block alone and is not meant to be
   merged into the chip's constraints.
-
-Checks
-------
-
-``make handoff`` fails unless the following hold:
-
-- The abstract has a pin for every port of the routed database, and a VDD and
-  a VSS pin.
-- Every timing model has a pin for every port.
-- The late clock-to-output of ``m_axis_tdata`` falls from SS through TT to FF,
-  and the FF figure is under 80% of the SS figure. A fast model that was
-  written with the slow corner loaded fails here.
-- The constraints copy for the models sets no driving cell.

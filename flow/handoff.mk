@@ -1,28 +1,46 @@
-# Hand-off views
+# Hand-off views and reports
 
-# Every view comes from one routed database, each in a session of its own,
-# and the timing views with one corner loaded.
+# Every view and report comes from one routed database, each in a session of
+# its own, and everything that is timed has one corner loaded.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 HANDOFF_DB ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(dir $(HANDOFF_DB))6_final.gds
+HANDOFF_DEF ?= $(dir $(HANDOFF_DB))6_final.def
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/pme
+HANDOFF_THREADS ?= 4
+HANDOFF_ARC_LIMIT ?= 10
 HANDOFF_SCRIPT := flow/handoff.tcl
+HANDOFF_TIMING_SCRIPT := flow/handoff_timing.tcl
+HANDOFF_SIGNOFF_SCRIPT := flow/handoff_signoff.py
+HANDOFF_CLOCK_SCRIPT := tests/clock_report.tcl
 HANDOFF_VARS := $(HANDOFF_DIR)/work/vars.tcl
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/pme_model.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/pme,.gds .lef _ss.lib _ff.lib _tt.lib .v _physical.v _ss.spef _ff.spef .sdc)
 HANDOFF_INPUTS := $(BUILD)/stamps/handoff.sha $(HANDOFF_VARS)
+HANDOFF_MODES := func shift
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
+  $(HANDOFF_REPORTS)/timing_$(mode)_$(corner).rpt $(HANDOFF_REPORTS)/ports_$(mode)_$(corner).rpt))
+HANDOFF_REPORT_FILES := $(HANDOFF_REPORTS)/source.txt $(HANDOFF_TIMING) \
+  $(addprefix $(HANDOFF_REPORTS)/,clocks_ss.rpt clocks_ff.rpt power.rpt ir.rpt)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt)
 
 $(eval $(call content_stamp,handoff,$(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SCRIPT),$(HANDOFF_DB)))
+$(eval $(call content_stamp,handoff_timing,$(HANDOFF_TIMING_SCRIPT) $(addprefix constraints/pme_,$(addsuffix .sdc,$(HANDOFF_MODES))) /opt/signoff/sdc.tcl,$(HANDOFF_MODES)))
+$(eval $(call content_stamp,handoff_clocks,$(HANDOFF_CLOCK_SCRIPT) $(SDC_FUNC),clocks))
+$(eval $(call content_stamp,handoff_check,$(HANDOFF_DEF),$(HANDOFF_DEF) $(HANDOFF_ARC_LIMIT)))
+$(eval $(call content_stamp,handoff_signoff,$(HANDOFF_SIGNOFF_SCRIPT) $(HANDOFF_DEF) $(addprefix $(HANDOFF_SIGNOFF)/,\
+  report.json power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv),$(HANDOFF_SIGNOFF)))
 
 # Arguments: log name. The caller puts PME_VIEW, PME_OUT and the rest in front.
-handoff_run = PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) $(PNR_EXE) -exit $(HANDOFF_SCRIPT) 2>&1 \
-  | tee $(HANDOFF_DIR)/work/$(1).log | grep -E '^handoff:|Error|ERROR'
+handoff_run = PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) PME_THREADS=$(HANDOFF_THREADS) \
+  $(PNR_EXE) -exit $(HANDOFF_SCRIPT) 2>&1 | tee $(HANDOFF_DIR)/work/$(1).log | grep -E '^handoff:|Error|ERROR'
 
-.PHONY: handoff
+.PHONY: handoff handoff-excerpts
 
-handoff: $(HANDOFF_VIEWS)
-	PME_VIEW=check PME_LEF=$(HANDOFF_DIR)/pme.lef PME_LIB_SS=$(HANDOFF_DIR)/pme_ss.lib \
-	  PME_LIB_FF=$(HANDOFF_DIR)/pme_ff.lib PME_LIB_TT=$(HANDOFF_DIR)/pme_tt.lib $(call handoff_run,check)
-	@ls -l $(HANDOFF_VIEWS)
+# The reports come ahead of the checks, so that a failed check leaves them all written.
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 
 # Take the corner library lists from the platform
 $(HANDOFF_VARS): $(LAYOUT_CONFIG)
@@ -57,3 +75,69 @@ $(HANDOFF_DIR)/pme_%.spef: $(HANDOFF_INPUTS)
 
 $(HANDOFF_DIR)/pme_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_MODEL_SDC)
 	PME_VIEW=lib PME_CORNER=$* PME_SDC=$(HANDOFF_MODEL_SDC) PME_OUT=$@ $(call handoff_run,lib_$*)
+
+# Name the database, the sign-off run and the commit behind the reports
+$(HANDOFF_REPORTS)/source.txt: $(BUILD)/stamps/handoff.sha $(BUILD)/stamps/handoff_signoff.sha
+	@mkdir -p $(@D)
+	{ echo "database $(abspath $(HANDOFF_DB)) sha256 $$(sha256sum < $(HANDOFF_DB) | cut -c 1-16)"; \
+	  echo "def $(abspath $(HANDOFF_DEF)) sha256 $$(sha256sum < $(HANDOFF_DEF) | cut -c 1-16)"; \
+	  echo "signoff $(abspath $(HANDOFF_SIGNOFF))"; \
+	  echo "commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- flow constraints tests/clock_report.tcl \
+	    | grep -q . && echo ' with local changes')"; \
+	} > $@
+	@cat $@
+
+# Time each mode, setup at SS and hold at FF
+# The stem is MODE_CORNER. One session writes the timing and the port report.
+$(HANDOFF_REPORTS)/timing_%.rpt $(HANDOFF_REPORTS)/ports_%.rpt: $(BUILD)/stamps/handoff_timing.sha \
+  $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_ss.spef $(HANDOFF_DIR)/pme_ff.spef
+	@mkdir -p $(@D)
+	PME_MODE=$(word 1,$(subst _, ,$*)) PME_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PME_SDC=constraints/pme_$(word 1,$(subst _, ,$*)).sdc PME_SPEF=$(HANDOFF_DIR)/pme_$(word 2,$(subst _, ,$*)).spef \
+	  PME_REPORT=$(HANDOFF_REPORTS)/timing_$*.rpt PME_PORTS=$(HANDOFF_REPORTS)/ports_$*.rpt \
+	  PME_WORK=$(HANDOFF_DIR)/work PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) PME_THREADS=$(HANDOFF_THREADS) \
+	  $(PNR_EXE) -exit $(HANDOFF_TIMING_SCRIPT) 2>&1 | tee $(HANDOFF_DIR)/work/timing_$*.log | grep -E '^handoff:|Error|ERROR'
+
+# Report clock insertion and skew at each corner
+# The script judges the tree too. It writes into the work folder, so that a
+# failing tree leaves its report there and no report in the hand-off.
+$(HANDOFF_REPORTS)/clocks_%.rpt: $(BUILD)/stamps/handoff_clocks.sha $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_%.spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	PME_CORNER=$(if $(filter ss,$*),slow,fast) PME_SDC=$(SDC_FUNC) PME_SPEF=$(HANDOFF_DIR)/pme_$*.spef \
+	  PME_REPORT=$(HANDOFF_DIR)/work/clocks_$*.rpt PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) \
+	  $(PNR_EXE) -exit $(HANDOFF_CLOCK_SCRIPT) 2>&1 | tee $(HANDOFF_DIR)/work/clocks_$*.log | grep -E '^clock:|FAIL|Error|ERROR'
+	cp $(HANDOFF_DIR)/work/clocks_$*.rpt $@
+
+# Take power and supply drop from the sign-off run
+$(HANDOFF_REPORTS)/power.rpt $(HANDOFF_REPORTS)/ir.rpt &: $(BUILD)/stamps/handoff_signoff.sha
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_SIGNOFF_SCRIPT) --run $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) \
+	  --power $(HANDOFF_REPORTS)/power.rpt --ir $(HANDOFF_REPORTS)/ir.rpt
+
+# Check each view against its source
+# A check's report enters the hand-off only once the check has passed.
+$(HANDOFF_REPORTS)/view_check.rpt: $(HANDOFF_VIEWS) $(BUILD)/stamps/handoff_check.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	PME_VIEW=check PME_LEF=$(HANDOFF_DIR)/pme.lef PME_DEF=$(HANDOFF_DEF) PME_LIB_SS=$(HANDOFF_DIR)/pme_ss.lib \
+	  PME_LIB_FF=$(HANDOFF_DIR)/pme_ff.lib PME_LIB_TT=$(HANDOFF_DIR)/pme_tt.lib PME_NETLIST=$(HANDOFF_DIR)/pme.v \
+	  PME_PHYSICAL_NETLIST=$(HANDOFF_DIR)/pme_physical.v PME_REPORT=$(HANDOFF_DIR)/work/view_check.rpt \
+	  $(call handoff_run,check)
+	cp $(HANDOFF_DIR)/work/view_check.rpt $@
+
+$(HANDOFF_REPORTS)/arcs_%.rpt: $(HANDOFF_INPUTS) $(BUILD)/stamps/handoff_check.sha $(HANDOFF_MODEL_SDC) \
+  $(HANDOFF_DIR)/pme_%.lib $(HANDOFF_DIR)/pme_%.spef
+	@mkdir -p $(@D)
+	@rm -f $@
+	PME_VIEW=arcs PME_CORNER=$* PME_SDC=$(HANDOFF_MODEL_SDC) PME_LIB=$(HANDOFF_DIR)/pme_$*.lib \
+	  PME_SPEF=$(HANDOFF_DIR)/pme_$*.spef PME_REPORT=$(HANDOFF_DIR)/work/arcs_$*.rpt PME_ARC_LIMIT=$(HANDOFF_ARC_LIMIT) \
+	  $(call handoff_run,arcs_$*)
+	cp $(HANDOFF_DIR)/work/arcs_$*.rpt $@
+
+# Write the excerpts of the run record from the reports
+# A failed check is recorded as failed from its report in the work folder.
+handoff-excerpts: $(HANDOFF_REPORT_FILES)
+	-$(MAKE) -k --no-print-directory $(HANDOFF_CHECKS)
+	python3 flow/handoff_excerpts.py --reports $(HANDOFF_REPORTS) --work $(HANDOFF_DIR)/work \
+	  --out runs/handoff_reports.rst

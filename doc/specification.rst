@@ -270,7 +270,7 @@ Floorplan
 
 The outline is a 3:2 rectangle, wider than tall, at 53% utilization.
 Utilization counts standard cells, taps and macros over the whole core, as
-sign-off does. The macros take 19,567 um\ :sup:`2` (six of 33.25 x 84 um and
+sign-off does, and leaves out fill and decap cells. The macros take 19,567 um\ :sup:`2` (six of 33.25 x 84 um and
 four of 16.72 x 42 um). The first full pass synthesized 7,624 um\ :sup:`2` of
 cells with 11,731 flip-flops. Scan adds 855 um\ :sup:`2` and repair is allowed
 10%, which gives 9,327 um\ :sup:`2` of cells. With the taps, the core must be
@@ -278,6 +278,9 @@ cells with 11,731 flip-flops. Scan adds 855 um\ :sup:`2` and repair is allowed
 288.36 x 192.24 um, and the die is 292.68 x 196.56 um with a 2.16 um margin.
 The outline was fixed from this pass at RTL freeze, and the routed layout
 reaches 53.3%.
+
+Cells come from the RVT, LVT and SLVT libraries. SLVT may take at most 32% of
+the logic cells, which are counted without taps, fill, decap and macros.
 
 Every macro pin lies on the macro's left edge on M4 (read data at the bottom,
 write data in the middle, address and controls at the top), so each macro is
@@ -315,6 +318,49 @@ on M1 to M7. Stream input, AXI4-Lite, clock and resets are on the west edge on
 M4, the match output on the east edge on M4, and scan, test and BIST ports on
 the south edge on M5.
 
+Peak workload
+-------------
+
+The peak workload is the testbench run ``test=workload`` on the case
+``workload``. It is one gzip body of two dynamic Huffman blocks, sent back to
+back with no gap on the input and no stall on the output. The first 1,536
+bytes are literals that plant partial matches of the seven patterns deep
+enough to set marks (``MARK_DEPTH`` = 6) and three whole matches. The rest is
+118 back-to-back copies of 258 bytes, each from a source range that holds a
+mark, so no copy is skipped and the scanner steps every byte, up to 32,000
+bytes in all. Matches are sparse, so the output never holds the scanner back.
+
+The run keeps the automaton macros busy in every cycle, one read for each
+byte scanned. The window takes each 32-byte word once as a write and serves
+the scanner's fetches and the copies' source reads, the bitmap is read once
+over each copy's source range and written as marks are set, the Huffman
+symbol macro is written during each table build and read for each code, and
+the pattern ID macro is read only for matches. None of these can go faster
+than the scanner allows. The testbench shows it with ``FIGURE
+scan_rate_pct`` and by counting each macro's accesses over the same cycles,
+which it prints when built with ``PME_ACCESS_COUNT`` defined.
+
+ACCESS_TABLE
+
+Power is taken on this run with the activity of a zero-delay simulation of
+the final netlist at the TT corner. The memories' Liberty view charges each
+macro 1.345 pJ at every clock edge, whether it is accessed or not, and
+0.13 mW of leakage, which is about 3.1 mW at 1.1 GHz. The specification sets
+7 mW for each 256x256 macro and 2.5 mW for each 256x64 macro, so sign-off adds
+4.0 mW to each of the six 256x256 macros and nothing to the four 256x64
+macros, whose Liberty power already exceeds 2.5 mW. Memory power is
+therefore an estimate that does not follow the access counts above.
+
+The static drop must stay within 3% per rail at 1.25 times this workload's
+power. With fixed supplies at the bumps, every branch current of the grid is
+proportional to the power drawn, and so is the drop. The limit at the
+workload's own power is therefore 3% / 1.25 = 2.4%, or 16.8 mV at 0.7 V, and
+sign-off judges the drop at that power against 2.4%. The limit gives this
+level the whole 3%, measured from ideal supplies at the landings. The chip's
+own drop from the package to the landings adds to the block's, so the chip
+must keep its share within what the block leaves (Hand-off views, Static IR
+drop).
+
 Power grid
 ----------
 
@@ -322,23 +368,185 @@ VDD and VSS bumps sit in one 50 um array, alternating as a checkerboard, with
 the first bump (VDD) 25 um from the die's lower-left corner in both axes. Each
 bump lands on a 16 x 16 um area of M9 that holds only the straps of its own
 net. Straps of the other net are broken 1 um clear of it. The landing is not
-drawn as solid metal, because M9 may be at most 2 um wide. The bump over the keep-out
-feeds the thermal sensor, and no grid metal on M9 crosses its landing.
+drawn as solid metal, because M9 may be at most 2 um wide. The VDD bump over
+the keep-out feeds the thermal sensor, and no grid metal on M9 crosses its
+landing. This leaves 11 VDD and 12 VSS bumps that feed the grid.
 
 The grid is M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps,
 and M8 and M9 straps that carry power alone. Straps over the window and
-automaton macros meet the macros' M4 pins on M5.
+automaton macros meet the macros' M4 pins on M5. The keep-out holds no grid
+below M8.
 
-The static drop must stay within 3% per rail at 1.25 times the peak workload's
-power. The drop is linear in current, so the limit at the workload's own power
-is 2.4%, or 16.8 mV at 0.7 V. The Liberty view gives each macro about 3.1 mW
-at 1.1 GHz (1.345 pJ at each clock edge and 0.13 mW of leakage). Sign-off
-therefore adds 4.0 mW to each 256x256 macro, for the required 7 mW, and
-nothing to the 256x64 macros, whose Liberty power already exceeds the required
-2.5 mW. With about 80 mW on 0.054 mm\ :sup:`2` and one bump of each rail per
-5,000 um\ :sup:`2`, the first estimate lies near the limit, so M8 and M9 are
-sized from the drop rather than from the stock grid. This level's share of the
-chip's 3% is all of it, because the engine is delivered flat.
+The drop limit at the workload's own power, 2.4% or 16.8 mV, is derived
+under Peak workload.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Sheet resistance (ohm/sq)
+     - Resistance (ohm/um)
+   * - M1, M2
+     - Horizontal rails
+     - 0.018
+     - 0.54
+     - 1.268, 0.832
+     - 70.4, 46.2
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - 0.463
+     - 3.86
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - 0.380
+     - 1.32
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+     - 0.401
+     - 0.737
+   * - M8
+     - Horizontal
+     - 1.6
+     - 10
+     - 0.401
+     - 0.251
+   * - M9
+     - Vertical
+     - 1.5
+     - 5
+     - 0.401
+     - 0.267
+
+The sheet resistances are those of sign-off's IR analysis. M1 to M7 follow the
+platform's layer RC at minimum width. The platform gives none for M8 and M9,
+and sign-off takes 0.401 ohm/sq for both, more than the 0.34 and 0.36 ohm/sq
+of the extraction rules that the flow's final report uses.
+
+Currents
+~~~~~~~~
+
+The peak workload draws 62.18 mW, so each rail carries 88.8 mA, and the ten
+macros take 78.5 mA of it. A 256x256 macro draws 10.1 mA on 33.25 x 84 um,
+which is 3.6 uA/um\ :sup:`2`, twelve times the logic's 0.29 uA/um\ :sup:`2`.
+On average a bump feeds 8.1 mA (VDD) or 7.4 mA (VSS). It lands on four VDD or
+three VSS straps, and each strap leaves the landing on both sides, so an M9
+strap starts with about 1.0 mA (VDD) or 1.2 mA (VSS). The bumps over the
+macros carry more than the average.
+
+The table gives the worst current of one strap on each layer in sign-off run
+``full3``, summed across the strap's width, and the drop that this current
+makes along 10 um of the strap.
+
+.. list-table:: Worst strap current, sign-off run full3
+   :header-rows: 1
+
+   * - Layer
+     - VDD (mA)
+     - VSS (mA)
+     - Per um of width (mA/um)
+     - Drop per 10 um (mV)
+     - Place of the worst
+   * - M1
+     - 0.016
+     - 0.015
+     - 0.88
+     - 11.1
+     - Scanner region
+   * - M2
+     - 0.025
+     - 0.021
+     - 1.41
+     - 11.8
+     - Scanner region
+   * - M5
+     - 0.315
+     - 0.235
+     - 2.62
+     - 12.1
+     - Over window bank 0 (VDD) and the even bitmap macro (VSS)
+   * - M6
+     - 0.735
+     - 0.587
+     - 2.55
+     - 9.7
+     - Over window bank 0 (VDD) and the even bitmap macro (VSS)
+   * - M7
+     - 0.965
+     - 0.850
+     - 1.77
+     - 7.1
+     - Over window bank 0
+   * - M8
+     - 1.78
+     - 2.25
+     - 1.40
+     - 5.6
+     - Over the automaton and bitmap macros
+   * - M9
+     - 1.85
+     - 2.08
+     - 1.39
+     - 5.6
+     - Landings over window bank 2 and the bitmap macros
+
+``make ir-maps`` prints this table again from a sign-off run. The ASAP7
+technology LEF defines no DC current-density limits, so no electromigration
+limit applies, and the densities are given for the record only.
+
+Drop budget
+~~~~~~~~~~~
+
+M8 and M9 spread each bump's current over about 5,000 um\ :sup:`2`. Per net,
+M9 gives 1.34 ohm/sq along y (0.401 ohm/sq at 1.5 um every 5 um) and M8 gives
+2.51 ohm/sq along x, or R = 1.83 ohm/sq as their geometric mean. A bump that
+feeds a current I from a landing of radius r0 = 8 um out to r1 = 35 um (half
+the diagonal spacing of one net) drops about I R ln(r1/r0) / 2π, which is
+3.5 mV at 8.1 mA. In run ``full3``, 95% of the cells lie within
+2.5 mV (VDD) and 3.6 mV (VSS), and the cells around the worst macros have a
+median of 2.6 mV (VDD) and 3.6 mV (VSS), in line with that estimate.
+
+M5 to M7 carry the macros' current from their M4 pins up to M8, and their
+worst currents are all found over the macros. Each macro lies 1.5 to 3.3 mV
+above the cells around it, which is the share of its pins and of these straps.
+The rails need only reach the next M5 strap of their net, at most 2.7 um away.
+Within one M7 x M8 opening (10.8 x 10 um), the rails and the straps below M7
+add at most 0.9 mV to 99% of the cells.
+
+.. list-table:: Drop at the worst node, sign-off run full3
+   :header-rows: 1
+
+   * - Share
+     - VDD (mV)
+     - VSS (mV)
+   * - Grid between the bumps and the macro (median of the cells within 12 um)
+     - 2.6
+     - 3.6
+   * - Macro's pins and the straps above it
+     - 3.3
+     - 2.6
+   * - Worst node
+     - 5.89
+     - 6.20
+   * - Limit
+     - 16.8
+     - 16.8
+
+The drop alone would allow narrower M8 and M9 straps, since the mesh share
+scales with their sheet resistance. Their widths come from the landings
+instead. Three or four straps of one net lie under each 16 um landing, M9 may
+be at most 2 um wide, and straps as long as the core need 1 um spacing. A
+1.5 um strap and its spacing fill 2.5 um, so each net repeats every 5 um. M8
+follows at 1.6 um every 10 um of one net. The remaining margin of
+more than 10 mV per rail covers the macros' power, which rests on estimates.
 
 Test
 ----

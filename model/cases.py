@@ -21,7 +21,7 @@ from .scanner import Scanner, full_scan, skip_scan
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 WIDTHS = (0, 1, 2, 3, 5, 6, 7, 8, 8, 8, 8, 8)
 CASE_NAMES = ("workload", "unmarked", "formats", "window", "malformed",
-              "small")
+              "small", "skips", "heads")
 
 
 class Case:
@@ -865,6 +865,59 @@ def case_small():
     return case
 
 
+# skipped copies behind a backlog
+
+def case_skips():
+    automaton = Automaton([b"Q" + b"z" * 31], ids=[0x0801])
+    mark_depth = 8
+    case = Case("skips", automaton, mark_depth, 707, 0x6600)
+    rng = case.rng
+    digits = b"0123456789 .,-"
+
+    # Send the stored bytes alone first, then with one copy after them. The
+    # stored block keeps the scanner behind, so each copy's tail is in the
+    # window when the scanner jumps.
+    stored = text(rng, 1024, digits, digits, 1.0)
+    case.add("stored bytes alone", deflate([("stored", stored)]), data=stored)
+    for length in range(100, 132, 2):
+        distance = rng.randint(length, len(stored))
+        tokens = [(length, distance)]
+        data = stored + expand(tokens, stored)
+        case.add(f"stored bytes and a copy of {length}",
+                 deflate([("stored", stored), ("fixed", tokens)]), data=data)
+    return case
+
+
+# longest heads
+
+def case_heads():
+    pattern = b"Q" + b"z" * 31
+    automaton = Automaton([pattern], ids=[0x0802])
+    mark_depth = 8
+    case = Case("heads", automaton, mark_depth, 808, 0x6700)
+    rng = case.rng
+    digits = b"0123456789 .,-"
+
+    # Give each 258-byte copy a head of 32 bytes: Q before it and the run of
+    # z inside it. Its source is a run of z, which no pattern starts, and the
+    # copies start at every offset of a bitmap word.
+    blocks = []
+    data = bytearray()
+    for offset in range(64):
+        run = b"z" * 258
+        gap = 300 + (offset - len(data) - len(run) - 301) % 64
+        filler = text(rng, gap, digits, digits, 1.0)
+        blocks.append(("stored", run + filler))
+        data += run + filler
+        tokens = [ord("Q"), (258, len(run) + gap + 1)]
+        blocks.append(("fixed", tokens))
+        data += expand(tokens, bytes(data))
+        assert (len(data) - 258) % 64 == offset
+    case.add("258-byte copies with 32-byte heads", deflate(blocks),
+             data=bytes(data))
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "unmarked": case_unmarked,
@@ -872,6 +925,8 @@ BUILDERS = {
     "window": case_window,
     "malformed": case_malformed,
     "small": case_small,
+    "skips": case_skips,
+    "heads": case_heads,
 }
 
 

@@ -266,7 +266,10 @@ Throughput
 The scanner takes one byte a cycle when bytes are ready and the match output
 is not stalled. An unmarked copy of 32 bytes or more costs the scanner at most
 70 cycles from the cycle in which its first byte would be scanned to the cycle
-in which its last byte is scanned.
+in which its last byte is scanned, both counted. When every byte of a skipped
+copy is in the window before the scanner reaches it, the scanner misses
+cycles only at the jump to the copy's tail, at most four, so
+``UNMARKED_COPY_MAX`` for that copy is at most its scanned bytes plus four.
 
 Registers
 ---------
@@ -396,6 +399,10 @@ present) and a read are waiting in the same cycle, the write is served first,
 so the read returns the written value. Write address and write data can come
 in either order.
 
+``s_axil_rdata`` changes only while a read is served, from its address
+handshake to its response. At all other times it holds the data of the last
+read, through writes, table accesses and configuration resets.
+
 A table load never meets traffic, because it is refused while the engine is
 busy. A memory test never meets traffic or a table access, for the same
 reason, and it invalidates the tables.
@@ -450,7 +457,9 @@ Resets
      - Kept. ``TABLES_VALID`` clears.
 
 Both resets are synchronized inside the engine, and each domain leaves reset
-four cycles of its own clock after its reset input rises. The first beat
+four cycles of its own clock after its reset input rises. In test mode the
+synchronizers are bypassed, so each domain leaves reset two cycles of its own
+clock after its reset input rises. The first beat
 accepted after a core reset starts a new body. The first AXI4-Lite access
 after a configuration reset sees the reset values above. The flow manager and
 the aggregator share ``rst_n`` with the engine, so both stream interfaces

@@ -121,7 +121,11 @@ jump of at most 4, a tail of 31 and 3 cycles of slack. A copy scanned whole
 because h exceeds L - 31 is at most 62 bytes long.
 
 Marks are collected in a 64-bit accumulator and written a word at a time
-through a one-word write buffer. A range read takes the accumulator's or the
+through a one-word write buffer. A skipped range is zeroed a word at a time
+through the same buffer, up to five words for a 258-byte copy, and takes no
+mark meanwhile. The scanner's mark queue therefore holds eight entries, and
+the first mark after the range is taken in the cycle in which the clear ends,
+so the tail is not held up and no backlog builds over back-to-back copies. A range read takes the accumulator's or the
 buffer's bits only when the full bitmap word number (position bits 31:6)
 matches, and a completed mark word is not written while a pending decision
 still has to read the older lap in that macro word. Marks of bytes not yet
@@ -569,7 +573,29 @@ RTL freeze
 
 The RTL is frozen at commit ``f875055``, after the first full pass from
 synthesis to a routed GDS. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. These changes were made after the freeze, and the
+run record of RTL changes after freeze gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Change
+     - Reason
+   * - Decoder
+     - The code-length parity flags are read through 16-bit views whose bit 0
+       is 0, so no index passes the end of an array.
+     - The equivalence job's reference held an unknown at those reads, so a
+       proof with strict unknowns could not be made.
+   * - Decoder
+     - A dynamic block that declares no distance code is accepted.
+     - Review of the table build, finding D-1.
+   * - Mark bitmap, scanner
+     - The first mark after a cleared range is taken in the cycle in which
+       the clear ends, and the mark queue has eight entries instead of four.
+     - A failing test: copies with 32-byte heads at every offset of a bitmap
+       word gave 71 cycles, over the limit of 70.
 
 Sign-off names
 --------------

@@ -136,10 +136,18 @@ module pme_mark_bitmap
   logic        accumulator_clock;
   logic        buffer_clock;
   logic        clear_clock;
+  logic [31:0] mark_at;
+  logic [31:0] clear_to_next;
+  logic [31:0] mark_at_next;
+  logic        finish_next;
 
   assign mark_take  = mark_valid & mark_ready;
   assign clear_take = mark_clear_valid & mark_ready;
-  assign mark_mask  = 64'd1 << frontier[5:0];
+
+  // A clear that ends in this cycle lets the next mark in at its end, so that
+  // a skipped range holds marks back one cycle less.
+  assign mark_at   = clear_finish ? clear_to : frontier;
+  assign mark_mask = 64'd1 << mark_at[5:0];
 
   // Hold a completed word while a pending request still has to read the older lap
   // in the same macro row, which lies exactly 512 words back.
@@ -154,13 +162,13 @@ module pme_mark_bitmap
   assign clear_in_word = clear_to[31:6] == frontier[31:6];
   assign clear_finish  = clear_active & clear_in_word;
   assign clear_step    = clear_active & ~clear_in_word & buffer_free;
-  assign word_done     = (mark_take & (frontier[5:0] == 6'd63)) | clear_step;
+  assign word_done     = (mark_take & (mark_at[5:0] == 6'd63)) | clear_step;
   assign buffer_load   = word_done;
 
   always_comb begin
     frontier_next = frontier;
     if (mark_take) begin
-      frontier_next = frontier + 32'd1;
+      frontier_next = mark_at + 32'd1;
     end else if (clear_finish) begin
       frontier_next = clear_to;
     end else if (clear_step) begin
@@ -170,6 +178,9 @@ module pme_mark_bitmap
 
   assign buffer_valid_next = buffer_load | (buffer_valid & ~buffer_write);
   assign clear_active_next = clear_take | (clear_active & ~clear_finish);
+  assign clear_to_next     = clear_take ? mark_clear_to : clear_to;
+  assign finish_next       = clear_active_next & (clear_to_next[31:6] == frontier_next[31:6]);
+  assign mark_at_next      = finish_next ? clear_to_next : frontier_next;
 
   // advance the frontier below which every mark is stored
   pme_clock_gate u_frontier_gate (
@@ -240,7 +251,7 @@ module pme_mark_bitmap
     end else begin
       buffer_valid <= buffer_valid_next;
       clear_active <= clear_active_next;
-      mark_ready   <= ~clear_active_next & ~(buffer_valid_next & (frontier_next[5:0] == 6'd63));
+      mark_ready   <= (~clear_active_next | finish_next) & ~(buffer_valid_next & (mark_at_next[5:0] == 6'd63));
     end
   end
 
@@ -282,7 +293,7 @@ module pme_mark_bitmap
   // acceptance and costs nothing once the scanner has caught up.
   assign issue = pending & ~reads_done
                  & (range_reached | (frontier >= range_position)
-                    | (mark_take & (frontier + 32'd1 == range_position)));
+                    | (mark_take & (mark_at + 32'd1 == range_position)));
 
   // address the two words of the pair
   assign pair_word      = range_word + {23'd0, pair_index, 1'b0};
@@ -436,11 +447,11 @@ module pme_mark_bitmap
 
   // marks arrive in order, and a skipped range starts at the frontier
   assert property (@(posedge clk) disable iff (clear_body !== 1'b0)
-    mark_take |-> mark_pos == frontier)
+    mark_take |-> mark_pos == mark_at)
     else $error("mark out of order");
 
   assert property (@(posedge clk) disable iff (clear_body !== 1'b0)
-    clear_take |-> (mark_clear_from == frontier) && (mark_clear_to > frontier))
+    clear_take |-> (mark_clear_from == mark_at) && (mark_clear_to > mark_at))
     else $error("skipped range out of order");
 
   // the older lap of a new request has not been overwritten yet

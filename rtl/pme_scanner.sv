@@ -85,6 +85,10 @@ module pme_scanner
   localparam int DESC_ENTRIES  = 4;
   localparam int QUEUE_ENTRIES = 4;
 
+  // The bitmap takes no mark while it clears a skipped range, up to five words
+  // for a 258-byte copy, so the mark queue holds the tail's first marks meanwhile.
+  localparam int MARK_ENTRIES  = 8;
+
   typedef enum logic [1:0] {
     ITEM_BYTE  = 2'd0,
     ITEM_CLEAR = 2'd1,
@@ -559,7 +563,7 @@ module pme_scanner
   logic         advance;
   logic         automaton_access;
   logic [7:0]   macro_address;
-  logic [2:0]   mark_credit;
+  logic [3:0]   mark_credit;
   logic [2:0]   event_credit;
   logic         end_issue;
   logic         end_issued;
@@ -570,7 +574,7 @@ module pme_scanner
   assign automaton_access = tbl_valid & (tbl_target == TABLE_AUTOMATON);
   assign restart          = body_start | skip_execute;
   assign step_byte        = running & class_valid & ~skip_pending
-                            & (mark_credit != 3'd0) & (event_credit != 3'd0);
+                            & (mark_credit != 4'd0) & (event_credit != 3'd0);
   assign advance          = step_byte | restart;
 
   // select the bank of the current state
@@ -781,7 +785,7 @@ module pme_scanner
 
   // Flush the byte and class stages at once, but restart from state 0 only when the
   // mark queue has room for the skipped range. No byte is stepped in between.
-  assign skip_execute = skip_pending & (mark_credit != 3'd0);
+  assign skip_execute = skip_pending & (mark_credit != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || body_start) begin
@@ -844,12 +848,12 @@ module pme_scanner
 
   logic        mark_push;
   logic        mark_pop;
-  logic [1:0]  mark_head;
-  logic [1:0]  mark_tail;
-  logic [2:0]  mark_count;
-  logic        mark_entry_clear [QUEUE_ENTRIES];
-  logic        mark_entry_bit   [QUEUE_ENTRIES];
-  logic [31:0] mark_entry_to    [QUEUE_ENTRIES];
+  logic [2:0]  mark_head;
+  logic [2:0]  mark_tail;
+  logic [3:0]  mark_count;
+  logic        mark_entry_clear [MARK_ENTRIES];
+  logic        mark_entry_bit   [MARK_ENTRIES];
+  logic [31:0] mark_entry_to    [MARK_ENTRIES];
   logic [31:0] mark_out_pos;
   logic        mark_out_clock;
 
@@ -864,20 +868,19 @@ module pme_scanner
   logic [31:0] event_entry_offset  [QUEUE_ENTRIES];
 
   assign mark_push    = result_byte | (result_valid & (result_kind == ITEM_CLEAR));
-  assign mark_pop     = (mark_count != 3'd0) & mark_ready;
+  assign mark_pop     = (mark_count != 4'd0) & mark_ready;
   assign event_push   = (result_byte & result_match) | (result_valid & (result_kind == ITEM_END));
   assign event_pop    = (event_count != 3'd0) & event_ready;
   assign event_return = result_byte & ~result_match;
   assign end_popped   = event_pop & event_entry_end[event_head];
 
-  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_queue
+  for (genvar i = 0; i < MARK_ENTRIES; i++) begin : g_mark_queue
     logic mark_clock;
-    logic event_clock;
 
     // store a mark or a skipped range
     pme_clock_gate u_mark_gate (
       .clk         (clk),
-      .enable      (mark_push && mark_tail == 2'(i)),
+      .enable      (mark_push && mark_tail == 3'(i)),
       .test_enable (test_enable),
       .gated_clk   (mark_clock)
     );
@@ -885,9 +888,6 @@ module pme_scanner
     logic        clear;
     logic        bit_value;
     logic [31:0] to;
-    logic        is_end;
-    logic [7:0]  pointer;
-    logic [31:0] offset;
 
     always_ff @(posedge mark_clock) begin
       clear     <= result_kind == ITEM_CLEAR;
@@ -898,6 +898,13 @@ module pme_scanner
     assign mark_entry_clear[i] = clear;
     assign mark_entry_bit[i]   = bit_value;
     assign mark_entry_to[i]    = to;
+  end
+
+  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_queue
+    logic event_clock;
+    logic        is_end;
+    logic [7:0]  pointer;
+    logic [31:0] offset;
 
     // store a match or the end record
     pme_clock_gate u_event_gate (
@@ -933,9 +940,9 @@ module pme_scanner
       event_tail  <= '0;
       event_count <= '0;
     end else begin
-      mark_head   <= mark_head + {1'b0, mark_pop};
-      mark_tail   <= mark_tail + {1'b0, mark_push};
-      mark_count  <= mark_count + {2'd0, mark_push} - {2'd0, mark_pop};
+      mark_head   <= mark_head + {2'd0, mark_pop};
+      mark_tail   <= mark_tail + {2'd0, mark_push};
+      mark_count  <= mark_count + {3'd0, mark_push} - {3'd0, mark_pop};
       event_head  <= event_head + {1'b0, event_pop};
       event_tail  <= event_tail + {1'b0, event_push};
       event_count <= event_count + {2'd0, event_push} - {2'd0, event_pop};
@@ -945,10 +952,10 @@ module pme_scanner
   // reserve queue room for every item that enters the step
   always_ff @(posedge clk) begin
     if (!rst_n || body_start) begin
-      mark_credit  <= 3'(QUEUE_ENTRIES);
+      mark_credit  <= 4'(MARK_ENTRIES);
       event_credit <= 3'(QUEUE_ENTRIES);
     end else begin
-      mark_credit  <= mark_credit - {2'd0, step_byte | skip_execute} + {2'd0, mark_pop};
+      mark_credit  <= mark_credit - {3'd0, step_byte | skip_execute} + {3'd0, mark_pop};
       event_credit <= event_credit - {2'd0, step_byte | end_issue}
                       + {2'd0, event_pop} + {2'd0, event_return};
     end
@@ -972,8 +979,8 @@ module pme_scanner
     end
   end
 
-  assign mark_valid       = (mark_count != 3'd0) & ~mark_entry_clear[mark_head];
-  assign mark_clear_valid = (mark_count != 3'd0) & mark_entry_clear[mark_head];
+  assign mark_valid       = (mark_count != 4'd0) & ~mark_entry_clear[mark_head];
+  assign mark_clear_valid = (mark_count != 4'd0) & mark_entry_clear[mark_head];
   assign mark_pos         = mark_out_pos;
   assign mark_bit         = mark_entry_bit[mark_head];
   assign mark_clear_from  = mark_out_pos;

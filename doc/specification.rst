@@ -344,7 +344,45 @@ than the scanner allows. The testbench shows it with ``FIGURE
 scan_rate_pct`` and by counting each macro's accesses over the same cycles,
 which it prints when built with ``PME_ACCESS_COUNT`` defined.
 
-ACCESS_TABLE
+.. list-table:: Peak workload, testbench run test=workload on the RTL of commit 850b15a (32,177 cycles)
+   :header-rows: 1
+
+   * - Figure
+     - Macros
+     - Reads per cycle and macro
+     - Writes per cycle and macro
+   * - Scan rate (``scan_rate_pct``)
+     -
+     - 99.39%
+     -
+   * - Automaton
+     - 2
+     - 1.000
+     - 0
+   * - Huffman symbols
+     - 1
+     - 0.939
+     - 0.002
+   * - Window
+     - 4
+     - 0.028
+     - 0.008
+   * - Bitmap
+     - 2
+     - 0.011
+     - 0.008
+   * - Pattern IDs
+     - 1
+     - 0.001
+     - 0
+
+Both automaton macros are enabled in every cycle in which the scanner steps,
+because the bank is chosen after the read. The window takes 999 words in all,
+one a cycle at most, and serves 32 bytes a read, so it and the bitmap, which
+holds one bit a byte, are far from full at one byte a cycle. The Huffman
+symbol macro is read in every cycle in which the decoder is in a decode
+state, whether or not a code is taken, and is written only during the two
+table builds.
 
 Power is taken on this run with the activity of a zero-delay simulation of
 the final netlist at the TT corner. The memories' Liberty view charges each

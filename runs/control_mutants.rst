@@ -1,0 +1,70 @@
+Surviving control mutants
+=========================
+
+The whole sign-off run ``full3`` caught 30 of 30 mutants over all modules and
+16 of 20 in control logic. Four control mutants survived::
+
+   survivor 95 (control): rtl/pme_axil_slave.sv:481: '!table_write_q' stuck at 1,
+     in the logic of u_axil_slave.rdata_q
+   survivor 99 (control): rtl/pme_scanner.sv:448: 'arrive_word == select_pos[31:5]'
+     stuck at 0 in 'arrive_take & (arrive_word == select_pos[31:5])'
+   survivor 100 (control): rtl/pme_reset_sync.sv:22: u_cfg_reset_sync.test_mode
+     stuck at 0 as the condition of 'test_mode ? rst_in_n : stage_n[1]'
+   survivor 105 (control): rtl/pme_scanner.sv:810: u_scanner.result_current stuck
+     at 0 as the condition of 'if (result_current) begin'
+
+Each got a test written from the specification. The design and the draw were
+not changed. Each test was run on a copy of the RTL with exactly the mutant's
+change, and on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Mutant
+     - Test
+     - On the mutant
+     - On the RTL
+   * - 95
+     - Every run checks that ``s_axil_rdata`` holds the last read's data
+       outside a read (interface specification, Access order).
+     - Six runs fail, for example ``s_axil_rdata changed to 00000000 outside
+       a read, the last read returned 00000009``
+     - Pass
+   * - 99
+     - ``test=unmarked`` runs the case ``skips``: 16 bodies of stored bytes
+       and one unmarked copy whose bytes are all in the window when the
+       scanner jumps. The scanner may miss at most four cycles in each
+       (interface specification, Throughput).
+     - ``the scanner stopped for 5 cycles in a skipped copy, at most 4 for
+       its jump``, also after the mark bitmap change of commit ``850b15a``
+     - At most 4 cycles in each of the 16 copies
+   * - 100
+     - ``test=cfg_reset`` times the configuration domain's release from its
+       reset input with ``test_mode`` low and high. In test mode it must be
+       exactly two clock edges earlier (interface specification, Resets).
+     - 6 edges in both modes
+     - 6 edges, and 4 in test mode
+   * - 105
+     - None kills it.
+     - Every log equals the RTL's, cycle numbers included
+     - Pass
+
+Mutant 105 clears the head length that the scanner keeps for the current copy.
+The length matters only in the jump condition, and by the time a head of
+length h has ended, the scanner already stands past byte q + h, beyond the
+jump target q + L - 31, so the condition is false wherever the cleared length
+would change it. The two designs differ only where the 32-bit sum of the
+position and the head length wraps, at byte 2\ :sup:`32` - 1 of a body. No
+bench run can reach a body of 4 GiB, and the mutant is not equivalent to the
+design, so the equivalence tool cannot prove it equal either. It stays a
+survivor and is listed as open.
+
+The heads case that was written beside the test for mutant 99 (258-byte copies
+with the longest head at every offset of a bitmap word) gave
+``UNMARKED_COPY_MAX`` 71 on the RTL, over the limit of 70. That miss was
+fixed in the RTL (commit ``850b15a``, see the record of RTL changes after the
+freeze) and the case now gives 69.
+
+The next whole sign-off run gives the new counts. It was not run for this
+record alone, because the mutants take 38 minutes of a whole run.

@@ -303,7 +303,8 @@ leaves every report in place. It fails unless the following hold:
   the models' constraints. Slews are ideal and output loads are those of the
   constraints. The flat figures leave out the clock uncertainty, and at the
   outputs the derates, because the models leave them out too. Reset inputs
-  under ``set_max_delay`` have no counterpart and are skipped.
+  under ``set_max_delay`` have no counterpart and are skipped, and so are the
+  scan outputs, which the models describe in no mode of use.
 - The clock tree meets the limits of the clock report at SS and FF.
 - The sign-off run judged the same DEF, and its power and drop figures are
   present.
@@ -336,13 +337,12 @@ Caveats
 - The input checks of the models include the block's derates (5% on cells and
   wires), but the clock-to-output arcs leave them out. Derate those arcs at the
   top as for any other cell.
-- The models' clock-to-output arcs leave out most of the delay of the net from
-  an output's driver to its pin. On layout ``base4`` the input arcs agreed with
-  the block's timing within 0.1 ps, but 91 of the 254 late output arcs at SS
-  were more than 10 ps short, the worst ``s_axil_bresp[1]`` by 194 ps, whose
-  port buffer sits about 200 um from its pin. Until the port buffers sit at
-  their pins, take output timing from the netlist and the SPEF, or add the
-  differences listed in ``arcs_ss.rpt`` and ``arcs_ff.rpt``.
+- The models' clock-to-output arcs leave out the delay of the net from an
+  output's driver to its pin. Every port buffer is therefore placed at its
+  pin, which brought the worst output arc from 194 ps short to within 10 ps
+  (layout ``pb1``). The scan outputs keep the difference, up to 157 ps,
+  because a chain's last flip-flop can lie anywhere in the block. Take shift
+  timing from the netlist and the SPEF.
 - ``pme.sdc`` sets its port delays against clock pins of the block's registers
   (``-reference_pin``). It describes the block alone and is not meant to be
   merged into the chip's constraints.

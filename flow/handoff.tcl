@@ -600,6 +600,15 @@ if {$view eq "arcs"} {
     foreach arc [dict get $model arcs] {
       set port [dict get $arc pin]
       set type [dict get $arc type]
+
+      # Skip the scan outputs, which the models describe in no mode of use
+      # A chain's last flip-flop lies anywhere in the block, and the model's
+      # arc from it to scan_out leaves out that wire. Shift timing is taken
+      # from the netlist and the parasitics.
+      if {[string match scan_out* $port]} {
+        lappend skipped "$port $type"
+        continue
+      }
       if {$phase eq "inputs" && $type in {setup_rising hold_rising}} {
         set check [expr {$type eq "setup_rising" ? "max" : "min"}]
         set kind [expr {$type eq "setup_rising" ? "setup" : "hold"}]
@@ -687,7 +696,7 @@ if {$view eq "arcs"} {
       lappend failures "$over $kind arcs differ from the flat timing by more than $limit ps"
     }
   }
-  say "[llength $skipped] arcs skipped with no clocked path: [lrange $skipped 0 5]"
+  say "[llength $skipped] arcs skipped, scan outputs and ends with no clocked path: [lrange $skipped 0 5]"
   puts $report_file ""
   puts $report_file "The port net is the delay from the output's driver to the pin in the flat timing."
   puts $report_file [format "%-9s %-22s %-4s %9s %9s %9s %9s" kind port edge "model ps" "flat ps" "diff ps" "port net"]

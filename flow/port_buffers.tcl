@@ -23,7 +23,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  # Keep a buffer that already stands alone at the port
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   if {$input && [llength $loads] == 1} {
     set single [[lindex $loads 0] getInst]
@@ -32,7 +31,13 @@ foreach bterm [$block getBTerms] {
   } else {
     set single ""
   }
+
+  # Keep a buffer that already stands alone at the port, moved to the pin
+  # Left where placement put it, an output buffer can sit 200 um from its pin,
+  # and the block's timing model then leaves out that wire.
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   if {$single ne "" && [regexp {^BUF} [[$single getMaster] getName]]} {
+    $single setLocation [$pin_box xMin] [$pin_box yMin]
     $single setDoNotTouch 1
     incr kept
     continue
@@ -56,7 +61,6 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
   }
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1

@@ -29,10 +29,11 @@ $(BUILD)/stamps/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci signoff FORCE
+.PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
+  signoff release final-checks FORCE
 
 help:
-	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | handoff"
+	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
 
 # lint
 lint:
@@ -121,16 +122,20 @@ PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
 # scan chains of the placed netlist, shifted in the simulator
 SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR ?= $(BUILD)/dft/scan_shift
 
 scan-shift: $(SCAN_NETLIST)
-	TEST_SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_shift
+	TEST_SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_DIR)
 
-# memory BIST against injected faults, on the RTL and on the synthesized netlist
+# memory BIST against injected faults, on the RTL and on a netlist, the synthesized one by default
+BIST_NETLIST ?= $(SYNTH_NETLIST)
+BIST_DIR ?= $(BUILD)/dft/bist_fault_netlist
+
 bist-fault:
 	TEST_SIM=$(TEST_SIM) tests/bist_fault/run.sh --out $(BUILD)/dft/bist_fault_rtl
 
-bist-fault-netlist: $(SYNTH_NETLIST)
-	TEST_SIM=$(TEST_SIM) tests/bist_fault/run.sh --netlist $(SYNTH_NETLIST) --out $(BUILD)/dft/bist_fault_netlist
+bist-fault-netlist: $(BIST_NETLIST)
+	TEST_SIM=$(TEST_SIM) tests/bist_fault/run.sh --netlist $(BIST_NETLIST) --out $(BIST_DIR)
 
 ci:
 	$(MAKE) lint
@@ -148,11 +153,78 @@ ci:
 	$(MAKE) layout-check
 	@echo "ci: PASS"
 
-# whole sign-off run, after the full layout
-signoff:
-	$(MAKE) synth
-	$(MAKE) layout
-	signoff run $(SIGNOFF_CONFIG)
+# sign-off
+# make signoff builds from the sources to GDS, runs the whole sign-off on that
+# layout and then the own checks on the routed netlist and DEF. Every step runs
+# and leaves a row in one table, but nothing runs on a build that failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?= --record -j $(SIGNOFF_JOBS)
+FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+STEPS_DIR ?= $(BUILD)/steps/$(LAYOUT_VARIANT)
+STEPS_TABLE = $(STEPS_DIR)/steps.txt
+SCAN_CHAINS := 16
+BIST_MACROS := 10
+
+# Steps call make through STEP_MAKE, so that make -n only prints them.
+STEP_MAKE = $(MAKE) --no-print-directory
+
+# Arguments: step, command, test of the step's log ($$log) after a zero exit, and
+# "stop" for a build step that the later steps need.
+run_step = @log=$(abspath $(STEPS_DIR))/$(1).log; start=$$(date +%s); result=FAIL; \
+  if [ -e $(STEPS_DIR)/stopped ]; then log="not run, the build failed"; \
+  else echo "steps: $(1), log in $$log"; if ( set -x; $(2) ) 2>&1 | tee $$log && $(3); then result=PASS; fi; fi; \
+  $(if $(4),[ $$result = PASS ] || touch $(STEPS_DIR)/stopped;) \
+  printf '%-14s %-6s %8d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) "$$log" >> $(STEPS_TABLE); \
+  echo "steps: $(1) $$result"
+
+start_steps = @rm -rf $(STEPS_DIR); mkdir -p $(STEPS_DIR); \
+  printf '%-14s %-6s %8s  %s\n' step result seconds log > $(STEPS_TABLE)
+
+# Arguments: target name
+print_steps = @echo; echo "$(1): steps of layout $(LAYOUT_VARIANT), kept in $(STEPS_TABLE)"; cat $(STEPS_TABLE); \
+  if grep -q '^[^ ]* *FAIL ' $(STEPS_TABLE); then echo "$(1): FAIL"; exit 1; fi; echo "$(1): PASS"
+
+# passing results of the own checks
+signoff_passed = tail -n 1 $$log | grep -Eq '^SIGNOFF PASS( |$$)'
+scan_passed = [ "$$(grep -c '^scan shift: chain .* PASS' $$log)" = $(SCAN_CHAINS) ] && grep -qx 'scan shift: PASS' $$log
+bist_passed = grep -Eq '^bist fault: macros flagged $(BIST_MACROS) of $(BIST_MACROS) by register start, \
+  $(BIST_MACROS) of $(BIST_MACROS) by pin start, [1-9][0-9]* clean runs passed' $$log && grep -qx 'bist fault: PASS' $$log
+handoff_passed = [ "$$(tail -q -n 1 $(HANDOFF_CHECKS) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
+
+define own_checks
+$(call run_step,scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(STEPS_DIR)/scan_shift,$(scan_passed))
+$(call run_step,bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=$(STEPS_DIR)/bist_fault,$(bist_passed))
+$(call run_step,xcheck,$(STEP_MAKE) xcheck,grep -qx 'xcheck: PASS' $$log)
+$(call run_step,vt-mix,python3 tests/check_vt_mix.py $(FINAL_NETLIST),grep -q '^check_vt_mix: PASS' $$log)
+$(call run_step,layout-check,$(STEP_MAKE) layout-check LAYOUT_STAGE=6_final,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,layout-clock,$(STEP_MAKE) layout-clock LAYOUT_STAGE=6_final,[ "$$(grep -cx PASS $$log)" = 2 ])
+$(call run_step,handoff,$(STEP_MAKE) handoff,$(handoff_passed))
+endef
+
+# make release is the same with the release bars, from a clean checkout and an
+# empty build folder; FORCE_RELEASE=1 starts it anyway
+release: SIGNOFF_MODE := --release
+
+signoff release:
+	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
+	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \
+	  if [ -n "$$changes" ]; then \
+	    echo "release: the work tree is not a clean checkout (git status), set FORCE_RELEASE=1 to start anyway"; exit 1; fi; \
+	  if [ -n "$$(ls -A $(BUILD)/ 2>/dev/null)" ]; then \
+	    echo "release: $(BUILD)/ is not empty, set FORCE_RELEASE=1 to start anyway"; exit 1; fi; \
+	fi
+	$(start_steps)
+	$(call run_step,synthesis,$(STEP_MAKE) synth,true,stop)
+	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
+	$(call run_step,signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(own_checks)
+	$(call print_steps,$@)
+
+# own checks alone, on a layout already built
+final-checks:
+	$(start_steps)
+	$(own_checks)
+	$(call print_steps,$@)
 
 include flow/handoff.mk
 include flow/pictures.mk

@@ -6,6 +6,8 @@ LAYOUT_VARIANT ?= base
 LAYOUT_THREADS ?= 4
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/pme/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS  = $(LAYOUT_WORK)/reports/asap7/pme/$(LAYOUT_VARIANT)
+LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/asap7/pme/$(LAYOUT_VARIANT)
+LAYOUT_KEYS     = $(LAYOUT_WORK)/keys/asap7/pme/$(LAYOUT_VARIANT)
 
 # The router is named in the tools include as PNR_EXE; the picture needs the
 # open viewer, which reads DEF only.
@@ -14,36 +16,49 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   OPENROAD_EXE=$(PNR_EXE)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+# Stage keys
+# Each stage is keyed on the content of its inputs and on the key of the stage
+# before. The flow's own rules go by file date, so a stage whose key matches is
+# not handed to the flow at all, and its files are given the current time.
+STAGE_KEY = python3 $(dir $(LAYOUT_CONFIG))stage_key.py --config $(LAYOUT_CONFIG) --flow-home $(FLOW_HOME) \
+  --results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) --reports $(LAYOUT_REPORTS) --keys $(LAYOUT_KEYS) \
+  --router=$(PNR_EXE)
+
+# Arguments: stage, command that makes it, more options of the key script.
+# The check exits 3 when the stage must run.
+layout_stage = status=0; $(STAGE_KEY) $(3) check $(1) || status=$$?; \
+  if [ $$status = 3 ]; then $(2); $(STAGE_KEY) $(3) store $(1); elif [ $$status != 0 ]; then exit $$status; fi
+
 .PHONY: layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout \
   layout-congestion layout-def layout-picture layout-check layout-sources layout-paths layout-clock
 
 # Take the netlist into the flow
 layout-synth:
-	$(LAYOUT_MAKE) synth
+	@$(call layout_stage,synth,$(LAYOUT_MAKE) synth)
 
 # Floorplan, macros, taps, grid and scan swap
 layout-floorplan: layout-synth
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) floorplan
+	@$(call layout_stage,floorplan,$(LAYOUT_MAKE) $(LAYOUT_KEEP) floorplan)
 
 # Global placement, scan stitch, pins, repair and legal placement
 layout-place: layout-floorplan
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) place
+	@$(call layout_stage,place,$(LAYOUT_MAKE) $(LAYOUT_KEEP) place)
 
 # Clock tree, its repair and legal placement
 layout-cts: layout-place
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) cts
+	@$(call layout_stage,cts,$(LAYOUT_MAKE) $(LAYOUT_KEEP) cts)
 
 # Global route, antenna repair and timing repair
 layout-grt: layout-cts
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) grt
+	@$(call layout_stage,grt,$(LAYOUT_MAKE) $(LAYOUT_KEEP) grt)
 
 # Detailed route and fill cells
 layout-route: layout-grt
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) route
+	@$(call layout_stage,route,$(LAYOUT_MAKE) $(LAYOUT_KEEP) route)
 
 # Fill, final report and the GDS merge
 layout-final: layout-route
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) finish
+	@$(call layout_stage,finish,$(LAYOUT_MAKE) $(LAYOUT_KEEP) finish)
 
 # Every stage to GDS, and the DEF that sign-off reads
 layout: layout-final
@@ -56,10 +71,11 @@ layout-congestion:
 
 # Write DEF and netlist of a stage for the open tools and the equivalence check
 LAYOUT_STAGE ?= 3_place
+LAYOUT_DEF_SCRIPT = $(dir $(LAYOUT_CONFIG))write_def.tcl
 layout-def:
-	PME_DB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb PME_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def \
-	  PME_NETLIST=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).v \
-	  $(PNR_EXE) -exit $(dir $(LAYOUT_CONFIG))write_def.tcl
+	@$(call layout_stage,$(LAYOUT_STAGE).def,PME_DB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb \
+	  PME_DEF=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def PME_NETLIST=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).v \
+	  $(PNR_EXE) -exit $(LAYOUT_DEF_SCRIPT),--script $(LAYOUT_DEF_SCRIPT))
 
 # Draw the placed layout, and a copy in 16 colors for the documents
 LAYOUT_PICTURE ?= $(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_small.png

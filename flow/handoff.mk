@@ -16,7 +16,8 @@ HANDOFF_SIGNOFF_SCRIPT := flow/handoff_signoff.py
 HANDOFF_CLOCK_SCRIPT := tests/clock_report.tcl
 HANDOFF_VARS := $(HANDOFF_DIR)/work/vars.tcl
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/pme_model.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/pme,.gds .lef _ss.lib _ff.lib _tt.lib .v _physical.v _ss.spef _ff.spef .sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/pme,.gds .lef _ss.lib _ff.lib _tt.lib .v _physical.v _ss.spef _ff.spef .sdc \
+  _scan_chains.txt)
 HANDOFF_INPUTS := $(BUILD)/stamps/handoff.sha $(HANDOFF_VARS)
 HANDOFF_MODES := func shift
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
@@ -42,21 +43,29 @@ handoff_run = PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) PME_THREADS=$(HANDOF
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 
+# Key the settings and constraints by content
+$(eval $(call content_stamp,handoff_sources,$(LAYOUT_CONFIG) $(SDC_FUNC) /opt/signoff/sdc.tcl,$(LAYOUT_VARIANT)))
+
 # Take the corner library lists from the platform
-$(HANDOFF_VARS): $(LAYOUT_CONFIG)
+$(HANDOFF_VARS): $(BUILD)/stamps/handoff_sources.sha
 	@mkdir -p $(@D)
 	$(LAYOUT_MAKE) OBJECTS_DIR=$(abspath $(@D)) vars > /dev/null
 
 # Drop the input drivers for the timing models
 # The model would count the clock port's driver into every arc.
-$(HANDOFF_MODEL_SDC): $(SDC_FUNC)
+$(HANDOFF_MODEL_SDC): $(BUILD)/stamps/handoff_sources.sha
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $@
 	@if grep -n set_driving_cell $@; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
 
 $(HANDOFF_DIR)/pme.gds: $(BUILD)/stamps/handoff.sha
 	@mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
+
+# Copy the stitch record, each chain's flip-flops from scan_in to scan_out
+$(HANDOFF_DIR)/pme_scan_chains.txt: $(BUILD)/stamps/handoff.sha
+	@mkdir -p $(@D)
+	cp $(dir $(HANDOFF_DB))scan_chains.txt $@
 
 $(HANDOFF_DIR)/pme.lef: $(HANDOFF_INPUTS)
 	PME_VIEW=lef PME_OUT=$@ $(call handoff_run,lef)
@@ -67,7 +76,7 @@ $(HANDOFF_DIR)/pme.v: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/pme_physical.v: $(HANDOFF_INPUTS)
 	PME_VIEW=physical_netlist PME_OUT=$@ $(call handoff_run,physical_netlist)
 
-$(HANDOFF_DIR)/pme.sdc: $(HANDOFF_INPUTS) $(SDC_FUNC)
+$(HANDOFF_DIR)/pme.sdc: $(HANDOFF_INPUTS) $(BUILD)/stamps/handoff_sources.sha
 	PME_VIEW=sdc PME_CORNER=ss PME_SDC=$(SDC_FUNC) PME_OUT=$@ $(call handoff_run,sdc)
 
 $(HANDOFF_DIR)/pme_%.spef: $(HANDOFF_INPUTS)

@@ -100,6 +100,7 @@ sign-off and judges every result.
 | `make early` | Sign-off's early constraint checks |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Rebuilds the layout to GDS and runs the whole sign-off |
+| `make signoff` | Builds from the sources to GDS, runs the whole sign-off on that layout, then the own checks on the routed netlist and DEF and the hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
 The test command is `make ci`. CI runs it through `.ci/run`.

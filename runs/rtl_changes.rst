@@ -28,7 +28,7 @@ Dynamic blocks without distance codes
 The review of the decoder's table build (design review, D-1) found that a
 block of literals whose distance lengths are all 0 ended with BAD_CODE. RFC
 1951 allows it. The set check now accepts an empty distance set (commit
-``88546d2``). The malformed case gained three bodies, and it fails on the
+``b771a8a``). The malformed case gained three bodies, and it fails on the
 previous RTL::
 
    BENCH FAIL record 953: got e062000400000000 tuser 1, expected e062060200000005 tuser 0

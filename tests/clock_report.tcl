@@ -64,19 +64,41 @@ if {$spef_file ne ""} {
   }
   read_spef $spef_file
   set wire_source "SPEF $spef_file"
-  with_output_to_variable annotation {report_parasitic_annotation}
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "clock: FAIL, no annotation summary after reading $spef_file"
     exit 1
   }
+
+  # Count the unannotated drivers whose pin drives nothing
+  # A multi-output cell such as a full adder can leave one output open, and
+  # the extraction writes no net for it.
   set dangling 0
-  foreach net [$block getNets] {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  set listed 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)/(\S+)$} $line -> instance_name pin_name]} {
+      continue
+    }
+    incr listed
+    set instance [$block findInst [string map [list "\\" ""] $instance_name]]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    set iterm [$instance findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       incr dangling
     }
   }
-  puts "clock: SPEF leaves $unannotated drivers unannotated ($dangling nets have no load), $partial in part"
+  if {$listed < $unannotated} {
+    puts "clock: FAIL, $unannotated unannotated drivers but only $listed listed"
+    exit 1
+  }
+  puts "clock: SPEF leaves $unannotated drivers unannotated ($dangling drive nothing), $partial in part"
   if {$unannotated > $dangling || $partial > 0} {
     lappend failures "$spef_file does not match the database: $unannotated drivers unannotated, $partial in part"
   }

@@ -26,6 +26,15 @@ proc ungated {net} {
   return 0
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # List the leaf buffers of the ungated tree
 set leaves {}
 foreach net [$block getNets] {
@@ -50,10 +59,26 @@ foreach net [$block getNets] {
   }
 }
 
-# Give each memory a twin of the nearest leaf buffer
-# The twin hangs on the same parent net beside the leaf buffer and drives the
-# wire to the macro, so the macro is clocked with the registers and neither the
-# pin nor the wire loads the leaf's siblings.
+# List the buffers one level above the leaves
+set parents {}
+set parent_names {}
+foreach leaf $leaves {
+  set parent [driver_of [[[lindex $leaf 0] findITerm A] getNet]]
+  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]] || [$parent getName] in $parent_names} {
+    continue
+  }
+  lappend parent_names [$parent getName]
+  set box [$parent getBBox]
+  lappend parents [list $parent [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give each memory a twin of the nearest buffer above the leaves
+# The twin hangs on the same net beside that buffer and drives the wire to the
+# macro itself, so neither the pin nor the wire loads the buffer's siblings.
+# A twin of a leaf buffer clocked the memories 7 to 20 ps after the registers
+# beside them at FF, and up to 48 ps after the registers that feed them once
+# the derates were counted, which cost 2,400 hold buffers on the memory inputs.
+# One level up takes a buffer stage off the memory clock.
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $::macro_clock_pins {
@@ -63,7 +88,7 @@ foreach entry $::macro_clock_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
+  foreach leaf [expr {[llength $parents] > 0 ? $parents : $leaves}] {
     lassign $leaf driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -84,19 +109,27 @@ foreach entry $::macro_clock_pins {
       set master $strong
     }
   }
+  # Take the clock of a far memory one level higher
+  # The wire to a memory over 60 um away adds about a buffer stage (20 ps at
+  # FF), so that twin hangs on the net above, still placed beside the buffer.
+  set tap [[$best findITerm A] getNet]
+  set above [driver_of $tap]
+  if {$best_distance > 60 * $dbu && $above ne "" && [regexp {^BUF} [[$above getMaster] getName]]} {
+    set tap [[$above findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
   set net [odb::dbNet_create $block "clock_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # Put the twin on the leaf buffer, for legal placement to move beside it
+  # Put the twin on the buffer, for legal placement to move beside it
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from the pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from the pin, fed from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}] [$tap getName]]
   incr index
 }
 
@@ -130,6 +163,241 @@ foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "Clock tree: trunk rule on [llength $trunk] nets"
+
+# Lockup latches and scan_out drivers are do-not-touch since the stitch.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc move_beside {inst other} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst setLocation {*}[$other getLocation]
+  $inst setDoNotTouch $kept
+}
+
+# List a clock net and the nets above it, up to the port
+proc clock_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lappend path [$net getName]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Order the flops of one domain by leaf net, from a given point
+proc leaf_order {block members x y} {
+  set groups [dict create]
+  set paths [dict create]
+  foreach member $members {
+    set inst [$block findInst [lindex $member 0]]
+    set box [$inst getBBox]
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $paths [$net getName]]} {
+      dict set paths [$net getName] [clock_path $net]
+    }
+    dict lappend groups [$net getName] \
+      [list $member [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Walk through the leaf groups, flop by flop
+  # The next group is the one that shares the most of the clock path with the
+  # current one, the nearest of these. Flops on sibling leaves differ only in
+  # the leaf buffers, so the link between them rarely needs hold buffers.
+  set order {}
+  set current {}
+  while {[dict size $groups] > 0} {
+    set best ""
+    dict for {net items} $groups {
+      set level 0
+      foreach ancestor $current {
+        if {[lsearch -exact [dict get $paths $net] $ancestor] >= 0} {
+          break
+        }
+        incr level
+      }
+      foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$best eq "" || $level < $best_level || ($level == $best_level && $distance < $best_distance)} {
+          set best $net
+          set best_level $level
+          set best_distance $distance
+        }
+      }
+    }
+    set items [dict get $groups $best]
+    dict unset groups $best
+    set current [dict get $paths $best]
+    while {[llength $items] > 0} {
+      set nearest 0
+      set nearest_distance -1
+      for {set i 0} {$i < [llength $items]} {incr i} {
+        lassign [lindex $items $i] - item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+          set nearest $i
+          set nearest_distance $distance
+        }
+      }
+      lassign [lindex $items $nearest] member x y
+      lappend order $member
+      set items [lreplace $items $nearest $nearest]
+    }
+  }
+  return [list $order $x $y]
+}
+
+proc leaf_links {block order} {
+  set links 0
+  set previous ""
+  foreach member $order {
+    set net [[[$block findInst [lindex $member 0]] findITerm CLK] getNet]
+    if {$previous ne "" && $net ne $previous} {
+      incr links
+    }
+    set previous $net
+  }
+  return $links
+}
+
+# Stitch each scan chain again along the clock leaves
+# The chains were ordered by location before the tree existed, so most
+# neighbours hang on different leaves, and each such link took hold buffers
+# for the skew and the derate of the two branches. Each chain keeps its flops
+# and domains. Within a domain the chain now takes all flops of one leaf net
+# before it moves on to another leaf.
+set record_file $::env(RESULTS_DIR)/scan_chains.txt
+set record [open $record_file]
+set chain_flops [dict create]
+set chain_lockups [dict create]
+set chain ""
+while {[gets $record line] >= 0} {
+  set fields [split $line]
+  if {[lindex $fields 0] eq "chain"} {
+    set chain [lindex $fields 1]
+    dict lappend chain_flops $chain [list [lindex $fields 2] [lindex $fields 3]]
+  } elseif {[lindex $fields 0] eq "lockup"} {
+    dict set chain_lockups $chain [lindex $fields 1]
+  }
+}
+close $record
+
+set record [open $record_file w]
+set old_links 0
+set new_links 0
+set stale_nets {}
+dict for {chain members} $chain_flops {
+  # Order each domain of the chain by leaf, from the chain's first flop on
+  set box [[$block findInst [lindex $members 0 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set segments {}
+  foreach member $members {
+    if {[llength $segments] == 0 || [lindex $member 1] ne [lindex $segments end end 1]} {
+      lappend segments [list $member]
+    } else {
+      lset segments end [concat [lindex $segments end] [list $member]]
+    }
+  }
+  set order {}
+  foreach segment $segments {
+    lassign [leaf_order $block $segment $x $y] part x y
+    lappend order {*}$part
+  }
+
+  # Keep the reset release stages off the chain end
+  set end [expr {[llength $order] - 1}]
+  for {set i $end} {$i > 0 && [regexp {rst_stage_n|reset_sync} [lindex $order $i 0]]} {incr i -1} {}
+  if {$i != $end} {
+    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+  }
+  incr old_links [leaf_links $block $members]
+  incr new_links [leaf_links $block $order]
+
+  # Find the chain's scan input net and the cell that drives scan_out
+  # Walk back from the port through buffers that drive nothing else.
+  set head_net [[[$block findInst [lindex $members 0 0]] findITerm SI] getNet]
+  set out_driver [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  while {1} {
+    set input_net [[$out_driver findITerm A] getNet]
+    set source [driver_of $input_net]
+    if {$source eq "" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]] || [llength [$input_net getITerms]] != 2} {
+      break
+    }
+    set out_driver $source
+  }
+
+  # Wire the chain in its new order
+  set previous_net $head_net
+  set previous_domain [lindex $order 0 1]
+  foreach member $order {
+    lassign $member name domain
+    set inst [$block findInst $name]
+    if {$domain ne $previous_domain} {
+      set latch [$block findInst [dict get $chain_lockups $chain]]
+      lappend stale_nets [[[$latch findITerm D] getNet] getName]
+      reconnect [$latch findITerm D] $previous_net
+      reconnect [$latch findITerm CLK] [[$previous_inst findITerm CLK] getNet]
+      move_beside $latch $previous_inst
+      set previous_net [[$latch findITerm Q] getNet]
+      puts $record "lockup [$latch getName] $previous_domain $domain"
+    }
+    set scan_in [$inst findITerm SI]
+    lappend stale_nets [[$scan_in getNet] getName]
+    reconnect $scan_in $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_domain $domain
+    set previous_inst $inst
+    puts $record "chain $chain $name $domain"
+  }
+  # Drive scan_out from the new last flop, its port buffer staying at the pin
+  lappend stale_nets [[[$out_driver findITerm A] getNet] getName]
+  reconnect [$out_driver findITerm A] $previous_net
+}
+close $record
+puts "Scan reorder: links across leaves $old_links before, $new_links after"
+
+# Remove the buffers and inverters left without loads
+# Placement repair had put some of them between a flop and the next scan
+# input, and the new order no longer uses them.
+set removed 0
+set stale_nets [lsort -unique $stale_nets]
+while {[llength $stale_nets] > 0} {
+  set net [$block findNet [lindex $stale_nets 0]]
+  set stale_nets [lrange $stale_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend stale_nets [$input getName]
+  }
+}
+puts "Scan reorder: $removed buffers and inverters without loads removed"
 
 # Read the constraints again now that the tree is built
 # The port budgets count from the mean clock arrival, which the SDC works out

@@ -30,7 +30,8 @@ layout_stage = status=0; $(STAGE_KEY) $(3) check $(1) || status=$$?; \
   if [ $$status = 3 ]; then $(2); $(STAGE_KEY) $(3) store $(1); elif [ $$status != 0 ]; then exit $$status; fi
 
 .PHONY: layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout \
-  layout-congestion layout-def layout-picture layout-check layout-sources layout-paths layout-clock
+  layout-congestion layout-def layout-picture layout-check layout-sources layout-paths layout-clock \
+  layout-hold
 
 # Take the netlist into the flow
 layout-synth:
@@ -117,3 +118,14 @@ layout-clock:
 	    PME_SPEF=$(wildcard $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).spef) \
 	    $(PNR_EXE) -exit tests/clock_report.tcl || exit 1; \
 	done
+
+# Break the hold buffers of a stage down by class and cause
+layout-hold:
+	rm -f $(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.*
+	$(LAYOUT_MAKE) vars > /dev/null
+	PME_VARS=$(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.tcl \
+	  PME_DB=$(LAYOUT_RESULTS)/$(LAYOUT_STAGE).odb PME_SDC=$(SDC_FUNC) \
+	  PME_SPEF=$(wildcard $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).spef) \
+	  PME_REPORT=$(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_hold.rpt \
+	  PME_TABLE=$(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_hold.tsv \
+	  $(PNR_EXE) -exit $(dir $(LAYOUT_CONFIG))hold_breakdown.tcl

@@ -192,6 +192,7 @@ bist_passed = grep -Eq '^bist fault: macros flagged $(BIST_MACROS) of $(BIST_MAC
 handoff_passed = [ "$$(tail -q -n 1 $(HANDOFF_CHECKS) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
 
 define own_checks
+$(call run_step,equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(STEPS_DIR)/equiv,grep -qx 'equivalence: PASS' $$log)
 $(call run_step,scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(STEPS_DIR)/scan_shift,$(scan_passed))
 $(call run_step,bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=$(STEPS_DIR)/bist_fault,$(bist_passed))
 $(call run_step,xcheck,$(STEP_MAKE) xcheck,grep -qx 'xcheck: PASS' $$log)

@@ -60,6 +60,11 @@ Views
    * - ``pme_ss.spef``, ``pme_ff.spef``
      - Parasitics of the routed wires, with couplings
      - SS, FF
+   * - ``pme_scan_chains.txt``
+     - The 16 scan chains, each flip-flop in order from ``scan_in`` to
+       ``scan_out`` with its clock. Every flip-flop inverts (``SDFH`` drives
+       ``QN``).
+     - All
    * - ``pme.sdc``
      - Functional constraints of the block as timed on the routed layout
      - SS

@@ -1,45 +1,151 @@
 Integration notes
 =================
 
-These notes are for the chip's integration and software teams. The ports,
-registers and tables are given in the interface specification.
+These notes are for the chip's integration and software teams, who place 16
+engines behind the flow manager. The ports, registers and tables are given in
+the interface specification, and the delivered views in the hand-off
+document.
 
 Placement at the top
 --------------------
 
-The engine is a hard block with its stream input and AXI4-Lite on the west
-edge, the match output on the east edge and scan, test and BIST ports on the
-south edge. Place it with the flow manager to its west, because the stream
-input budget assumes the flow manager is adjacent (360 ps outside the block).
-The match output has 450 ps outside the block, since the aggregator is across
-the die.
+The engine is a hard block of 292.68 x 196.56 um. Its stream input,
+AXI4-Lite, clock, reset and ``cfg_phase`` pins are on the west edge, the
+match output on the east edge, and scan, test and BIST pins on the south
+edge. Place it with the flow manager to its west, because the stream input
+budget assumes the flow manager is adjacent (360 ps outside the block). The
+match output has 450 ps outside the block, since the aggregator is across the
+die. The AXI4-Lite pins have 820 ps outside the block in each direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``clk``, ``rst_n``, ``cfg_phase``, ``s_axis_*``, ``s_axil_*``
+     - M4
+   * - East
+     - ``m_axis_*``, below the pattern ID macro
+     - M4
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - M5
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry power
+alone. Over the block, route chip signals on no layer: M1 to M8 are blocked
+in the abstract, and M9 is blocked outside the bump landings.
+
+Bumps and origin
+----------------
+
+The block's grid is fed by the chip's bumps through 16 x 16 um landings on
+M9. The landings sit on a 50 um array with the first one 25 um from the
+block's lower-left corner in both axes, and VDD and VSS alternate as a
+checkerboard with VDD at (25, 25) um. That gives 24 positions: 11 VDD and
+12 VSS landings, and the sensor's position at (275, 175) um.
+
+Place the block in orientation R0, with its origin on a point of the chip's
+50 um array that lies 25 um below and left of a VDD bump. A mirrored or
+rotated block does not land on the array, because the die is not a whole
+number of pitches wide. An origin that moves by an even number of pitches in
+x plus y keeps VDD on VDD, so a 4 x 4 array of engines on a pitch of 300 um
+in x and 200 um in y has every engine in phase with the bumps, with channels
+of 7.32 um and 3.44 um between the blocks.
+
+The thermal sensor
+------------------
 
 The 40 x 40 um area at the block's northeast corner is kept free of cells and
-of routing on M1 to M7 for the engine's thermal sensor. The bump above it
-feeds the sensor, not the grid, so do not connect it to VDD or VSS.
+of routing on M1 to M7 for the engine's thermal sensor. The bump above it, at
+(275, 175) um, feeds the sensor and not the grid, so connect it to neither
+VDD nor VSS. Its landing is blocked on M9 in the abstract and has no pin. The
+block's worst VDD drop lies next to it, because the grid there has no bump of
+its own.
 
-Clocks and resets
------------------
+Clocks and modes
+----------------
 
-Drive ``clk`` at 1.1 GHz and ``cfg_phase`` from the clock controller so that it
-is high in each core cycle that begins at a rising edge of the 550 MHz
-configuration clock. The engine makes its own ``cfg_clk`` from ``clk``, so the
-AXI4-Lite master must run on a 550 MHz clock in phase with it. ``cfg_phase``
-must keep toggling whenever ``s_axil_aresetn`` is high, also while the core is
-in reset.
+Drive ``clk`` at 1.1 GHz. The AXI4-Lite master must run on the chip's 550 MHz
+clock, in phase with ``clk``, because the engine makes its own ``cfg_clk``
+from ``clk`` and ``cfg_phase``. Drive ``cfg_phase`` from the clock
+controller so that it is high in each core cycle that begins at a rising edge
+of the 550 MHz clock. The engine registers it once and gates ``clk`` with it,
+so ``cfg_clk`` rises on the same edges as the 550 MHz clock. ``cfg_phase``
+must keep toggling whenever ``s_axil_aresetn`` is high, also while the core
+is in reset.
+
+The block's clock tree has about 450 ps of insertion delay from ``clk`` at
+SS. Balance the chip's tree to the block's clock pin with the figure in the
+timing reports of the hand-off, not with a default.
+
+In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
+200 MHz. Both reset synchronizers are bypassed in test mode, so the tester
+drives ``rst_n`` and ``s_axil_aresetn`` straight into the two domains. The 16
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 733 or 734 scan
+flip-flops, and chain 0 starts in the configuration domain and has the only
+lockup latch. The hand-off lists each chain's flip-flops in order
+(``pme_scan_chains.txt``). Every scan flip-flop inverts, so a chain returns
+its input inverted when it holds an odd number of inversions.
+
+Resets
+------
+
+Each reset may be asserted alone, at any time, and each is synchronized
+inside the engine. The interface specification gives the full effect of each.
+In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. The body in
+       flight and all queued records are dropped, the counters clear, and
+       the settings and tables are kept. A table access waits or ends with
+       SLVERR.
+   * - ``s_axil_aresetn`` alone
+     - Every AXI4-Lite ready and valid falls at once, and an access in flight
+       gets no response. CTRL, MARK_DEPTH and TABLES_VALID return to their
+       reset values. A body in flight finishes with its settings.
 
 ``rst_n`` is also the reset of the flow manager's and the aggregator's stream
-interfaces. Reset all three together. A core reset alone drops the body in
-flight and all queued records and keeps the configuration and the tables.
+interfaces. Reset all three together, so that both streams restart on a body
+boundary.
 
-Power
------
+Memory test
+-----------
 
-VDD and VSS are fed from the bump array above the block (50 um pitch,
-checkerboard, first VDD bump 25 um from the lower-left corner). The grid
-reaches M9 and is sized for the peak workload with a 25% margin. The block
-takes the whole 3% static drop budget, so the chip's bumps must land directly
-on its M9 landings.
+The memory BIST tests all ten macros at once with March C-. In functional
+mode it starts from ``CTRL.MBIST_START`` while the engine is idle with
+``CTRL.ENABLE`` clear. In test mode, a high ``mbist_start`` starts it, and
+``mbist_done`` and ``mbist_fail`` report the result at the south edge without
+the AXI4-Lite bus. ``MBIST_RESULT`` has one bit for each macro. The test
+destroys the tables, and ``TABLES_VALID`` clears when it starts.
+
+Timing models
+-------------
+
+The Liberty models describe functional mode only, with ``test_mode`` and
+``scan_en`` held low. They cover every functional port against ``clk``,
+the AXI4-Lite pins included, since ``cfg_clk`` is made inside the block. They
+do not cover scan shift, the memory test at chip level, or the path from
+``cfg_phase`` to the block's clock gate as a clock. Take shift timing from
+the routed netlist and its parasitics. The memories have a typical view
+only, so figures on paths through them are estimates at SS and FF.
+
+Supply and IR drop
+------------------
+
+The chip's 3% static drop budget at 1.25 times the peak workload's power is
+shared between the chip's own grid and bumps and this block, because the two
+drops add. The block's own share, measured from ideal supplies at the bumps,
+is stated in the IR note of the hand-off document with its place and cause,
+and the rest of the budget is the chip's. The block has no share of its own
+beyond what it measures, so the chip must keep its drop from the package to
+each landing within the difference.
 
 Software
 --------
@@ -61,3 +167,8 @@ The memory test destroys the tables. Run it only while the engine is idle with
 
 The counters are free-running 32-bit values. Read them before and after a body
 and take the difference.
+
+Open items
+----------
+
+The open items of the delivered block are listed in the release notes.

@@ -596,7 +596,10 @@ Test
 Every functional register is a scan flip-flop (ASAP7 ``SDFH``, which inverts)
 except the four reset synchronizer stages. Chains are stitched by location
 after global placement into 16 chains of near-equal length, with no chain
-ending on a synchronizer's first stage. Register banks with enables use the
+ending on a synchronizer's first stage. Once the clock tree stands, each
+chain is stitched again over the same flip-flops, one clock leaf after
+another, so that a shift path rarely crosses between leaves of the tree and
+needs no hold buffer. Register banks with enables use the
 clock-gate wrapper (``ICGx1``, test enable from ``scan_en``).
 
 ``pme_mbist`` runs March C- on all ten macros at once and reports each macro.

@@ -210,6 +210,56 @@ cells and macros.
      - 0
      - 29,562
      - `signoff_full1.rst` (M9 landings as straps)
+   * - fix1
+     - parity flags read in range (52,438 cells)
+     - GDS
+     - +21.1
+     - 0
+     - not run
+     - 0
+     - 0
+     - 29,562
+     - `rtl_changes.rst` (the same netlist and DEF as base4)
+   * - fix2
+     - empty distance set accepted (52,036 cells)
+     - GDS, sign-off without function, DRC and LVS
+     - +22.5 (sign-off +16.2)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `rtl_changes.rst`
+   * - pb1
+     - as fix2, port buffers at their pins
+     - GDS
+     - +8.0
+     - 0
+     - not run
+     - 0
+     - 0
+     - not counted
+     - `handoff_reports.rst`
+   * - hold1 to hold8
+     - base4's netlist, chains stitched again after the tree, memory clock taps
+     - global route to GDS
+     - +20.7 (hold8, sign-off +27.2)
+     - 0
+     - +13.6 (hold8, sign-off +13.0)
+     - 0
+     - 0
+     - not counted
+     - `hold_buffers.rst`
+   * - keys
+     - base4's netlist
+     - GDS, reruns by content
+     - as base4
+     - 0
+     - not run
+     - 0
+     - 0
+     - as base4
+     - `rebuild_by_content.rst`
 
 Sign-off runs
 -------------
@@ -242,7 +292,7 @@ within 2%.
      - FAIL, only the stale open row of drc
      - +27.4
      - +6.1
-     - 0.83%, 0.78%
+     - 0.84%, 0.89%
      - 0
      - `signoff_full2.rst`
    * - full3
@@ -250,6 +300,6 @@ within 2%.
      - PASS
      - +27.4
      - +6.1
-     - 0.83%, 0.78%
+     - 0.84%, 0.89%
      - 0
      - `signoff_full2.rst`

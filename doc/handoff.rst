@@ -189,12 +189,13 @@ Static IR drop
 The block takes VDD and VSS through its M9 bump landings, 11 of VDD and 12 of
 VSS in the 50 um checkerboard. Sign-off solves the static drop of each rail
 with ideal supplies at the feed points under the landings (176 on VDD, 144 on
-VSS) and the power of the peak workload, 62.18 mW on ``test=workload``, of
-which the ten macros take 54.95 mW. Each rail must stay within 2.4% of 0.7 V,
-which is 16.8 mV. The package, the bumps themselves and the dynamic drop are
-not part of this analysis.
+VSS) and the power of the peak workload, 61.93 mW on ``test=workload``. Each
+rail must stay within 2.4% of 0.7 V, which is 16.8 mV (specification, Peak
+workload). The package, the bumps themselves and the dynamic drop are not part
+of this analysis.
 
-The figures below are from sign-off run ``full3`` on layout ``base4``.
+The figures below are from sign-off run ``full4`` (``make signoff`` at commit
+``b36ce15``, written to ``build/signoff/pme``).
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +207,16 @@ The figures below are from sign-off run ``full3`` on layout ``base4``.
      - Place (um)
      - Instance beneath (unit)
    * - VDD
-     - 5.89 mV (0.842%)
-     - 1.56% (10.9 mV)
-     - (282.16, 135.26)
-     - Pattern ID macro ``u_match_reporter.u_pattern_table.u_macro``
-       (``u_match_reporter``)
+     - 7.16 mV (1.02%)
+     - 1.38% (9.6 mV)
+     - (49.19, 133.65)
+     - Clock buffer ``clkbuf_leaf_1_clk`` (``BUFx24``, top level), in the
+       west band
    * - VSS
-     - 6.20 mV (0.886%)
-     - 1.51% (10.6 mV)
-     - (43.80, 22.94)
-     - Huffman macro ``u_inflate.u_symbol_table.u_macro`` (``u_inflate``)
+     - 7.63 mV (1.09%)
+     - 1.31% (9.2 mV)
+     - (49.19, 133.92)
+     - The same buffer
 
 .. list-table::
    :header-rows: 1
@@ -225,61 +226,63 @@ The figures below are from sign-off run ``full3`` on layout ``base4``.
      - Nearest bumps of the rail that feed the grid
      - Other bump sites nearby
    * - VDD
-     - (225, 125) at 58.1 um, (275, 75) at 60.7 um
-     - The VDD site (275, 175) over the keep-out, at 40.4 um, feeds only
-       the thermal sensor
+     - (25, 125) at 25.7 um, (75, 175) at 48.7 um
+     - The VDD site (275, 175) over the keep-out feeds only the thermal
+       sensor, 230 um away
    * - VSS
-     - (75, 25) at 31.3 um, (25, 75) at 55.3 um
-     - The corner site (25, 25), at 18.9 um, is a VDD bump
+     - (75, 125) at 27.3 um, (25, 175) at 47.7 um
+     -
 
 .. figure:: ir_vdd.png
 
-   VDD drop in sign-off run ``full3``. The blue squares are the VDD landings,
+   VDD drop in sign-off run ``full4``. The blue squares are the VDD landings,
    the grey square is the sensor's bump and the hatched corner the keep-out.
    Each macro is shaded by the drop at its supply pins.
 
 .. figure:: ir_vss.png
 
-   VSS drop in sign-off run ``full3``, drawn in the same way with the VSS
+   VSS drop in sign-off run ``full4``, drawn in the same way with the VSS
    landings.
 
-``make ir-maps`` draws both pictures again with ``flow/ir_map.py`` from a
-sign-off run folder (``PICTURE_RUN``) and the routed DEF that it read. The
-script also prints the worst node of each rail with its instance, unit and
-nearest bumps, the drop of every macro and the worst strap current per layer.
+``make ir-maps PICTURE_RUN=RUN`` draws both pictures again with
+``flow/ir_map.py`` from a sign-off run folder and the routed DEF that it read.
+The script also prints the worst node of each rail with its instance, unit
+and nearest bumps, the drop of every macro and the worst strap current per
+layer.
 
-The macros draw most of the current, so the worst node of each rail is a
-macro's supply pin. Every macro lies 1.5 to 3.3 mV above the median of the
-cells within 12 um of it, which is the share of its own M4 pins and of the M5
-to M7 straps above it. The rest is the drop across the grid between the bumps
-and the macro. The worst logic cells are buffers of the scanner's clock tree, at
-4.53 mV on VDD (199.64, 53.19) and 5.27 mV on VSS (166.37, 89.10).
+Worst node
+~~~~~~~~~~
 
-Worst VDD node
-~~~~~~~~~~~~~~
+The worst node of both rails is the supply pin of one clock buffer. The
+buffer is a ``BUFx24`` in the upper part of the ``clk`` tree, which switches
+in every cycle and drives five buffers of the next level and one clock pin. Its current reaches the grid
+through the M1 and M2 rails, which are 0.018 um wide and carry about
+14 mV per 10 um at that current, to the next M5 strap of its net. The cells
+within 12 um of it lie at a median of 1.5 mV (VDD) and 2.5 mV (VSS), so the
+buffer's own rise is 5.7 mV on VDD and 5.2 mV on VSS, the largest local rise
+within one M7 by M8 opening on the die. The 99th percentile of that local
+rise is 0.8 mV, so no other cell comes close. A buffer of this size can be
+split or given a strap of its own if the margin is ever needed.
 
-The pattern ID macro lies in the east band, between the keep-out and the
-die's east edge. The bump site over the keep-out is a VDD site, but its landing
-feeds the thermal sensor and no grid metal, so the VDD bumps that reach the
-macro are 58 and 61 um away instead of 40 um. The map shows a raised area
-around the macro and the reporter's output logic south of it. The cells within
-12 um of the macro, most of them the reporter's, lie at 1.6 to 3.3 mV with a
-median of 2.6 mV, against 1.6 mV over all cells. The worst logic cells there
-are the reporter's output registers (``u_match_reporter.output_data_q``) at
-3.32 mV. The macro's own 3.1 mW adds 3.3 mV on top, through its M4 pins and the
-three VDD straps on M5 that cross it, about as much as at the Huffman macro.
-The keep-out north of the macro holds no M5 to M7 straps. On VSS the same macro
-reaches only 3.3 mV, because the VSS bump at (275, 125) lies 12.2 um away.
+Memories and the sensor's bump
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst VSS node
-~~~~~~~~~~~~~~
+The memories draw most of the block's current, and each lies 1.5 to 3.4 mV
+above the cells around it, the share of its own M4 pins and of the M5 to M7
+straps above it. On VDD the worst memory is the pattern ID macro
+(``u_match_reporter.u_pattern_table.u_macro``) at 5.85 mV. It lies in the
+east band between the keep-out and the die's east edge, next to the
+reporter's output logic. The bump site over the keep-out is a VDD site, but
+its landing feeds the thermal sensor and no grid metal, so the VDD bumps that
+reach the macro are 58 and 61 um away instead of about 40 um. The cells
+within 12 um of the macro lie at a median of 2.5 mV, against 1.5 mV over all
+cells. On VSS the worst memory is the Huffman macro
+(``u_inflate.u_symbol_table.u_macro``) at 5.99 mV, in the south-west corner,
+where the corner bump (25, 25) is VDD and the nearest VSS bump is 31 um away.
 
-The Huffman macro lies in the south-west corner, where the corner bump
-(25, 25) is VDD. Its nearest VSS bumps are (75, 25), which also lands over
-window bank 0, and (25, 75). The cells within 12 um of the macro lie at 3.1 to
-4.5 mV with a median of 3.6 mV, the highest surroundings of any macro on
-either rail, and the macro's 3.1 mW adds 2.6 mV. On VDD the same macro reaches
-4.5 mV next to the corner's VDD bump.
+The chip's own drop from the package to the landings adds to these figures.
+At 1.25 times the workload's power the block takes 1.28% (VDD) and 1.36%
+(VSS) of the 3% budget, which leaves 1.64% for the chip's part.
 
 Checks
 ------

@@ -61,8 +61,8 @@ The 40 x 40 um area at the block's northeast corner is kept free of cells and
 of routing on M1 to M7 for the engine's thermal sensor. The bump above it, at
 (275, 175) um, feeds the sensor and not the grid, so connect it to neither
 VDD nor VSS. Its landing is blocked on M9 in the abstract and has no pin. The
-block's worst VDD drop lies next to it, because the grid there has no bump of
-its own.
+pattern ID macro next to it has the highest VDD drop of the ten memories,
+because the grid there has no bump of its own.
 
 Clocks and modes
 ----------------
@@ -76,14 +76,15 @@ so ``cfg_clk`` rises on the same edges as the 550 MHz clock. ``cfg_phase``
 must keep toggling whenever ``s_axil_aresetn`` is high, also while the core
 is in reset.
 
-The block's clock tree has about 450 ps of insertion delay from ``clk`` at
-SS. Balance the chip's tree to the block's clock pin with the figure in the
-timing reports of the hand-off, not with a default.
+The block's clock tree has 350 to 398 ps of insertion delay from ``clk`` to
+its registers at SS (mean 367 ps) and 194 to 219 ps at FF (sign-off run
+``full4``). Balance the chip's tree to the block's clock pin with the figures
+in the clock reports of the hand-off, not with a default.
 
 In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
 200 MHz. Both reset synchronizers are bypassed in test mode, so the tester
 drives ``rst_n`` and ``s_axil_aresetn`` straight into the two domains. The 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 733 or 734 scan
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 741 or 742 scan
 flip-flops, and chain 0 starts in the configuration domain and has the only
 lockup latch. The hand-off lists each chain's flip-flops in order
 (``pme_scan_chains.txt``). Every scan flip-flop inverts, so a chain returns
@@ -141,11 +142,11 @@ Supply and IR drop
 
 The chip's 3% static drop budget at 1.25 times the peak workload's power is
 shared between the chip's own grid and bumps and this block, because the two
-drops add. The block's own share, measured from ideal supplies at the bumps,
-is stated in the IR note of the hand-off document with its place and cause,
-and the rest of the budget is the chip's. The block has no share of its own
-beyond what it measures, so the chip must keep its drop from the package to
-each landing within the difference.
+drops add. Measured from ideal supplies at the landings, the block takes
+1.28% on VDD and 1.36% on VSS at that power (sign-off run ``full4``), so the
+chip's drop from the package to each landing must stay within 1.64%. The
+hand-off document's IR note gives the block's worst nodes, their places and
+causes.
 
 Software
 --------

@@ -250,6 +250,16 @@ cells and macros.
      - 0
      - not counted
      - `hold_buffers.rst`
+   * - base5
+     - RTL of commit ``850b15a`` (51,530 cells), scripts of ``b36ce15``
+     - GDS, sign-off
+     - +19.1 (sign-off +26.4)
+     - 0
+     - +12.4 (sign-off)
+     - 1 edge
+     - 0
+     - 28,832
+     - `signoff_full4.rst`, `hold_buffers.rst`
    * - keys
      - base4's netlist
      - GDS, reruns by content
@@ -303,3 +313,11 @@ within 2%.
      - 0.84%, 0.89%
      - 0
      - `signoff_full2.rst`
+   * - full4
+     - base5
+     - PASS, with every own check (``make signoff``)
+     - +26.4
+     - +12.4
+     - 1.02%, 1.09%
+     - 0
+     - `signoff_full4.rst`

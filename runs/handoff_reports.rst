@@ -1,7 +1,7 @@
 Hand-off reports
 ================
 
-These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/var/cache/pme-build/full3_layout/6_final.odb`` (sha256 ``c939227325ea9727``), with power and supply drop from sign-off run ``full3``. The scripts were those of commit ``309d11c`` with local changes. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
+These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/main/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``ee6aa0d439164e5a``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``b36ce15``. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
 
 Timing
 ------
@@ -19,51 +19,51 @@ Timing
    * - func
      - setup, SS
      - ``clk``
-     - 24546
+     - 24830
      - 0
-     - 21.1
+     - 19.1
      - 0.0
    * - func
      - setup, SS
      - ``cfg_clk``
      - 795
      - 0
-     - 161.2
+     - 200.2
      - 0.0
    * - func
      - setup, SS
      - ``none``
      - 2
      - 0
-     - 642.0
+     - 741.2
      - 0.0
    * - func
      - hold, FF
      - ``clk``
-     - 24544
+     - 24828
      - 0
-     - 7.1
+     - 13.2
      - 0.0
    * - func
      - hold, FF
      - ``cfg_clk``
      - 793
      - 0
-     - 14.6
+     - 16.0
      - 0.0
    * - shift
      - setup, SS
      - ``clk``
-     - 25342
+     - 25626
      - 0
-     - 433.3
+     - 498.4
      - 0.0
    * - shift
      - hold, FF
      - ``clk``
-     - 25338
+     - 25622
      - 0
-     - 7.1
+     - 13.2
      - 0.0
 
 Path groups, func, setup at SS:
@@ -71,46 +71,46 @@ Path groups, func, setup at SS:
 .. code-block:: text
 
                   endpoints  failing   worst ps total neg ps
-   in2out                 7        0      322.5          0.0
-   in2reg               192        0       50.8          0.0
-   reg2out              127        0       77.5          0.0
-   reg2reg            24892        0       21.1          0.0
-   path delay             2        0      642.0          0.0
-   cfg_clk               10        0      267.6          0.0
-   clk                  133        0       41.8          0.0
+   in2out                 7        0      393.1          0.0
+   in2reg               192        0       75.9          0.0
+   reg2out              127        0       59.5          0.0
+   reg2reg            25172        0       19.1          0.0
+   path delay             2        0      741.2          0.0
+   cfg_clk               10        0      278.1          0.0
+   clk                  137        0       45.6          0.0
 
 Worst path, func, setup at SS:
 
 .. code-block:: text
 
-   Startpoint: u_window.g_bank[2].u_sram.u_macro
+   Startpoint: u_mark_bitmap.frontier[18]$_SDFF_PP0_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_copy_engine.stage_data[164]$_DFF_P_
+   Endpoint: u_mark_bitmap.mark_ready$_SDFF_PP0_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: reg2reg
-   21.1   slack (MET)
+   19.1   slack (MET)
 
 Path groups, func, hold at FF:
 
 .. code-block:: text
 
                   endpoints  failing   worst ps total neg ps
-   in2reg               186        0       14.7          0.0
-   reg2out              127        0       27.1          0.0
-   reg2reg            24892        0        7.1          0.0
-   cfg_clk               10        0       75.0          0.0
-   clk                  133        0       75.7          0.0
+   in2reg               186        0       16.6          0.0
+   reg2out              127        0       44.8          0.0
+   reg2reg            25172        0       13.2          0.0
+   cfg_clk               10        0      130.5          0.0
+   clk                  137        0       85.8          0.0
 
 Worst path, func, hold at FF:
 
 .. code-block:: text
 
-   Startpoint: u_copy_engine.stage_data[705]$_DFF_P_
+   Startpoint: u_match_reporter.g_event_slot[0].slot_q[29]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_window.fetch_data[142]$_DFF_P_
+   Endpoint: u_scanner.g_mark_queue[2].to[26]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: reg2reg
-   7.1   slack (MET)
+   13.2   slack (MET)
 
 Ports
 -----
@@ -120,44 +120,44 @@ The worst port of each bus in mode func, from ``ports_func_ss.rpt`` and ``ports_
 .. code-block:: text
 
    bus              ports dir     budget   setup   slack    hold   slack
-   cfg_phase            1 input    450.0  -165.6   131.8   168.2    47.4
-   m_axis_tdata        64 output   450.0   683.2   161.7   292.2    42.4
-   m_axis_tlast         1 output   450.0   680.1   164.8   314.6    64.8
-   m_axis_tready        1 input    450.0   -89.5    57.2   172.4    42.9
-   m_axis_tuser         1 output   450.0   680.0   164.9   314.6    64.8
-   m_axis_tvalid        1 output   450.0   767.4    77.5   322.9    73.1
-   mbist_done           1 output   450.0   693.6   151.3   317.1    67.3
-   mbist_fail           1 output   450.0   695.3   149.6   317.3    67.5
-   mbist_start          1 input    450.0  -160.0   117.0   177.0    42.5
-   rst_n                1 input        -       -   322.5       -       -
-   s_axil_araddr       16 input    820.0   -86.2   588.8   165.1    46.8
-   s_axil_aresetn       1 input        -       -   576.3       -       -
-   s_axil_arready       1 output   820.0   880.9   534.1   352.3   112.7
-   s_axil_arvalid       1 input    820.0   -86.5   588.9   141.3    70.5
-   s_axil_awaddr       16 input    820.0   -60.7   562.5   163.5    48.2
-   s_axil_awready       1 output   820.0   874.1   540.9   355.7   116.2
-   s_axil_awvalid       1 input    820.0  -126.8   629.2   150.6    61.2
-   s_axil_bready        1 input    820.0    36.1   466.3    96.3   115.8
-   s_axil_bresp         2 output   820.0   789.7   625.3   376.5   141.6
-   s_axil_bvalid        1 output   820.0   974.9   440.1   350.5   110.9
-   s_axil_rdata        32 output   820.0   897.2   517.8   331.6    96.8
-   s_axil_rready        1 input    820.0  -120.8   622.5   150.7    61.5
-   s_axil_rresp         2 output   820.0   785.4   629.7   355.7   120.9
-   s_axil_rvalid        1 output   820.0   919.1   495.9   354.5   115.0
-   s_axil_wdata        32 input    820.0   -64.9   567.9   188.8    23.1
-   s_axil_wready        1 output   820.0   910.5   504.5   351.3   111.7
-   s_axil_wstrb         4 input    820.0   -44.3   546.3   181.0    31.1
-   s_axil_wvalid        1 input    820.0  -128.0   630.5   161.0    50.8
-   s_axis_tdata        64 input    360.0  -164.7   213.2   191.8    29.5
-   s_axis_tkeep         8 input    360.0  -161.8   212.0   184.5    31.3
-   s_axis_tlast         1 input    360.0  -174.0   224.5   191.9    26.4
-   s_axis_tready        1 output   360.0   830.9   104.0   326.1    71.1
-   s_axis_tuser        17 input    360.0  -191.5   238.9   186.0    30.8
-   s_axis_tvalid        1 input    360.0  -149.9   201.1   180.3    37.9
-   scan_in             16 input    450.0   -85.8    50.8   205.1    14.7
-   scan_out            16 output   450.0   761.0   118.7   282.1    27.1
+   cfg_phase            1 input    450.0  -161.9   197.2   157.5    21.6
+   m_axis_tdata        64 output   450.0   638.9   148.4   258.9    44.8
+   m_axis_tlast         1 output   450.0   654.6   117.9   288.7    87.2
+   m_axis_tready        1 input    450.0    -9.7    51.5   147.3    29.7
+   m_axis_tuser         1 output   450.0   654.9   117.6   288.9    87.4
+   m_axis_tvalid        1 output   450.0   713.0    59.5   297.3    95.8
+   mbist_done           1 output   450.0   646.6   133.4   290.3    76.2
+   mbist_fail           1 output   450.0   636.3   143.7   282.2    68.1
+   mbist_start          1 input    450.0  -135.7   177.4   149.4    27.5
+   rst_n                1 input        -       -   393.1       -       -
+   s_axil_araddr       16 input    820.0  -110.3   694.1   146.8    24.0
+   s_axil_aresetn       1 input        -       -   526.2       -       -
+   s_axil_arready       1 output   820.0       -   554.1   295.9    93.9
+   s_axil_arvalid       1 input    820.0   -79.9   662.1   113.2    58.1
+   s_axil_awaddr       16 input    820.0  -121.4   704.2   146.1    24.8
+   s_axil_awready       1 output   820.0       -   555.3   282.6    80.6
+   s_axil_awvalid       1 input    820.0  -160.9   743.4   150.2    20.9
+   s_axil_bready        1 input    820.0    70.3   511.7    59.1   112.4
+   s_axil_bresp         2 output   820.0   781.8   558.1   329.6   136.4
+   s_axil_bvalid        1 output   820.0   838.0   488.6   318.9   117.0
+   s_axil_rdata        32 output   820.0   786.4   540.2   292.5    92.4
+   s_axil_rready        1 input    820.0   -18.2   601.1    91.4    79.8
+   s_axil_rresp         2 output   820.0   734.6   592.0   306.8   113.6
+   s_axil_rvalid        1 output   820.0   866.9   459.7   314.2   112.3
+   s_axil_wdata        32 input    820.0    22.7   559.1   146.2    25.1
+   s_axil_wready        1 output   820.0       -   544.8   289.1    87.1
+   s_axil_wstrb         4 input    820.0  -141.0   724.5   149.8    21.4
+   s_axil_wvalid        1 input    820.0  -132.0   714.6   143.7    27.4
+   s_axis_tdata        64 input    360.0  -126.1   258.5   155.2    21.6
+   s_axis_tkeep         8 input    360.0  -131.9   263.9   153.9    23.0
+   s_axis_tlast         1 input    360.0  -131.0   263.2   154.0    22.8
+   s_axis_tready        1 output   360.0   781.5    81.0   276.8    62.7
+   s_axis_tuser        17 input    360.0  -145.2   276.9   156.9    20.0
+   s_axis_tvalid        1 input    360.0  -135.2   267.5   153.7    23.0
+   scan_in             16 input    450.0  -107.1   149.3   160.8    16.6
+   scan_out            16 output   450.0   697.4    75.1   279.1    65.0
 
-In mode shift the least port slack is 433.3 ps for setup at SS (``rst_n``) and 14.0 ps for hold at FF (``scan_in``).
+In mode shift the least port slack is 498.4 ps for setup at SS (``rst_n``) and 16.7 ps for hold at FF (``scan_in``).
 
 Clocks
 ------
@@ -166,38 +166,38 @@ Clock sinks at SS, from ``clocks_ss.rpt``:
 
 .. code-block:: text
 
-   clock: slow corner, wires from SPEF /var/cache/pme-build/handoffwork/full3/handoff/pme_ss.spef
+   clock: slow corner, wires from SPEF build/handoff/pme_ss.spef
    clock    group       sinks    min ps   mean ps    max ps    spread
-   cfg_clk  ungated        80     434.6     439.9     443.6       9.0
-   cfg_clk  gated         293     437.8     441.7     447.2       9.4
-   cfg_clk  gates          10     335.7     354.0     383.5      47.8
-   clk      ungated      2139     429.9     440.7     448.3      18.4
-   clk      gated        9224     427.1     438.6     450.5      23.4
-   clk      gates         133     226.9     327.3     386.8     159.9
-   clk      macros         10     446.1     456.1     468.6      22.6
-   registers: insertion 427.1 to 450.5 ps, skew 23.4 ps (limit 60.0)
+   cfg_clk  ungated        81     355.6     363.6     370.4      14.9
+   cfg_clk  gated         292     358.4     366.8     373.2      14.9
+   cfg_clk  gates          10     178.7     273.8     300.1     121.3
+   clk      ungated      2143     349.9     362.5     398.1      48.2
+   clk      gated        9360     350.3     368.5     388.4      38.1
+   clk      gates         137     112.9     265.3     322.3     209.4
+   clk      macros         10     316.3     352.3     407.0      90.7
+   registers: insertion 349.9 to 398.1 ps, skew 48.2 ps (limit 60.0)
    PASS
 
 Clock sinks at FF, from ``clocks_ff.rpt``:
 
 .. code-block:: text
 
-   clock: fast corner, wires from SPEF /var/cache/pme-build/handoffwork/full3/handoff/pme_ff.spef
+   clock: fast corner, wires from SPEF build/handoff/pme_ff.spef
    clock    group       sinks    min ps   mean ps    max ps    spread
-   cfg_clk  ungated        80     238.8     243.0     245.4       6.6
-   cfg_clk  gated         293     239.4     242.4     244.2       4.8
-   cfg_clk  gates          10     188.2     198.6     212.0      23.8
-   clk      ungated      2139     240.1     245.9     253.9      13.9
-   clk      gated        9224     235.0     244.1     250.6      15.5
-   clk      gates         133     131.4     187.9     222.0      90.7
-   clk      macros         10     255.9     260.6     268.8      12.8
-   registers: insertion 235.0 to 253.9 ps, skew 18.9 ps (limit 60.0)
+   cfg_clk  ungated        81     191.1     197.0     200.8       9.7
+   cfg_clk  gated         292     193.8     199.9     203.9      10.1
+   cfg_clk  gates          10     101.3     153.8     168.8      67.6
+   clk      ungated      2143     194.8     202.0     218.9      24.1
+   clk      gated        9360     193.9     204.5     214.2      20.3
+   clk      gates         137      68.9     153.9     182.8     113.9
+   clk      macros         10     190.5     200.8     216.1      25.5
+   registers: insertion 191.1 to 218.9 ps, skew 27.8 ps (limit 60.0)
    PASS
 
 Power and supply drop
 ---------------------
 
-Sign-off run ``full3``: 62.18 mW on the run test=workload, mode func, corner TT.
+Sign-off run ``pme``: 61.93 mW on the run test=workload, mode func, corner TT.
 
 .. list-table::
    :header-rows: 1
@@ -206,19 +206,19 @@ Sign-off run ``full3``: 62.18 mW on the run test=workload, mode func, corner TT.
      - Power (mW)
      - Share
    * - internal
-     - 34.61
-     - 55.7%
+     - 34.41
+     - 55.6%
    * - switching
-     - 2.23
-     - 3.6%
+     - 2.17
+     - 3.5%
    * - leakage
-     - 1.34
+     - 1.35
      - 2.2%
    * - added to the memories
      - 24.00
-     - 38.6%
+     - 38.8%
    * - total
-     - 62.18
+     - 61.93
      - 100%
 
 .. list-table::
@@ -228,22 +228,22 @@ Sign-off run ``full3``: 62.18 mW on the run test=workload, mode func, corner TT.
      - Power (mW)
      - Share
    * - clock
-     - 3.12
-     - 5.0%
+     - 2.88
+     - 4.6%
    * - sequential
-     - 3.51
-     - 5.6%
+     - 3.53
+     - 5.7%
    * - combinational
-     - 0.59
-     - 1.0%
+     - 0.57
+     - 0.9%
    * - macro
      - 54.95
-     - 88.4%
+     - 88.7%
    * - pad
      - 0.00
      - 0.0%
 
-Static drop from sign-off run ``full3``:
+Static drop from sign-off run ``pme``:
 
 .. list-table::
    :header-rows: 1
@@ -255,17 +255,17 @@ Static drop from sign-off run ``full3``:
      - Mean (mV)
      - 99th percentile (mV)
    * - VDD
-     - 194953
-     - 5.89
-     - 0.842
-     - 1.52
-     - 2.84
+     - 186041
+     - 7.16
+     - 1.022
+     - 1.50
+     - 2.80
    * - VSS
-     - 194953
-     - 6.20
-     - 0.886
-     - 2.07
-     - 3.91
+     - 186041
+     - 7.63
+     - 1.089
+     - 2.08
+     - 3.85
 
 View checks
 -----------
@@ -274,7 +274,7 @@ Abstract, timing views and netlists (view_check.rpt), passed:
 
 .. code-block:: text
 
-   View checks of /var/cache/pme-build/full3_layout/6_final.odb
+   View checks of /work/main/build/layout/results/asap7/pme/base/6_final.odb
    DEF: 315 pins, 110 VDD and 94 VSS straps on M9
    LEF: 315 of 315 signal pins equal to the DEF's in layer, shape and direction
      210 pins on the west edge on M4
@@ -282,52 +282,46 @@ Abstract, timing views and netlists (view_check.rpt), passed:
      37 pins on the south edge on M5
    LEF: VDD has 44 shapes, 44 of them on its own M9 straps in the DEF
    LEF: VSS has 36 shapes, 36 of them on its own M9 straps in the DEF
-   Liberty ss: 315 pins, m_axis_tdata clock-to-output 583.0 ps
-   Liberty tt: 315 pins, m_axis_tdata clock-to-output 412.2 ps
-   Liberty ff: 315 pins, m_axis_tdata clock-to-output 314.6 ps
-   Netlist: 67267 instances for the database's 67267, 0 of them missing or of another cell
-     70565 signal nets for the database's 70565
-   Physical netlist: 194953 instances for 194953, VDD and VSS declared
-     70565 signal nets for the database's 70565
+   Liberty ss: 315 pins, m_axis_tdata clock-to-output 557.6 ps
+   Liberty tt: 315 pins, m_axis_tdata clock-to-output 386.5 ps
+   Liberty ff: 315 pins, m_axis_tdata clock-to-output 290.8 ps
+   Netlist: 60178 instances for the database's 60178, 0 of them missing or of another cell
+     63615 signal nets for the database's 63615
+   Physical netlist: 186041 instances for 186041, VDD and VSS declared
+     63615 signal nets for the database's 63615
    PASS
 
-Timing model at SS (arcs_ss.rpt), failed:
+Timing model at SS (arcs_ss.rpt), passed:
 
 .. code-block:: text
 
-   Timing model /var/cache/pme-build/handoffwork/full3/handoff/pme_ss.lib against /var/cache/pme-build/full3_layout/6_final.odb at SS, limit 10 ps
-   setup      366 arcs, largest difference    +0.0 ps at s_axil_rready rise, 0 over the limit
-   hold       366 arcs, largest difference    -0.0 ps at s_axis_tdata[8] fall, 0 over the limit
-   late out   254 arcs, largest difference  +193.8 ps at s_axil_bresp[1] rise, 91 over the limit
-   early out  254 arcs, largest difference  +194.3 ps at s_axil_bresp[1] rise, 93 over the limit
-   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   Timing model build/handoff/pme_ss.lib against /work/main/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   setup      366 arcs, largest difference    -0.0 ps at s_axis_tuser[15] rise, 0 over the limit
+   hold       366 arcs, largest difference    -0.0 ps at s_axil_bready rise, 0 over the limit
+   late out   222 arcs, largest difference    +6.7 ps at m_axis_tdata[53] rise, 0 over the limit
+   early out  222 arcs, largest difference    +7.6 ps at m_axis_tdata[53] rise, 0 over the limit
+   68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
    kind      port                   edge  model ps   flat ps   diff ps  port net
-   early out s_axil_bresp[1]        rise     495.9     690.2    +194.3     125.2
-   late out  s_axil_bresp[1]        rise     524.5     718.3    +193.8     125.2
-   early out s_axil_bresp[1]        fall     477.4     661.7    +184.3     122.0
-   late out  s_axil_bresp[1]        fall     505.2     689.0    +183.8     122.0
-   FAIL 91 late out arcs differ from the flat timing by more than 10 ps
-   FAIL 93 early out arcs differ from the flat timing by more than 10 ps
-   FAIL
+   early out m_axis_tdata[53]       rise     519.1     526.7      +7.6       4.1
+   early out m_axis_tdata[7]        rise     524.7     532.2      +7.5       4.0
+   early out m_axis_tdata[15]       rise     524.2     531.3      +7.1       5.3
+   early out m_axis_tdata[28]       rise     501.3     508.3      +7.0       4.4
 
-Timing model at FF (arcs_ff.rpt), failed:
+Timing model at FF (arcs_ff.rpt), passed:
 
 .. code-block:: text
 
-   Timing model /var/cache/pme-build/handoffwork/full3/handoff/pme_ff.lib against /var/cache/pme-build/full3_layout/6_final.odb at FF, limit 10 ps
-   setup      366 arcs, largest difference    -0.0 ps at s_axil_awaddr[5] fall, 0 over the limit
-   hold       366 arcs, largest difference    -0.0 ps at s_axil_arvalid fall, 0 over the limit
-   late out   254 arcs, largest difference  +169.3 ps at s_axil_bresp[1] rise, 81 over the limit
-   early out  254 arcs, largest difference  +169.6 ps at s_axil_bresp[1] rise, 83 over the limit
-   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   Timing model build/handoff/pme_ff.lib against /work/main/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   setup      366 arcs, largest difference    -0.0 ps at scan_in[9] rise, 0 over the limit
+   hold       366 arcs, largest difference    +0.0 ps at s_axil_wdata[13] rise, 0 over the limit
+   late out   222 arcs, largest difference    +2.9 ps at m_axis_tdata[53] rise, 0 over the limit
+   early out  222 arcs, largest difference    +3.4 ps at m_axis_tdata[53] rise, 0 over the limit
+   68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
    kind      port                   edge  model ps   flat ps   diff ps  port net
-   early out s_axil_bresp[1]        rise     236.3     405.9    +169.6     112.4
-   late out  s_axil_bresp[1]        rise     250.1     419.4    +169.3     112.4
-   early out s_axil_bresp[1]        fall     233.9     401.4    +167.5     110.7
-   late out  s_axil_bresp[1]        fall     247.6     414.8    +167.2     110.8
-   FAIL 81 late out arcs differ from the flat timing by more than 10 ps
-   FAIL 83 early out arcs differ from the flat timing by more than 10 ps
-   FAIL
+   early out m_axis_tdata[53]       rise     274.8     278.3      +3.4       4.1
+   early out m_axis_tdata[7]        rise     277.4     280.8      +3.4       3.9
+   early out m_axis_tdata[15]       rise     277.2     280.4      +3.2       5.1
+   early out m_axis_tdata[28]       rise     266.4     269.5      +3.1       4.3
 
 .. end of the excerpts
 

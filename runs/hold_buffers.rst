@@ -310,3 +310,19 @@ arrival that placement estimates was tried on saved layouts and dropped,
 because it ranked the memories wrongly (early after placement, late after
 global routing). The buffers under met without buffers were not traced to the
 step that inserted them.
+
+Final layout
+------------
+
+The layout that sign-off run ``full4`` judged (commit ``b36ce15``: the current
+RTL of 51,530 cells, these scripts and the port buffers at their pins) holds
+3,161 hold buffers of 259.0 um2 among 60,168 standard cells, against 9,622 in
+full3. ``make layout-hold LAYOUT_STAGE=6_final`` reported::
+
+   3161 hold buffers, 259.0 um2, in 1640 chains
+   into macros          macro clock tap          343      945       80.5      301
+   into macros          met without buffers      396      731       59.4      731
+   scan shift           leaf skew                171      189       14.7      170
+
+Sign-off gave setup +26.4 ps at SS and hold +12.4 ps, with the repair margin
+still at 15 ps.

@@ -206,6 +206,10 @@ endef
 # empty build folder; FORCE_RELEASE=1 starts it anyway
 release: SIGNOFF_MODE := --release
 
+# A release compares its figures with runs/signoff.csv, which an earlier
+# make signoff wrote, so it records nothing itself.
+release: SIGNOFF_ARGS := -j $(SIGNOFF_JOBS)
+
 signoff release:
 	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
 	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \

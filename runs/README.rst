@@ -321,3 +321,19 @@ within 2%.
      - 1.02%, 1.09%
      - 0
      - `signoff_full4.rst`
+   * - rel1
+     - base5, rebuilt in a clean clone
+     - ERROR, a release may not record
+     - not run
+     - not run
+     - not run
+     - not run
+     - `release.rst`
+   * - rel2
+     - base5, rebuilt in a clean clone
+     - PASS under the release bars, with every own check (``make release``)
+     - +26.4
+     - +12.4
+     - 1.02%, 1.09%
+     - 0
+     - `release.rst`

@@ -11,20 +11,23 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: signed off.** `make signoff` from an empty build folder (run
-`full4`, commit `b36ce15`) gives SIGNOFF PASS at this level (28 checks passed,
-six not applicable), and every own check on the routed layout passes. The RTL
-was frozen at commit `f875055` and changed three times since, each for a
-listed reason (specification, RTL freeze). The outline is the frozen core of
-288.36 x 192.24 um. Open items are listed under "Open" below;
-`signoff/pending` is empty.
+**Status: release 1.0, signed off.** `make release` from a clean checkout of
+commit `4bec18e` with an empty build folder (run `rel2`) gives SIGNOFF PASS
+at this level under the release bars, and every own check on the routed
+layout passes. `make signoff` from an empty build folder (run `full4`, commit
+`b36ce15`) passed the same way and wrote `runs/signoff.csv`. The RTL was
+frozen at commit `f875055` and changed three times since, each for a listed
+reason (specification, RTL freeze). The outline is the frozen core of
+288.36 x 192.24 um. `doc/release_notes.rst` describes the release, open items
+are listed under "Open" below, and `signoff/pending` is empty.
 
 ## Targets and results
 
 Figures are from the whole sign-off run `full4` (`make signoff`, from an empty
-build folder, at commit `b36ce15`), which wrote `runs/signoff.csv`.
-`runs/signoff_full4.rst` records it, and `runs/README.rst` lists every layout
-and sign-off run. Figures that touch the memories rest on their typical-only
+build folder, at commit `b36ce15`), which wrote `runs/signoff.csv`. The
+release run `rel2` rebuilt the same layout, byte for byte, and gave the same
+figures. `runs/signoff_full4.rst` and `runs/release.rst` record them, and
+`runs/README.rst` lists every layout and sign-off run. Figures that touch the memories rest on their typical-only
 timing view and are estimates.
 
 | Target | Limit | Measured | State |
@@ -65,7 +68,7 @@ chains were stitched again after the tree (`runs/hold_buffers.rst`).
 
 - The design rule check samples 120 of the die's 600 windows in each run, as
   the installed deck does. Run `full4` and a second draw (`--seed 2`) passed,
-  so 240 draws of windows were checked and the rest of the die was not.
+  so two draws of 120 windows were checked and the rest of the die was not.
 - One control mutant survives (head length cleared, `runs/control_mutants.rst`).
   It differs from the design only at byte 2^32 - 1 of a body, which no bench
   run reaches, and it is not equivalent, so no proof can replace it.

@@ -188,8 +188,9 @@ longest, code length 15, over-subscribed and incomplete sets, a header that
 ends at a 64-bit word, an output stall during a build and a core reset at
 every cycle of a build. Each case was simulated on a unit testbench of the
 decoder (304 directed cases, 6,200 random headers, and 1,024 reset points).
-The findings are listed below. D-3 to D-5 were not shown as faults and are
-listed with what decides them.
+The findings are listed below. D-3 to D-5 were not shown as faults at the
+review and are listed with what decides them. D-5 was later taken as a fault
+against zlib and fixed.
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +233,19 @@ listed with what decides them.
      - not shown
      - A header that ends exactly at a 64-bit word passed with a model of the
        aligner, not with the aligner itself.
-     - None.
-     - Not tested at the top level
+     - None needed. The top-level case passes on the aligner.
+     - ``test=formats`` (dynamic headers ending at bits 447, 448 and 449 of
+       the body)
    * - D-5
-     - not shown
-     - A literal/length set with no end-of-block code is accepted. The block
-       can never end, so the body ends TRUNCATED at ``tlast``. Neither RFC
-       1951 nor the specification forbids the set.
-     - None.
-     - Not tested
+     - minor
+     - A literal/length set with no end-of-block code was accepted. The block
+       can never end, so the body ended TRUNCATED at ``tlast``, where zlib
+       reports "invalid code -- missing end-of-block" after the lengths. A
+       literal/length set of one one-bit code, which zlib inflates, ended
+       with BAD_CODE.
+     - The set check requires a length for code 256, and accepts a single
+       one-bit literal/length code as it does a distance code. The reference
+       model was changed with it.
+     - ``test=malformed`` (a complete set without code 256, and the one-bit
+       end-of-block code alone as an empty block, before a block with data,
+       and followed by a 1 bit)

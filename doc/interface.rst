@@ -191,9 +191,10 @@ records of one body are all sent before any of the next.
      - A stored block whose NLEN is not the complement of LEN.
    * - 4
      - BAD_CODE
-     - A code-length set that is over-subscribed or incomplete (a distance
-       set of one code of one bit, or of no code at all, is allowed), a
-       repeat code with no previous length, more lengths than HLIT + HDIST,
+     - A code-length set that is over-subscribed or incomplete (a set of one
+       code of one bit is allowed, and a distance set of no code at all), a
+       literal/length set without the end-of-block code, a repeat code with
+       no previous length, more lengths than HLIT + HDIST,
        a literal/length symbol of 286 or 287, a distance symbol of 30 or 31,
        or a code that is not in the table. A block that declares no distance
        code holds literals only, and a length code in it ends the body with

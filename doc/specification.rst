@@ -638,6 +638,11 @@ run record of RTL changes after freeze gives their figures.
        the clear ends, and the mark queue has eight entries instead of four.
      - A failing test: copies with 32-byte heads at every offset of a bitmap
        word gave 71 cycles, over the limit of 70.
+   * - Decoder
+     - A literal/length set without the end-of-block code ends the body with
+       BAD_CODE, and a literal/length set of one code of one bit is accepted.
+     - Review of the table build, finding D-5. zlib rejects the first and
+       inflates the second.
 
 Sign-off names
 --------------

@@ -11,12 +11,13 @@ from . import malformed
 from .automaton import Automaton
 from .codes import (DISTANCE_BASE, END_OF_BLOCK, distance_symbol,
                     limited_lengths)
-from .deflate import (BitWriter, deflate, dynamic_header, expand, gzip_member,
-                      run_length, write_stored, write_tokens)
-from .inflate import (BAD_KEEP, BAD_STORED, OK, STATUS_NAMES, TRUNCATED,
-                      body_bytes, inflate_beats)
+from .deflate import (BitWriter, deflate, dynamic_header, dynamic_lengths,
+                      expand, gzip_member, run_length, write_fixed,
+                      write_stored, write_tokens)
+from .inflate import (BAD_CODE, BAD_KEEP, BAD_STORED, OK, STATUS_NAMES,
+                      TRUNCATED, body_bytes, inflate_beats)
 from .records import body_records
-from .scanner import Scanner, full_scan, skip_scan
+from .scanner import SKIP_RULES, Scanner, full_scan, skip_scan
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 WIDTHS = (0, 1, 2, 3, 5, 6, 7, 8, 8, 8, 8, 8)
@@ -240,6 +241,24 @@ def dynamic_block(writer, tokens, litlen_lengths, distance_lengths, final):
         writer, final, litlen_lengths, distance_lengths)
     write_tokens(writer, tokens, litlen_codes, distance_codes)
     writer.huffman(litlen_codes[END_OF_BLOCK])
+
+
+def missing_end_of_block(writer, literals, final):
+    """Write a dynamic block of literals whose complete literal/length set
+    has no end-of-block code."""
+    frequencies = [0] * 256
+    for literal in literals:
+        frequencies[literal] += 1
+    litlen_lengths = limited_lengths(frequencies, 15) + [0]
+    litlen_codes, _ = dynamic_header(writer, final, litlen_lengths, [1])
+    write_tokens(writer, literals, litlen_codes, None)
+
+
+def single_code_header(writer, final):
+    """Write a dynamic header whose literal/length set is the end-of-block
+    code alone, one bit long, and return that code."""
+    litlen_codes, _ = dynamic_header(writer, final, [0] * 256 + [1], [1])
+    return litlen_codes[END_OF_BLOCK]
 
 
 # workload
@@ -560,10 +579,10 @@ def case_formats():
             distance_lengths = skewed_lengths(order, 16)
 
             # draw literal codes until the header has that many runs
-            others = sorted(set(range(286)) - needed)
+            spare = sorted(set(range(286)) - needed)
             count = runs - 16
             while True:
-                symbols = sorted(needed) + rng.sample(others,
+                symbols = sorted(needed) + rng.sample(spare,
                                                       count - len(needed))
                 frequencies = [0] * 286
                 for symbol in symbols:
@@ -581,6 +600,64 @@ def case_formats():
             data += expand(tokens, bytes(data))
     case.add("dynamic headers of 150 to 210 runs, distance codes of 1 to 15 "
              "bits", writer.getvalue(), data=bytes(data))
+
+    # mark the head of an overlapping copy
+    # The first copy byte completes "klm" and the second drops the depth, so
+    # the head is two bytes and holds a mark below L - d. Only that mark
+    # keeps the copy from being skipped, and the copy repeats "klm" every
+    # ten bytes.
+    tokens = list(b"..m0123456kl") + [(258, 10)] + list(b".")
+    data = expand(tokens)
+    ((position, length, distance),) = positions(tokens)
+    marks = full_scan(data, automaton, mark_depth).marks
+    assert not any(marks[position - distance:position])
+    assert marks[position] == 1
+    scanner = Scanner(automaton, mark_depth)
+    scanner.feed(data[:position])
+    head = 0
+    while automaton.depth[scanner.state] > head:
+        scanner.feed(data[position + head:position + head + 1])
+        head += 1
+    assert head == 2
+    result = case.add("overlapping copy whose head holds a mark",
+                      deflate([("fixed", tokens)]), data=data)
+    full = full_scan(result.data, automaton, mark_depth)
+    inside = [offset for offset, _ in full.matches
+              if position <= offset < position + length]
+    assert len(inside) == 26
+    unguarded = skip_scan(result.data, result.tokens, automaton, mark_depth,
+                          rules=SKIP_RULES - {"head_mark"})
+    assert len(unguarded.matches) < len(full.matches)
+
+    # end dynamic headers at a beat boundary and one bit to either side
+    # A stored block in front moves the header by whole bytes, so draw the
+    # block content until the header's bit length has the right remainder
+    # modulo 8.
+    for shift in (0, -1, 1):
+        while True:
+            data = repetitive(rng.randint(120, 240))
+            tokens = lz77(data)
+            litlen_lengths, distance_lengths = dynamic_lengths(tokens)
+            scratch = BitWriter()
+            dynamic_header(scratch, 1, litlen_lengths, distance_lengths)
+            if (scratch.position - shift) % 8 == 0 \
+                    and any(isinstance(t, int) for t in tokens) \
+                    and positions(tokens):
+                break
+        size = 16 + (shift - 40 - scratch.position) // 8 % 8
+        stored = sample(size)
+        writer = BitWriter()
+        write_stored(writer, stored, 0)
+        litlen_codes, distance_codes = dynamic_header(
+            writer, 1, litlen_lengths, distance_lengths)
+        end = writer.position
+        assert end % 64 == shift % 64 and end >= 128
+        write_tokens(writer, tokens, litlen_codes, distance_codes)
+        writer.huffman(litlen_codes[END_OF_BLOCK])
+        step = {0: "", -1: " - 1", 1: " + 1"}[shift]
+        case.add(f"dynamic header ending at bit {end} (64 x "
+                 f"{(end + 1) // 64}{step})", writer.getvalue(),
+                 data=stored + data)
     return case
 
 
@@ -826,6 +903,36 @@ def case_malformed():
         case.add(item.name, item.stream, data=bytes(literal_prefix))
     bad(malformed.copy_without_distance_codes(literal_prefix))
     good()
+
+    # leave out the end-of-block code
+    writer = BitWriter()
+    write_fixed(writer, prefix, 0)
+    missing_end_of_block(writer, literal_prefix, 1)
+    writer.align()
+    writer.data(malformed.JUNK)
+    bad(malformed.Malformed("literal/length set without end-of-block code",
+                            writer.getvalue(), False, BAD_CODE,
+                            len(prefix_data)))
+
+    # send a one-bit end-of-block code alone, then read its unused code
+    writer = BitWriter()
+    writer.huffman(single_code_header(writer, 1))
+    case.add("one-bit end-of-block set, empty block", writer.getvalue(),
+             data=b"")
+    writer = BitWriter()
+    writer.huffman(single_code_header(writer, 0))
+    write_fixed(writer, prefix, 1)
+    case.add("one-bit end-of-block set, then a block with data",
+             writer.getvalue(), data=prefix_data)
+    writer = BitWriter()
+    write_fixed(writer, prefix, 0)
+    single_code_header(writer, 1)
+    writer.bits(1, 1)
+    writer.align()
+    writer.data(malformed.JUNK)
+    bad(malformed.Malformed("one-bit end-of-block set, then code bit 1",
+                            writer.getvalue(), False, BAD_CODE,
+                            len(prefix_data)))
     return case
 
 

@@ -36,6 +36,11 @@ class BitWriter:
             raise ValueError("byte data written off a byte boundary")
         self.output += payload
 
+    @property
+    def position(self):
+        """Bits written so far."""
+        return 8 * len(self.output) + self.count
+
     def getvalue(self):
         if self.count:
             return bytes(self.output) + bytes([self.accumulator & 0xFF])

@@ -63,7 +63,7 @@ class BitReader:
         return value
 
 
-def check_lengths(lengths, single_allowed=False):
+def check_lengths(lengths):
     """Raise BAD_CODE for an over-subscribed or incomplete length set."""
     counts = [0] * (MAX_BITS + 1)
     for length in lengths:
@@ -73,13 +73,22 @@ def check_lengths(lengths, single_allowed=False):
         left = (left << 1) - counts[bits]
         if left < 0:
             raise StreamError(BAD_CODE)
-
-    # A distance set may hold one code of one bit, or no code at all for a
-    # block of literals (RFC 1951, section 3.2.7).
-    used = sum(counts[1:])
-    if left > 0 and not (single_allowed and (used == 0 or (counts[1] == 1
-                                                           and used == 1))):
+    if left > 0:
         raise StreamError(BAD_CODE)
+
+
+def check_huffman_lengths(lengths):
+    """Check a literal/length or distance set as zlib does.
+
+    Either set may be a single code of one bit, and a distance set may hold
+    no code at all (RFC 1951, section 3.2.7). Reading the unused code then
+    ends the body with BAD_CODE. An empty literal/length set never gets here,
+    because it lacks the end-of-block code.
+    """
+    used = [length for length in lengths if length]
+    if used == [1] or not used:
+        return
+    check_lengths(lengths)
 
 
 class Decoder:
@@ -146,10 +155,13 @@ def read_dynamic_header(reader):
             raise StreamError(BAD_CODE)
         lengths += [value] * repeat
 
+    # check both sets once every length is read
     litlen_lengths = lengths[:hlit]
     distance_lengths = lengths[hlit:]
-    check_lengths(litlen_lengths)
-    check_lengths(distance_lengths, single_allowed=True)
+    if not litlen_lengths[END_OF_BLOCK]:
+        raise StreamError(BAD_CODE)
+    check_huffman_lengths(litlen_lengths)
+    check_huffman_lengths(distance_lengths)
     return Decoder(litlen_lengths), Decoder(distance_lengths)
 
 

@@ -604,8 +604,10 @@ module pme_inflate
   logic         distance_over;
   logic         literal_complete;
   logic         distance_complete;
+  logic         literal_single;
   logic         distance_single;
   logic         distance_empty;
+  logic         end_coded;
 
   assign literal_step   = 17'(op_literal) << (4'd15 - op_value);
   assign distance_step  = 17'(op_distance) << (4'd15 - op_value);
@@ -678,13 +680,24 @@ module pme_inflate
     end
   end
 
-  // A lone distance code of one bit is allowed.
+  // A lone code of one bit is allowed in either set.
   assign literal_complete  = !literal_over && literal_limit[15] == 16'h8000;
   assign distance_complete = !distance_over && distance_limit[15] == 16'h8000;
+  assign literal_single    = !literal_over && literal_limit[15] == 16'h4000 && literal_limit[1] == 16'h4000;
   assign distance_single   = !distance_over && distance_limit[15] == 16'h4000 && distance_limit[1] == 16'h4000;
 
   // A block of literals alone may declare no distance code at all.
   assign distance_empty    = !distance_over && distance_limit[15] == 16'h0000;
+
+  // Note a length for the end-of-block code
+  // A set without one can never end its block, and zlib rejects it.
+  always_ff @(posedge clk) begin
+    if (limits_clear) begin
+      end_coded <= 1'b0;
+    end else if (literal_apply && op_symbol <= 9'd256 && {1'b0, op_symbol} + {7'd0, op_literal} > 10'd256) begin
+      end_coded <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // List of nonzero runs, four to a table word
@@ -1180,7 +1193,8 @@ module pme_inflate
 
       // check both codes and take their slot bases
       STATE_LIMITS: begin
-        if (!literal_complete || !(distance_complete || distance_single || distance_empty)) begin
+        if (!end_coded || !(literal_complete || literal_single)
+            || !(distance_complete || distance_single || distance_empty)) begin
           end_status_next = STATUS_BAD_CODE;
           state_next      = STATE_END;
         end else begin

@@ -50,6 +50,16 @@ change, and on the RTL itself.
      - Every log equals the RTL's, cycle numbers included
      - Pass
 
+Sign-off plants its mutants in the synthesized logic of one register, so
+mutant 105 (numbered 106 in the draws since commit ``850b15a``) freezes only
+``head_length``, while ``head_done`` and ``head_marked`` still follow the
+bytes. A wider mutant in the source, which freezes all three, is caught by
+``test=formats``. It skips a copy after "XY" in body 15 (flow F00F), and
+the copy of body 24 (flow F016), whose two-byte head holds the only mark below
+L - d::
+
+   BENCH FAIL record 475: got f00f004600000244 tuser 0, expected f00f004600000172 tuser 0
+
 Mutant 105 clears the head length that the scanner keeps for the current copy.
 The length matters only in the jump condition, and by the time a head of
 length h has ended, the scanner already stands past byte q + h, beyond the

@@ -9,8 +9,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import malformed  # noqa: E402
-from model.deflate import deflate, expand, gzip_member  # noqa: E402
-from model.inflate import OK, STATUS_NAMES, inflate  # noqa: E402
+from model.cases import (missing_end_of_block,  # noqa: E402
+                         single_code_header)
+from model.deflate import (BitWriter, deflate, expand,  # noqa: E402
+                           gzip_member, write_dynamic, write_fixed)
+from model.inflate import BAD_CODE, OK, STATUS_NAMES, inflate  # noqa: E402
 
 
 def random_tokens(rng, count):
@@ -28,6 +31,58 @@ def random_tokens(rng, count):
             tokens.append((length, distance))
             size += length
     return tokens
+
+
+def zlib_inflate(stream):
+    """Raw zlib output, fed a byte at a time, and whether the stream ended
+    without an error."""
+    decoder = zlib.decompressobj(-15)
+    output = bytearray()
+    for index in range(len(stream)):
+        try:
+            output += decoder.decompress(stream[index:index + 1])
+        except zlib.error:
+            return bytes(output), False
+    return bytes(output), decoder.eof
+
+
+def end_of_block_streams(rng):
+    """(name, raw stream, status, data) of the end-of-block code rules."""
+    prefix = random_tokens(rng, 30)
+    prefix_data = expand(prefix)
+    tokens = random_tokens(rng, 60)
+    streams = []
+
+    # leave code 256 out of a complete set
+    writer = BitWriter()
+    write_fixed(writer, prefix, 0)
+    missing_end_of_block(writer, list(b"klmnop klm"), 1)
+    writer.align()
+    writer.data(malformed.JUNK)
+    streams.append(("literal/length set without end-of-block code",
+                    writer.getvalue(), BAD_CODE, prefix_data))
+
+    # send the one-bit end-of-block code alone
+    writer = BitWriter()
+    writer.huffman(single_code_header(writer, 1))
+    streams.append(("one-bit end-of-block set, empty block",
+                    writer.getvalue(), OK, b""))
+    writer = BitWriter()
+    writer.huffman(single_code_header(writer, 0))
+    write_dynamic(writer, tokens, 1)
+    streams.append(("one-bit end-of-block set, then a block with data",
+                    writer.getvalue(), OK, expand(tokens)))
+
+    # read its unused code
+    writer = BitWriter()
+    write_fixed(writer, prefix, 0)
+    single_code_header(writer, 1)
+    writer.bits(1, 1)
+    writer.align()
+    writer.data(malformed.JUNK)
+    streams.append(("one-bit end-of-block set, then code bit 1",
+                    writer.getvalue(), BAD_CODE, prefix_data))
+    return streams
 
 
 def main():
@@ -93,6 +148,17 @@ def main():
         failures += not good
         print(f"{item.name}: {STATUS_NAMES[result.status]} after "
               f"{len(result.data)} bytes, {'ok' if good else 'FAIL'}")
+
+    # compare the end-of-block rules with zlib
+    for name, stream, status, data in end_of_block_streams(rng):
+        result = inflate(stream, False)
+        zlib_data, zlib_ok = zlib_inflate(stream)
+        good = (result.status == status and result.data == data
+                and zlib_ok == (status == OK) and zlib_data == data)
+        failures += not good
+        print(f"{name}: {STATUS_NAMES[result.status]} after "
+              f"{len(result.data)} bytes, zlib {'OK' if zlib_ok else 'error'} "
+              f"after {len(zlib_data)} bytes, {'ok' if good else 'FAIL'}")
 
     if failures:
         print(f"FAIL: {failures} checks")

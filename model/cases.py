@@ -14,8 +14,8 @@ from .codes import (DISTANCE_BASE, END_OF_BLOCK, distance_symbol,
 from .deflate import (BitWriter, deflate, dynamic_header, dynamic_lengths,
                       expand, gzip_member, run_length, write_fixed,
                       write_stored, write_tokens)
-from .inflate import (BAD_CODE, BAD_KEEP, BAD_STORED, OK, STATUS_NAMES,
-                      TRUNCATED, body_bytes, inflate_beats)
+from .inflate import (BAD_KEEP, BAD_STORED, OK, STATUS_NAMES, TRUNCATED,
+                      body_bytes, inflate_beats)
 from .records import body_records
 from .scanner import SKIP_RULES, Scanner, full_scan, skip_scan
 
@@ -241,24 +241,6 @@ def dynamic_block(writer, tokens, litlen_lengths, distance_lengths, final):
         writer, final, litlen_lengths, distance_lengths)
     write_tokens(writer, tokens, litlen_codes, distance_codes)
     writer.huffman(litlen_codes[END_OF_BLOCK])
-
-
-def missing_end_of_block(writer, literals, final):
-    """Write a dynamic block of literals whose complete literal/length set
-    has no end-of-block code."""
-    frequencies = [0] * 256
-    for literal in literals:
-        frequencies[literal] += 1
-    litlen_lengths = limited_lengths(frequencies, 15) + [0]
-    litlen_codes, _ = dynamic_header(writer, final, litlen_lengths, [1])
-    write_tokens(writer, literals, litlen_codes, None)
-
-
-def single_code_header(writer, final):
-    """Write a dynamic header whose literal/length set is the end-of-block
-    code alone, one bit long, and return that code."""
-    litlen_codes, _ = dynamic_header(writer, final, [0] * 256 + [1], [1])
-    return litlen_codes[END_OF_BLOCK]
 
 
 # workload
@@ -905,34 +887,19 @@ def case_malformed():
     good()
 
     # leave out the end-of-block code
-    writer = BitWriter()
-    write_fixed(writer, prefix, 0)
-    missing_end_of_block(writer, literal_prefix, 1)
-    writer.align()
-    writer.data(malformed.JUNK)
-    bad(malformed.Malformed("literal/length set without end-of-block code",
-                            writer.getvalue(), False, BAD_CODE,
-                            len(prefix_data)))
+    bad(malformed.missing_end_of_block(prefix, literal_prefix))
 
     # send a one-bit end-of-block code alone, then read its unused code
     writer = BitWriter()
-    writer.huffman(single_code_header(writer, 1))
+    writer.huffman(malformed.single_code_header(writer, 1))
     case.add("one-bit end-of-block set, empty block", writer.getvalue(),
              data=b"")
     writer = BitWriter()
-    writer.huffman(single_code_header(writer, 0))
+    writer.huffman(malformed.single_code_header(writer, 0))
     write_fixed(writer, prefix, 1)
     case.add("one-bit end-of-block set, then a block with data",
              writer.getvalue(), data=prefix_data)
-    writer = BitWriter()
-    write_fixed(writer, prefix, 0)
-    single_code_header(writer, 1)
-    writer.bits(1, 1)
-    writer.align()
-    writer.data(malformed.JUNK)
-    bad(malformed.Malformed("one-bit end-of-block set, then code bit 1",
-                            writer.getvalue(), False, BAD_CODE,
-                            len(prefix_data)))
+    bad(malformed.single_code_then_one(prefix))
     return case
 
 

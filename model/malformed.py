@@ -212,6 +212,42 @@ def copy_without_distance_codes(prefix):
                      writer.getvalue(), False, BAD_CODE, len(prefix))
 
 
+def missing_end_of_block(prefix, literals):
+    """A complete literal/length set of literals alone, without code 256."""
+    writer = BitWriter()
+    _prefix_block(writer, prefix)
+    frequencies = [0] * 256
+    for literal in literals:
+        frequencies[literal] += 1
+    litlen_codes, _ = dynamic_header(
+        writer, 1, limited_lengths(frequencies, 15) + [0], [1])
+    write_tokens(writer, literals, litlen_codes, None)
+    writer.align()
+    writer.data(JUNK)
+    return Malformed("literal/length set without end-of-block code",
+                     writer.getvalue(), False, BAD_CODE,
+                     len(expand(prefix)))
+
+
+def single_code_header(writer, final):
+    """Write a dynamic header whose literal/length set is the end-of-block
+    code alone, one bit long, and return that code."""
+    litlen_codes, _ = dynamic_header(writer, final, [0] * 256 + [1], [1])
+    return litlen_codes[256]
+
+
+def single_code_then_one(prefix):
+    """The one-bit end-of-block set, then a 1 bit where a code is due."""
+    writer = BitWriter()
+    _prefix_block(writer, prefix)
+    single_code_header(writer, 1)
+    writer.bits(1, 1)
+    writer.align()
+    writer.data(JUNK)
+    return Malformed("one-bit end-of-block set, then code bit 1",
+                     writer.getvalue(), False, BAD_CODE, len(expand(prefix)))
+
+
 def distance_too_far(prefix, kind="fixed"):
     size = len(expand(prefix))
     writer = BitWriter()

@@ -9,11 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import malformed  # noqa: E402
-from model.cases import (missing_end_of_block,  # noqa: E402
-                         single_code_header)
 from model.deflate import (BitWriter, deflate, expand,  # noqa: E402
-                           gzip_member, write_dynamic, write_fixed)
-from model.inflate import BAD_CODE, OK, STATUS_NAMES, inflate  # noqa: E402
+                           gzip_member, write_dynamic)
+from model.inflate import OK, STATUS_NAMES, inflate  # noqa: E402
 
 
 def random_tokens(rng, count):
@@ -54,34 +52,23 @@ def end_of_block_streams(rng):
     streams = []
 
     # leave code 256 out of a complete set
-    writer = BitWriter()
-    write_fixed(writer, prefix, 0)
-    missing_end_of_block(writer, list(b"klmnop klm"), 1)
-    writer.align()
-    writer.data(malformed.JUNK)
-    streams.append(("literal/length set without end-of-block code",
-                    writer.getvalue(), BAD_CODE, prefix_data))
+    item = malformed.missing_end_of_block(prefix, list(b"klmnop klm"))
+    streams.append((item.name, item.stream, item.status, prefix_data))
 
     # send the one-bit end-of-block code alone
     writer = BitWriter()
-    writer.huffman(single_code_header(writer, 1))
+    writer.huffman(malformed.single_code_header(writer, 1))
     streams.append(("one-bit end-of-block set, empty block",
                     writer.getvalue(), OK, b""))
     writer = BitWriter()
-    writer.huffman(single_code_header(writer, 0))
+    writer.huffman(malformed.single_code_header(writer, 0))
     write_dynamic(writer, tokens, 1)
     streams.append(("one-bit end-of-block set, then a block with data",
                     writer.getvalue(), OK, expand(tokens)))
 
     # read its unused code
-    writer = BitWriter()
-    write_fixed(writer, prefix, 0)
-    single_code_header(writer, 1)
-    writer.bits(1, 1)
-    writer.align()
-    writer.data(malformed.JUNK)
-    streams.append(("one-bit end-of-block set, then code bit 1",
-                    writer.getvalue(), BAD_CODE, prefix_data))
+    item = malformed.single_code_then_one(prefix)
+    streams.append((item.name, item.stream, item.status, prefix_data))
     return streams
 
 

@@ -270,6 +270,36 @@ cells and macros.
      - 0
      - as base4
      - `rebuild_by_content.rst`
+   * - eob1
+     - RTL of commit ``671b3bf`` (51,242 cells), scripts of that commit
+     - GDS, sign-off (full5)
+     - +10.7 (sign-off +19.0)
+     - 0
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `rtl_changes.rst`, `hold_buffers.rst`
+   * - hold9
+     - eob1's netlist, hold repaired after global routing only
+     - GDS, sign-off slack alone
+     - +11.2 (sign-off +19.4)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `hold_buffers.rst`
+   * - hold10
+     - hold9 with every memory clocked from the level above the leaves
+     - GDS, sign-off slack alone
+     - +17.6 (sign-off +28.7)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - `hold_buffers.rst`
 
 Sign-off runs
 -------------
@@ -337,3 +367,12 @@ within 2%.
      - 1.02%, 1.09%
      - 0
      - `release.rst`
+   * - full5
+     - eob1
+     - PASS; own clock check and hand-off FAIL, two memories clocked over
+       60 ps early
+     - +19.0
+     - +14.0
+     - see record
+     - 0
+     - `signoff_full6.rst`

@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ============================
 
-The RTL was frozen at commit ``f875055``. Three changes followed, each with a
+The RTL was frozen at commit ``f875055``. Four changes followed, each with a
 reason from a report, a review or a failing test. The specification's RTL
 freeze section lists them. Cell counts are from ``make synth`` at SS.
 
@@ -83,3 +83,24 @@ scanner's mark queue holds eight entries (commit ``850b15a``).
 
 Every bench run passes with both changes, also when built with assertions
 on, and the test for mutant 99 still fails on that mutant.
+
+Code sets without an end-of-block code
+--------------------------------------
+
+The review's finding D-5 was a literal/length set in which code 256 has no
+length. The decoder accepted it, and since the block could never end, the
+body ended TRUNCATED at ``tlast``. zlib rejects such a set once the lengths
+are read ("invalid code -- missing end-of-block"). The same comparison showed
+that zlib inflates a literal/length set of one one-bit code, which the decoder
+rejected as incomplete. The set check now requires a length for code 256 and
+accepts a single one-bit literal/length code, as it already did for distances
+(commit ``671b3bf``). The reference model changed with it, and its tests hold
+both rules against zlib. The malformed case gained four bodies, which fail on
+the previous RTL::
+
+   BENCH FAIL record 1004: got e067060200000041 tuser 0, expected e06700040000003c tuser 1
+
+Synthesis gave 51,242 cells against 51,540 before. A layout of that netlist
+with the scripts of that commit (run eob1) met setup by 19.0 ps and hold by
+14.0 ps in sign-off's timing alone.
+

@@ -109,14 +109,7 @@ foreach entry $::macro_clock_pins {
       set master $strong
     }
   }
-  # Take the clock of a far memory one level higher
-  # The wire to a memory over 60 um away adds about a buffer stage (20 ps at
-  # FF), so that twin hangs on the net above, still placed beside the buffer.
   set tap [[$best findITerm A] getNet]
-  set above [driver_of $tap]
-  if {$best_distance > 60 * $dbu && $above ne "" && [regexp {^BUF} [[$above getMaster] getName]]} {
-    set tap [[$above findITerm A] getNet]
-  }
   set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
   set net [odb::dbNet_create $block "clock_macro_$index"]
   $net setSigType CLOCK
@@ -407,9 +400,13 @@ read_sdc $::env(PME_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/scan_timing.tcl
 
-# Repair setup and hold at both corners
+# Repair setup at both corners, and leave hold to the global route
+# The placement estimate prices the memories' clock wires as signal wires, so
+# their clock looked up to 60 ps later than after global routing, and hold
+# repair here put about 600 buffers on memory inputs that the routed layout
+# does not need.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 
 # Legalize the repair
 detailed_placement

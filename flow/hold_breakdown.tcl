@@ -17,6 +17,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/scan_timing.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires as the tree step does
+set_wire_rc -clock -layer M5
 set_thread_count 4
 if {[info exists ::env(PME_SPEF)] && $::env(PME_SPEF) ne ""} {
   read_spef $::env(PME_SPEF)

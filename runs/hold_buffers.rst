@@ -326,3 +326,115 @@ full3. ``make layout-hold LAYOUT_STAGE=6_final`` reported::
 
 Sign-off gave setup +26.4 ps at SS and hold +12.4 ps, with the repair margin
 still at 15 ps.
+
+Repair after the tree
+---------------------
+
+The buffers under met without buffers were traced to the step that inserted
+them on the layout of commit ``671b3bf`` (run eob1, the layout that sign-off
+run full5 judged), by timing the tree step's and the global route step's
+saved databases with the same script and matching the chains by their first
+buffer. Of the 971 such buffers, 620 came from the repair after the tree,
+584 of them on 282 paths into the memories. At the tree step those paths
+missed hold by up to 36.7 ps without their buffers (4.8 ps on average), and
+after global routing they met the margin by 40 ps on average.
+
+The cause is the estimate of the memories' clock wires. Each memory's twin
+drives a wire of up to 115 um, and the placement estimate prices that net as
+a signal wire, because ``set_wire_rc -clock`` does not reach the twins' nets.
+For bank 3 the tree step's timing gave that wire 99.7 ps and a 226 ps slew at
+the clock pin, against 43.9 ps and 100 ps with global-route wires, so the
+memory was clocked 57 ps later than it would be. The repair after the tree
+now mends setup alone, and hold is repaired after global routing, where the
+wires are known (run hold9). The router still mends about 77 hold ends at
+the tree step.
+
+The other 351 buffers were inserted after global routing, on paths that the
+saved global-route database times 0.1 to 12.7 ps above the margin without
+them. That repair times the paths before the legalization and incremental
+route that follow it in the same step. Which of the two moved them was not
+traced.
+
+Eob1 also failed the own clock check: its placement put the pattern ID
+memory and window bank 1 more than 60 um from their buffers, so both took
+their clock one level higher and arrived 64.0 and 75.8 ps before the register
+mean at SS, over the limit of 60 ps. That rule had been made to cut the hold
+buffers that the tree step's repair put on far memories, which the estimate
+above had inflated. With hold repaired after global routing, every memory now
+takes its clock from the level above the leaves again (run hold10, which is
+hold9 with that rule removed). All ten memories then lie between 46.1 ps
+before and 20.3 ps after the register mean at SS, and the hold buffers on
+memory inputs rise by about 200 over hold9.
+
+The three runs took the same netlist (51,242 cells). Slack is from
+sign-off's ``slack`` check alone, the counts from ``make layout-hold`` at FF,
+and the memory offsets from ``make layout-clock`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - eob1
+     - hold9
+     - hold10
+   * - Hold buffers inserted after the tree
+     - 1,612
+     - 229
+     - 314
+   * - Hold buffers inserted after global routing
+     - 944
+     - 1,753
+     - 1,850
+   * - Hold buffers in the routed layout
+     - 2,452
+     - 1,963
+     - 2,164
+   * - Their area (um2)
+     - 198.0
+     - 163.7
+     - 181.0
+   * - Standard cells, taps and fill aside
+     - 59,783
+     - 59,133
+     - 59,311
+   * - Into macros
+     - 1,360
+     - 932
+     - 1,135
+   * - Scan shift
+     - 257
+     - 237
+     - 242
+   * - Functional clk
+     - 612
+     - 518
+     - 547
+   * - Ports
+     - 203
+     - 262
+     - 219
+   * - Between clk and cfg_clk
+     - 20
+     - 14
+     - 21
+   * - On paths that meet the margin without them
+     - 971
+     - 566
+     - 688
+   * - Memory clocks against the register mean at SS (ps)
+     - -75.8 to -1.7
+     - -76.3 to -0.2
+     - -46.1 to +20.3
+   * - Setup at SS (ps)
+     - +19.0
+     - +19.4
+     - +28.7
+   * - Hold at FF (ps)
+     - +14.0
+     - +10.4
+     - +12.6
+
+Hold10 has 288 fewer hold buffers than eob1 and passes the clock check. Its
+worst hold at FF is 1.4 ps below eob1's. The repair margin stays at 15 ps
+and the uncertainty at 8 ps, and hold closes with the 5% derates. The scripts
+of hold10 are those of the next whole sign-off run.

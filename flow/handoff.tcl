@@ -192,6 +192,7 @@ proc read_timing_view {path} {
   set file [open $path]
   set templates [dict create scalar {}]
   set pins {}
+  set pin_caps [dict create]
   set arcs {}
   set template ""
   set pin ""
@@ -206,6 +207,8 @@ proc read_timing_view {path} {
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
       set template ""
       lappend pins $pin
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.e+]+);} $line -> capacitance]} {
+      dict set pin_caps $pin $capacitance
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       if {$arc ne ""} {
         lappend arcs $arc
@@ -246,7 +249,7 @@ proc read_timing_view {path} {
   if {$arc ne ""} {
     lappend arcs $arc
   }
-  return [dict create pins $pins arcs $arcs]
+  return [dict create pins $pins pin_caps $pin_caps arcs $arcs]
 }
 
 # Find the two neighbours of a value in an index and the fraction between them
@@ -617,8 +620,12 @@ if {$view eq "arcs"} {
       } elseif {$phase eq "outputs" && $type eq "rising_edge"} {
         set check [expr {[dict get $arc early] ? "min" : "max"}]
         set kind [expr {[dict get $arc early] ? "early out" : "late out"}]
+        # Count the model's own pin capacitance into the net, as a timer does
+        # The tables start at that capacitance, so the external load alone
+        # would fall below their first index.
+        set pin_cap [expr {[dict exists $model pin_caps $port] ? [dict get $model pin_caps $port] : 0}]
         set point [dict create input_net_transition 0 total_output_net_capacitance \
-          [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0}]]
+          [expr {([dict exists $loads $port] ? [dict get $loads $port] : 0) + $pin_cap}]]
         set edges {rise cell_rise fall cell_fall}
       } else {
         continue

@@ -434,6 +434,15 @@ and the memory offsets from ``make layout-clock`` at SS.
      - +10.4
      - +12.6
 
+In hold10, 688 buffers still sit on paths that meet the margin without them
+in the routed timing. 292 of them are on memory inputs and come from the 77
+ends that the router mends at the tree step even when asked for setup alone.
+There the memories' clock is still priced late, and those paths missed by
+11.5 ps on average without their buffers. The other 396 come from the
+global route step, on paths that the saved global-route database times 2.1
+ps above the margin on average, and the worst of them missed hold by 7.9 ps
+without its buffers.
+
 Hold10 has 288 fewer hold buffers than eob1 and passes the clock check. Its
 worst hold at FF is 1.4 ps below eob1's. The repair margin stays at 15 ps
 and the uncertainty at 8 ps, and hold closes with the 5% derates. The scripts

@@ -194,8 +194,8 @@ rail must stay within 2.4% of 0.7 V, which is 16.8 mV (specification, Peak
 workload). The package, the bumps themselves and the dynamic drop are not part
 of this analysis.
 
-The figures below are from sign-off run ``full4`` (``make signoff`` at commit
-``b36ce15``, written to ``build/signoff/pme``).
+The figures below are from sign-off run ``full6`` (``make signoff`` at commit
+``663358b``, written to ``build/signoff/pme``).
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +207,17 @@ The figures below are from sign-off run ``full4`` (``make signoff`` at commit
      - Place (um)
      - Instance beneath (unit)
    * - VDD
-     - 7.16 mV (1.02%)
-     - 1.38% (9.6 mV)
-     - (49.19, 133.65)
-     - Clock buffer ``clkbuf_leaf_1_clk`` (``BUFx24``, top level), in the
-       west band
+     - 5.85 mV (0.84%)
+     - 1.56% (10.9 mV)
+     - (282.16, 135.26)
+     - Pattern ID macro ``u_match_reporter.u_pattern_table.u_macro``, in
+       the east band below the keep-out
    * - VSS
-     - 7.63 mV (1.09%)
-     - 1.31% (9.2 mV)
-     - (49.19, 133.92)
-     - The same buffer
+     - 6.31 mV (0.90%)
+     - 1.50% (10.5 mV)
+     - (43.80, 22.94)
+     - Huffman macro ``u_inflate.u_symbol_table.u_macro``, in the
+       south-west corner
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +227,22 @@ The figures below are from sign-off run ``full4`` (``make signoff`` at commit
      - Nearest bumps of the rail that feed the grid
      - Other bump sites nearby
    * - VDD
-     - (25, 125) at 25.7 um, (75, 175) at 48.7 um
-     - The VDD site (275, 175) over the keep-out feeds only the thermal
-       sensor, 230 um away
+     - (225, 125) at 58.1 um, (275, 75) at 60.7 um
+     - The VDD site (275, 175) over the keep-out, 40.4 um away, feeds only
+       the thermal sensor
    * - VSS
-     - (75, 125) at 27.3 um, (25, 175) at 47.7 um
-     -
+     - (75, 25) at 31.3 um, (25, 75) at 55.3 um
+     - The corner site (25, 25) is a VDD bump
 
 .. figure:: ir_vdd.png
 
-   VDD drop in sign-off run ``full4``. The blue squares are the VDD landings,
+   VDD drop in sign-off run ``full6``. The blue squares are the VDD landings,
    the grey square is the sensor's bump and the hatched corner the keep-out.
    Each macro is shaded by the drop at its supply pins.
 
 .. figure:: ir_vss.png
 
-   VSS drop in sign-off run ``full4``, drawn in the same way with the VSS
+   VSS drop in sign-off run ``full6``, drawn in the same way with the VSS
    landings.
 
 ``make ir-maps PICTURE_RUN=RUN`` draws both pictures again with
@@ -250,39 +251,29 @@ The script also prints the worst node of each rail with its instance, unit
 and nearest bumps, the drop of every macro and the worst strap current per
 layer.
 
-Worst node
-~~~~~~~~~~
+Worst nodes
+~~~~~~~~~~~
 
-The worst node of both rails is the supply pin of one clock buffer. The
-buffer is a ``BUFx24`` in the upper part of the ``clk`` tree, which switches
-in every cycle and drives five buffers of the next level and one clock pin. Its current reaches the grid
-through the M1 and M2 rails, which are 0.018 um wide and carry about
-14 mV per 10 um at that current, to the next M5 strap of its net. The cells
-within 12 um of it lie at a median of 1.5 mV (VDD) and 2.5 mV (VSS), so the
-buffer's own rise is 5.7 mV on VDD and 5.2 mV on VSS, the largest local rise
-within one M7 by M8 opening on the die. The 99th percentile of that local
-rise is 0.8 mV, so no other cell comes close. A buffer of this size can be
-split or given a strap of its own if the margin is ever needed.
-
-Memories and the sensor's bump
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The memories draw most of the block's current, and each lies 1.5 to 3.4 mV
-above the cells around it, the share of its own M4 pins and of the M5 to M7
-straps above it. On VDD the worst memory is the pattern ID macro
-(``u_match_reporter.u_pattern_table.u_macro``) at 5.85 mV. It lies in the
-east band between the keep-out and the die's east edge, next to the
+The memories draw most of the block's current, and the worst node of each
+rail is a memory's supply pin. On VDD it is the pattern ID macro. It lies in
+the east band between the keep-out and the die's east edge, next to the
 reporter's output logic. The bump site over the keep-out is a VDD site, but
 its landing feeds the thermal sensor and no grid metal, so the VDD bumps that
 reach the macro are 58 and 61 um away instead of about 40 um. The cells
 within 12 um of the macro lie at a median of 2.5 mV, against 1.5 mV over all
-cells. On VSS the worst memory is the Huffman macro
-(``u_inflate.u_symbol_table.u_macro``) at 5.99 mV, in the south-west corner,
-where the corner bump (25, 25) is VDD and the nearest VSS bump is 31 um away.
+cells. On VSS it is the Huffman macro in the south-west corner, where the
+corner bump (25, 25) is VDD and the nearest VSS bump is 31 um away. The cells
+around it lie at a median of 3.8 mV, against 2.0 mV over all cells.
+
+The worst logic cells are clock buffers, whose current reaches the grid
+through the 0.018 um M1 and M2 rails: ``clkbuf_leaf_258_clk`` at 4.92 mV on
+VDD and ``clkbuf_5_3__f_clk`` at 6.13 mV on VSS. The largest rise of any cell
+over the others within one M7 by M8 opening is 2.9 mV (VDD) and 3.8 mV (VSS),
+and the 99th percentile of that rise is under 1 mV.
 
 The chip's own drop from the package to the landings adds to these figures.
-At 1.25 times the workload's power the block takes 1.28% (VDD) and 1.36%
-(VSS) of the 3% budget, which leaves 1.64% for the chip's part.
+At 1.25 times the workload's power the block takes 1.05% (VDD) and 1.13%
+(VSS) of the 3% budget, which leaves 1.87% for the chip's part.
 
 Checks
 ------
@@ -308,8 +299,10 @@ leaves every report in place. It fails unless the following hold:
   ``HANDOFF_ARC_LIMIT`` (10 ps). Every setup and hold arc of an input and every
   late and early clock-to-output arc of an output is compared, rise and fall
   apart, with the same paths timed on the database with the hand-off SPEF and
-  the models' constraints. Slews are ideal and output loads are those of the
-  constraints. The flat figures leave out the clock uncertainty, and at the
+  the models' constraints. Slews are ideal. A model's output tables count
+  the output pin's own capacitance in the load, as a timer does, so each
+  output is read at the constraints' load plus that capacitance. The flat
+  figures leave out the clock uncertainty, and at the
   outputs the derates, because the models leave them out too. Reset inputs
   under ``set_max_delay`` have no counterpart and are skipped, and so are the
   scan outputs, which the models describe in no mode of use.

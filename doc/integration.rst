@@ -76,15 +76,15 @@ so ``cfg_clk`` rises on the same edges as the 550 MHz clock. ``cfg_phase``
 must keep toggling whenever ``s_axil_aresetn`` is high, also while the core
 is in reset.
 
-The block's clock tree has 350 to 398 ps of insertion delay from ``clk`` to
-its registers at SS (mean 367 ps) and 194 to 219 ps at FF (sign-off run
-``full4``). Balance the chip's tree to the block's clock pin with the figures
+The block's clock tree has 363 to 403 ps of insertion delay from ``clk`` to
+its registers at SS (mean 382 ps) and 200 to 230 ps at FF (sign-off run
+``full6``). Balance the chip's tree to the block's clock pin with the figures
 in the clock reports of the hand-off, not with a default.
 
 In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
 200 MHz. Both reset synchronizers are bypassed in test mode, so the tester
 drives ``rst_n`` and ``s_axil_aresetn`` straight into the two domains. The 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 741 or 742 scan
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 742 scan
 flip-flops, and chain 0 starts in the configuration domain and has the only
 lockup latch. The hand-off lists each chain's flip-flops in order
 (``pme_scan_chains.txt``). Every scan flip-flop inverts, so a chain returns
@@ -143,8 +143,8 @@ Supply and IR drop
 The chip's 3% static drop budget at 1.25 times the peak workload's power is
 shared between the chip's own grid and bumps and this block, because the two
 drops add. Measured from ideal supplies at the landings, the block takes
-1.28% on VDD and 1.36% on VSS at that power (sign-off run ``full4``), so the
-chip's drop from the package to each landing must stay within 1.64%. The
+1.05% on VDD and 1.13% on VSS at that power (sign-off run ``full6``), so the
+chip's drop from the package to each landing must stay within 1.87%. The
 hand-off document's IR note gives the block's worst nodes, their places and
 causes.
 

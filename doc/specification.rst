@@ -281,8 +281,9 @@ cells with 11,731 flip-flops. Scan adds 855 um\ :sup:`2` and repair is allowed
 55,430 um\ :sup:`2`. Rounded to whole M4 tracks and rows at 3:2, it is
 288.36 x 192.24 um, and the die is 292.68 x 196.56 um with a 2.16 um margin.
 The outline was fixed from this pass at RTL freeze. The routed layout of
-sign-off run ``full4`` reaches 52.3%, because the hold buffers fell from
-9,622 to 3,161 once the chains were stitched again after the tree.
+sign-off run ``full6`` reaches 52.2%, because the hold buffers fell from
+9,622 to 2,164 once the chains were stitched again after the tree and hold
+was repaired after global routing.
 
 Cells come from the RVT, LVT and SLVT libraries. SLVT may take at most 32% of
 the logic cells, which are counted without taps, fill, decap and macros.

@@ -376,3 +376,37 @@ within 2%.
      - see record
      - 0
      - `signoff_full6.rst`
+   * - full6
+     - hold10, rebuilt from an empty build folder
+     - PASS, with every own check but the hand-off's arc check, whose lookup
+       was fixed and then passed on the same layout
+     - +28.7
+     - +12.6
+     - 0.84%, 0.90%
+     - 0
+     - `signoff_full6.rst`
+   * - drc6
+     - hold10, the deck alone with ``--seed 2``
+     - PASS
+     - not run
+     - not run
+     - not run
+     - 0, a second draw of 120 windows
+     - `signoff_full6.rst`
+   * - drc6b
+     - hold10, the deck alone with ``--seed 3``
+     - PASS
+     - not run
+     - not run
+     - not run
+     - 0, a third draw of 120 windows
+     - `signoff_full6.rst`
+   * - rel3
+     - hold10, rebuilt in a clean clone of ``46eadfc``
+     - PASS under the release bars, lock included, with every own check
+       (``make release``)
+     - +28.7
+     - +12.6
+     - 0.84%, 0.90%
+     - 0
+     - `release.rst`

@@ -1,7 +1,7 @@
 Hand-off reports
 ================
 
-These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/main/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``ee6aa0d439164e5a``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``b36ce15``. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
+These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``029f6459e8d29915``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``46eadfc``. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
 
 Timing
 ------
@@ -19,28 +19,28 @@ Timing
    * - func
      - setup, SS
      - ``clk``
-     - 24830
+     - 24832
      - 0
-     - 19.1
+     - 17.6
      - 0.0
    * - func
      - setup, SS
      - ``cfg_clk``
      - 795
      - 0
-     - 200.2
+     - 184.0
      - 0.0
    * - func
      - setup, SS
      - ``none``
      - 2
      - 0
-     - 741.2
+     - 705.9
      - 0.0
    * - func
      - hold, FF
      - ``clk``
-     - 24828
+     - 24830
      - 0
      - 13.2
      - 0.0
@@ -49,19 +49,19 @@ Timing
      - ``cfg_clk``
      - 793
      - 0
-     - 16.0
+     - 14.0
      - 0.0
    * - shift
      - setup, SS
      - ``clk``
-     - 25626
+     - 25628
      - 0
-     - 498.4
+     - 515.2
      - 0.0
    * - shift
      - hold, FF
      - ``clk``
-     - 25622
+     - 25624
      - 0
      - 13.2
      - 0.0
@@ -71,43 +71,43 @@ Path groups, func, setup at SS:
 .. code-block:: text
 
                   endpoints  failing   worst ps total neg ps
-   in2out                 7        0      393.1          0.0
-   in2reg               192        0       75.9          0.0
-   reg2out              127        0       59.5          0.0
-   reg2reg            25172        0       19.1          0.0
-   path delay             2        0      741.2          0.0
-   cfg_clk               10        0      278.1          0.0
-   clk                  137        0       45.6          0.0
+   in2out                 7        0      382.6          0.0
+   in2reg               192        0       92.8          0.0
+   reg2out              127        0       85.2          0.0
+   reg2reg            25174        0       17.6          0.0
+   path delay             2        0      705.9          0.0
+   cfg_clk               10        0      252.4          0.0
+   clk                  137        0       40.7          0.0
 
 Worst path, func, setup at SS:
 
 .. code-block:: text
 
-   Startpoint: u_mark_bitmap.frontier[18]$_SDFF_PP0_
+   Startpoint: u_scanner.copy_ptr[1]$_SDFFE_PP0P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_mark_bitmap.mark_ready$_SDFF_PP0_
+   Endpoint: u_scanner.fetched_to[26]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: reg2reg
-   19.1   slack (MET)
+   17.6   slack (MET)
 
 Path groups, func, hold at FF:
 
 .. code-block:: text
 
                   endpoints  failing   worst ps total neg ps
-   in2reg               186        0       16.6          0.0
-   reg2out              127        0       44.8          0.0
-   reg2reg            25172        0       13.2          0.0
-   cfg_clk               10        0      130.5          0.0
-   clk                  137        0       85.8          0.0
+   in2reg               186        0       13.9          0.0
+   reg2out              127        0       38.7          0.0
+   reg2reg            25174        0       13.2          0.0
+   cfg_clk               10        0       87.0          0.0
+   clk                  137        0       84.5          0.0
 
 Worst path, func, hold at FF:
 
 .. code-block:: text
 
-   Startpoint: u_match_reporter.g_event_slot[0].slot_q[29]$_DFF_P_
+   Startpoint: u_copy_engine.cur_extra[0]$_DFFE_PP_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_scanner.g_mark_queue[2].to[26]$_DFF_P_
+   Endpoint: u_copy_engine.g_queue[1].entry[0]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: reg2reg
    13.2   slack (MET)
@@ -120,44 +120,44 @@ The worst port of each bus in mode func, from ``ports_func_ss.rpt`` and ``ports_
 .. code-block:: text
 
    bus              ports dir     budget   setup   slack    hold   slack
-   cfg_phase            1 input    450.0  -161.9   197.2   157.5    21.6
-   m_axis_tdata        64 output   450.0   638.9   148.4   258.9    44.8
-   m_axis_tlast         1 output   450.0   654.6   117.9   288.7    87.2
-   m_axis_tready        1 input    450.0    -9.7    51.5   147.3    29.7
-   m_axis_tuser         1 output   450.0   654.9   117.6   288.9    87.4
-   m_axis_tvalid        1 output   450.0   713.0    59.5   297.3    95.8
-   mbist_done           1 output   450.0   646.6   133.4   290.3    76.2
-   mbist_fail           1 output   450.0   636.3   143.7   282.2    68.1
-   mbist_start          1 input    450.0  -135.7   177.4   149.4    27.5
-   rst_n                1 input        -       -   393.1       -       -
-   s_axil_araddr       16 input    820.0  -110.3   694.1   146.8    24.0
-   s_axil_aresetn       1 input        -       -   526.2       -       -
-   s_axil_arready       1 output   820.0       -   554.1   295.9    93.9
-   s_axil_arvalid       1 input    820.0   -79.9   662.1   113.2    58.1
-   s_axil_awaddr       16 input    820.0  -121.4   704.2   146.1    24.8
-   s_axil_awready       1 output   820.0       -   555.3   282.6    80.6
-   s_axil_awvalid       1 input    820.0  -160.9   743.4   150.2    20.9
-   s_axil_bready        1 input    820.0    70.3   511.7    59.1   112.4
-   s_axil_bresp         2 output   820.0   781.8   558.1   329.6   136.4
-   s_axil_bvalid        1 output   820.0   838.0   488.6   318.9   117.0
-   s_axil_rdata        32 output   820.0   786.4   540.2   292.5    92.4
-   s_axil_rready        1 input    820.0   -18.2   601.1    91.4    79.8
-   s_axil_rresp         2 output   820.0   734.6   592.0   306.8   113.6
-   s_axil_rvalid        1 output   820.0   866.9   459.7   314.2   112.3
-   s_axil_wdata        32 input    820.0    22.7   559.1   146.2    25.1
-   s_axil_wready        1 output   820.0       -   544.8   289.1    87.1
-   s_axil_wstrb         4 input    820.0  -141.0   724.5   149.8    21.4
-   s_axil_wvalid        1 input    820.0  -132.0   714.6   143.7    27.4
-   s_axis_tdata        64 input    360.0  -126.1   258.5   155.2    21.6
-   s_axis_tkeep         8 input    360.0  -131.9   263.9   153.9    23.0
-   s_axis_tlast         1 input    360.0  -131.0   263.2   154.0    22.8
-   s_axis_tready        1 output   360.0   781.5    81.0   276.8    62.7
-   s_axis_tuser        17 input    360.0  -145.2   276.9   156.9    20.0
-   s_axis_tvalid        1 input    360.0  -135.2   267.5   153.7    23.0
-   scan_in             16 input    450.0  -107.1   149.3   160.8    16.6
-   scan_out            16 output   450.0   697.4    75.1   279.1    65.0
+   cfg_phase            1 input    450.0  -156.1   180.3   150.3    37.6
+   m_axis_tdata        64 output   450.0   627.7   159.8   263.1    38.7
+   m_axis_tlast         1 output   450.0   681.9   113.7   301.4    77.0
+   m_axis_tready        1 input    450.0   -40.1    67.0   154.9    32.1
+   m_axis_tuser         1 output   450.0   681.7   113.9   301.3    77.0
+   m_axis_tvalid        1 output   450.0   702.3    85.2   309.3    84.9
+   mbist_done           1 output   450.0   668.9   140.2   292.0    67.6
+   mbist_fail           1 output   450.0   676.4   132.7   295.1    70.7
+   mbist_start          1 input    450.0  -109.3   136.6   137.9    49.0
+   rst_n                1 input        -       -   382.6       -       -
+   s_axil_araddr       16 input    820.0  -111.8   683.3   151.3    33.9
+   s_axil_aresetn       1 input        -       -   622.8       -       -
+   s_axil_arready       1 output   820.0   712.8   626.7   276.3    61.1
+   s_axil_arvalid       1 input    820.0  -106.3   677.1   138.2    47.2
+   s_axil_awaddr       16 input    820.0  -109.9   680.2   163.8    21.7
+   s_axil_awready       1 output   820.0   710.3   629.2   273.4    58.2
+   s_axil_awvalid       1 input    820.0  -137.2   707.9   150.9    34.6
+   s_axil_bready        1 input    820.0  -158.6   728.9   162.1    23.4
+   s_axil_bresp         2 output   820.0   802.8   536.6   341.9   128.8
+   s_axil_bvalid        1 output   820.0   710.2   629.3   289.7    74.5
+   s_axil_rdata        32 output   820.0   828.5   510.9   305.4    92.3
+   s_axil_rready        1 input    820.0  -146.4   715.6   156.3    29.8
+   s_axil_rresp         2 output   820.0   769.0   570.4   341.3   128.2
+   s_axil_rvalid        1 output   820.0   717.9   621.6   292.5    77.3
+   s_axil_wdata        32 input    820.0     9.0   560.3   151.4    34.1
+   s_axil_wready        1 output   820.0   707.7   631.7   278.2    63.0
+   s_axil_wstrb         4 input    820.0  -126.6   697.4   145.6    39.8
+   s_axil_wvalid        1 input    820.0  -109.5   680.7   139.7    45.6
+   s_axis_tdata        64 input    360.0   -24.9   139.7   163.3    24.4
+   s_axis_tkeep         8 input    360.0   -53.5   168.3   154.5    33.2
+   s_axis_tlast         1 input    360.0   -98.2   215.1   165.4    21.6
+   s_axis_tready        1 output   360.0   743.7   133.8   337.8   113.4
+   s_axis_tuser        17 input    360.0  -154.0   270.6   173.0    14.2
+   s_axis_tvalid        1 input    360.0  -100.1   217.3   145.2    41.8
+   scan_in             16 input    450.0  -101.0   128.5   172.9    13.9
+   scan_out            16 output   450.0   692.4    95.1   279.5    55.1
 
-In mode shift the least port slack is 498.4 ps for setup at SS (``rst_n``) and 16.7 ps for hold at FF (``scan_in``).
+In mode shift the least port slack is 515.2 ps for setup at SS (``rst_n``) and 13.6 ps for hold at FF (``scan_in``).
 
 Clocks
 ------
@@ -168,14 +168,14 @@ Clock sinks at SS, from ``clocks_ss.rpt``:
 
    clock: slow corner, wires from SPEF build/handoff/pme_ss.spef
    clock    group       sinks    min ps   mean ps    max ps    spread
-   cfg_clk  ungated        81     355.6     363.6     370.4      14.9
-   cfg_clk  gated         292     358.4     366.8     373.2      14.9
-   cfg_clk  gates          10     178.7     273.8     300.1     121.3
-   clk      ungated      2143     349.9     362.5     398.1      48.2
-   clk      gated        9360     350.3     368.5     388.4      38.1
-   clk      gates         137     112.9     265.3     322.3     209.4
-   clk      macros         10     316.3     352.3     407.0      90.7
-   registers: insertion 349.9 to 398.1 ps, skew 48.2 ps (limit 60.0)
+   cfg_clk  ungated        80     374.2     376.4     380.4       6.2
+   cfg_clk  gated         293     368.0     380.1     387.9      19.9
+   cfg_clk  gates          10     194.5     291.8     315.6     121.2
+   clk      ungated      2144     367.1     379.6     403.1      36.0
+   clk      gated        9360     363.2     382.2     400.9      37.7
+   clk      gates         137     127.9     277.2     330.2     202.3
+   clk      macros         10     335.6     359.8     401.9      66.4
+   registers: insertion 363.2 to 403.1 ps, skew 39.9 ps (limit 60.0)
    PASS
 
 Clock sinks at FF, from ``clocks_ff.rpt``:
@@ -184,14 +184,14 @@ Clock sinks at FF, from ``clocks_ff.rpt``:
 
    clock: fast corner, wires from SPEF build/handoff/pme_ff.spef
    clock    group       sinks    min ps   mean ps    max ps    spread
-   cfg_clk  ungated        81     191.1     197.0     200.8       9.7
-   cfg_clk  gated         292     193.8     199.9     203.9      10.1
-   cfg_clk  gates          10     101.3     153.8     168.8      67.6
-   clk      ungated      2143     194.8     202.0     218.9      24.1
-   clk      gated        9360     193.9     204.5     214.2      20.3
-   clk      gates         137      68.9     153.9     182.8     113.9
-   clk      macros         10     190.5     200.8     216.1      25.5
-   registers: insertion 191.1 to 218.9 ps, skew 27.8 ps (limit 60.0)
+   cfg_clk  ungated        80     206.9     211.2     214.2       7.3
+   cfg_clk  gated         293     204.8     214.6     219.2      14.4
+   cfg_clk  gates          10     113.6     169.9     181.0      67.5
+   clk      ungated      2144     204.7     214.8     229.7      25.0
+   clk      gated        9360     200.0     215.1     223.2      23.2
+   clk      gates         137      80.5     162.1     184.5     104.0
+   clk      macros         10     196.5     210.1     241.7      45.2
+   registers: insertion 200.0 to 229.7 ps, skew 29.7 ps (limit 60.0)
    PASS
 
 Power and supply drop
@@ -206,13 +206,13 @@ Sign-off run ``pme``: 61.93 mW on the run test=workload, mode func, corner TT.
      - Power (mW)
      - Share
    * - internal
-     - 34.41
-     - 55.6%
+     - 34.38
+     - 55.5%
    * - switching
-     - 2.17
+     - 2.18
      - 3.5%
    * - leakage
-     - 1.35
+     - 1.37
      - 2.2%
    * - added to the memories
      - 24.00
@@ -228,13 +228,13 @@ Sign-off run ``pme``: 61.93 mW on the run test=workload, mode func, corner TT.
      - Power (mW)
      - Share
    * - clock
-     - 2.88
+     - 2.87
      - 4.6%
    * - sequential
      - 3.53
      - 5.7%
    * - combinational
-     - 0.57
+     - 0.58
      - 0.9%
    * - macro
      - 54.95
@@ -255,17 +255,17 @@ Static drop from sign-off run ``pme``:
      - Mean (mV)
      - 99th percentile (mV)
    * - VDD
-     - 186041
-     - 7.16
-     - 1.022
-     - 1.50
-     - 2.80
+     - 185590
+     - 5.85
+     - 0.836
+     - 1.51
+     - 2.81
    * - VSS
-     - 186041
-     - 7.63
-     - 1.089
+     - 185590
+     - 6.31
+     - 0.901
      - 2.08
-     - 3.85
+     - 4.17
 
 View checks
 -----------
@@ -274,7 +274,7 @@ Abstract, timing views and netlists (view_check.rpt), passed:
 
 .. code-block:: text
 
-   View checks of /work/main/build/layout/results/asap7/pme/base/6_final.odb
+   View checks of /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb
    DEF: 315 pins, 110 VDD and 94 VSS straps on M9
    LEF: 315 of 315 signal pins equal to the DEF's in layer, shape and direction
      210 pins on the west edge on M4
@@ -282,48 +282,60 @@ Abstract, timing views and netlists (view_check.rpt), passed:
      37 pins on the south edge on M5
    LEF: VDD has 44 shapes, 44 of them on its own M9 straps in the DEF
    LEF: VSS has 36 shapes, 36 of them on its own M9 straps in the DEF
-   Liberty ss: 315 pins, m_axis_tdata clock-to-output 557.6 ps
-   Liberty tt: 315 pins, m_axis_tdata clock-to-output 386.5 ps
-   Liberty ff: 315 pins, m_axis_tdata clock-to-output 290.8 ps
-   Netlist: 60178 instances for the database's 60178, 0 of them missing or of another cell
-     63615 signal nets for the database's 63615
-   Physical netlist: 186041 instances for 186041, VDD and VSS declared
-     63615 signal nets for the database's 63615
+   Liberty ss: 315 pins, m_axis_tdata clock-to-output 547.2 ps
+   Liberty tt: 315 pins, m_axis_tdata clock-to-output 380.9 ps
+   Liberty ff: 315 pins, m_axis_tdata clock-to-output 287.2 ps
+   Netlist: 59321 instances for the database's 59321, 0 of them missing or of another cell
+     62767 signal nets for the database's 62767
+   Physical netlist: 185590 instances for 185590, VDD and VSS declared
+     62767 signal nets for the database's 62767
    PASS
 
 Timing model at SS (arcs_ss.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ss.lib against /work/main/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
-   setup      366 arcs, largest difference    -0.0 ps at s_axis_tuser[15] rise, 0 over the limit
-   hold       366 arcs, largest difference    -0.0 ps at s_axil_bready rise, 0 over the limit
-   late out   222 arcs, largest difference    +6.7 ps at m_axis_tdata[53] rise, 0 over the limit
-   early out  222 arcs, largest difference    +7.6 ps at m_axis_tdata[53] rise, 0 over the limit
+   Timing model build/handoff/pme_ss.lib against /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   setup      366 arcs, largest difference    -0.0 ps at s_axis_tvalid fall, 0 over the limit
+   hold       366 arcs, largest difference    -0.0 ps at s_axil_awaddr[7] rise, 0 over the limit
+   late out   222 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  222 arcs, largest difference    +1.3 ps at s_axil_rdata[0] rise, 0 over the limit
    68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
    kind      port                   edge  model ps   flat ps   diff ps  port net
-   early out m_axis_tdata[53]       rise     519.1     526.7      +7.6       4.1
-   early out m_axis_tdata[7]        rise     524.7     532.2      +7.5       4.0
-   early out m_axis_tdata[15]       rise     524.2     531.3      +7.1       5.3
-   early out m_axis_tdata[28]       rise     501.3     508.3      +7.0       4.4
+   early out s_axil_rdata[0]        rise     664.7     666.0      +1.3       0.7
+   early out m_axis_tdata[0]        rise     525.4     526.5      +1.1       1.3
+   late out  s_axil_rdata[27]       rise     764.6     763.5      -1.1       0.8
+   late out  s_axil_rresp[1]        rise     703.5     702.5      -1.0       0.8
 
 Timing model at FF (arcs_ff.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ff.lib against /work/main/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
-   setup      366 arcs, largest difference    -0.0 ps at scan_in[9] rise, 0 over the limit
-   hold       366 arcs, largest difference    +0.0 ps at s_axil_wdata[13] rise, 0 over the limit
-   late out   222 arcs, largest difference    +2.9 ps at m_axis_tdata[53] rise, 0 over the limit
-   early out  222 arcs, largest difference    +3.4 ps at m_axis_tdata[53] rise, 0 over the limit
+   Timing model build/handoff/pme_ff.lib against /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   setup      366 arcs, largest difference    -0.0 ps at s_axil_araddr[11] fall, 0 over the limit
+   hold       366 arcs, largest difference    -0.0 ps at s_axil_araddr[9] rise, 0 over the limit
+   late out   222 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  222 arcs, largest difference    +0.6 ps at s_axil_rdata[0] fall, 0 over the limit
    68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
    kind      port                   edge  model ps   flat ps   diff ps  port net
-   early out m_axis_tdata[53]       rise     274.8     278.3      +3.4       4.1
-   early out m_axis_tdata[7]        rise     277.4     280.8      +3.4       3.9
-   early out m_axis_tdata[15]       rise     277.2     280.4      +3.2       5.1
-   early out m_axis_tdata[28]       rise     266.4     269.5      +3.1       4.3
+   early out s_axil_rdata[0]        fall     345.8     346.5      +0.6       0.7
+   late out  s_axil_rdata[27]       rise     391.3     390.7      -0.6       0.8
+   late out  s_axil_rdata[1]        rise     396.0     395.4      -0.6       0.8
+   late out  s_axil_rdata[22]       rise     376.2     375.6      -0.6       0.8
 
 .. end of the excerpts
+
+Notes on release run rel3
+-------------------------
+
+The excerpts above are from release run ``rel3`` (``make release`` from a
+clean checkout of commit ``46eadfc``), whose sign-off folder is named after
+the level, ``pme``. Its layout is that of run ``full6``, DEF for DEF. In run
+``full6`` the output arcs were read at the constraints' load alone, and the
+check failed on ``s_axis_tready`` (12.1 ps late out, 13.0 ps early out at
+SS). Read at that load plus the model pin's own capacitance, as a timer reads
+them (commit ``248e7ee``), every output arc agrees within 1.3 ps at SS and
+0.6 ps at FF, as above.
 
 Notes on layout base4
 ---------------------

@@ -42,3 +42,35 @@ The GDS files differ only in their headers' dates.
 The lock check was not applicable in rel2, because the clone stood in a
 folder with no copy of the locked limits beside it. It passed in run
 ``full4`` and in CI on the same locked file.
+
+Release run rel3
+----------------
+
+After the decoder's set check changed and hold repair moved after global
+routing, ``make release`` was run again from a fresh clone of commit
+``46eadfc`` with an empty build folder (run ``rel3``). The clone stood beside
+the locked limits this time, so the lock check ran. It passed in 50.5 minutes
+on eight cores::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   step           result  seconds
+   synthesis      PASS         19
+   layout         PASS        308
+   signoff        PASS       2398
+   equivalence    PASS         56
+   scan-shift     PASS          9
+   bist-fault     PASS         19
+   xcheck         PASS          1
+   vt-mix         PASS          2
+   layout-check   PASS         40
+   layout-clock   PASS         29
+   handoff        PASS        148
+   release: PASS
+
+Its DEF is the same, byte for byte, as that of run ``full6``, and its figures
+equal full6's record (setup +28.7 ps, hold +12.6 ps, power 61.93 mW, 51,232
+cells), which the record check compared. The hand-off report record holds the
+excerpts of its reports. Release 1.0 is this run. Run ``rel2`` is superseded.

@@ -12,81 +12,86 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
 **Status: release 1.0, signed off.** `make release` from a clean checkout of
-commit `4bec18e` with an empty build folder (run `rel2`) gives SIGNOFF PASS
+commit `46eadfc` with an empty build folder (run `rel3`) gives SIGNOFF PASS
 at this level under the release bars, and every own check on the routed
-layout passes. `make signoff` from an empty build folder (run `full4`, commit
-`b36ce15`) passed the same way and wrote `runs/signoff.csv`. The RTL was
-frozen at commit `f875055` and changed three times since, each for a listed
-reason (specification, RTL freeze). The outline is the frozen core of
+layout passes. `make signoff` from an empty build folder (run `full6`, commit
+`663358b`) passed the same way, apart from the hand-off's arc check, whose
+lookup was then fixed (commit `248e7ee`), and wrote `runs/signoff.csv`. The
+RTL was frozen at commit `f875055` and changed four times since, each for a
+listed reason (specification, RTL freeze). The outline is the frozen core of
 288.36 x 192.24 um. `doc/release_notes.rst` describes the release, open items
 are listed under "Open" below, and `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full4` (`make signoff`, from an empty
-build folder, at commit `b36ce15`), which wrote `runs/signoff.csv`. The
-release run `rel2` rebuilt the same layout, byte for byte, and gave the same
-figures. `runs/signoff_full4.rst` and `runs/release.rst` record them, and
-`runs/README.rst` lists every layout and sign-off run. Figures that touch the memories rest on their typical-only
-timing view and are estimates.
+Figures are from the whole sign-off run `full6` (`make signoff`, from an empty
+build folder, at commit `663358b`), which wrote `runs/signoff.csv`. The
+release run `rel3` rebuilt the same layout and gave the same figures.
+`runs/signoff_full6.rst` and `runs/release.rst` record them, and
+`runs/README.rst` lists every layout and sign-off run. Figures that touch the
+memories rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Scan rate on the peak workload (`bench_scan_rate_pct`) | at least 99% | 99.39% | met |
 | Longest unmarked copy (`bench_max_unmarked_copy_cycles`) | at most 70 cycles | 44 (69 with the longest heads) | met |
-| Cells (synthesized netlist) | at most 100,000 (planned 50,000) | 51,530 | met |
-| Setup at SS, 0.909 ns, func and shift | no violation | +26.4 ps | met |
-| Hold at SS and FF, func and shift | no violation | +12.4 ps | met |
-| Static IR drop at the workload's power | 2.4% per rail | 1.02% VDD, 1.09% VSS | met |
+| Cells (synthesized netlist) | at most 100,000 (planned 50,000) | 51,232 | met |
+| Setup at SS, 0.909 ns, func and shift | no violation | +28.7 ps | met |
+| Hold at SS and FF, func and shift | no violation | +12.6 ps | met |
+| Static IR drop at the workload's power | 2.4% per rail | 0.84% VDD, 0.90% VSS | met |
 | Power on the peak workload, macros at the specification's figure | | 61.9 mW | recorded |
 | Die area (`die_area_um2`) | 57,500 to 57,560 um2 | 57,529 um2 | met |
 | Outline | 3:2 | core 288.36 x 192.24 um, die 292.68 x 196.56 um | met |
-| Utilization, without fill and decap | 53% | 52.3% | met |
-| SLVT share of logic cells, routed netlist | at most 32% | 6.5% | met |
+| Utilization, without fill and decap | 53% | 52.2% | met |
+| SLVT share of logic cells, routed netlist | at most 32% | 9.9% | met |
 | Testbench runs on RTL and on both netlists | all pass | 12 of 12 | met |
-| Line and branch coverage | 90% | 97.5% and 96.6% | met |
+| Line and branch coverage | 90% | 97.7% and 96.6% | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
 | Equivalence, RTL check, crossings, structure | pass | pass | met |
 | Routing, LVS, grid, macros, electrical, DRC | pass | pass | met |
 | Equivalence of the routed netlist with the RTL (own job, strict unknowns) | proved | proved | met |
-| Scan shift through all 16 chains, routed netlist | pass | 741 and 742 flops a chain | met |
-| BIST against injected faults, routed netlist | each macro flagged | 10 of 10, 23 tests | met |
+| Scan shift through all 16 chains, routed netlist | pass | 742 flops a chain | met |
+| BIST against injected faults, routed netlist | each macro flagged | 10 of 10, 23 runs | met |
 | No control output unknown after reset | pass | pass | met |
 | Floorplan and scan targets, routed DEF | pass | pass | met |
-| Clock skew at the registers, SS and FF | own limit 60 ps | 48.2 ps and 27.8 ps | met |
+| Clock skew at the registers, SS and FF | own limit 60 ps | 39.9 ps and 29.7 ps | met |
+| Memory clocks against the register mean, SS and FF | own limit 60 ps | -46.1 to +20.3 ps and -18.5 to +26.7 ps | met |
 | Hand-off views and their checks | pass | pass | met |
-| CI (`make ci`) | about 20 minutes | 13 minutes, pass | met |
+| CI (`make ci`) | about 20 minutes | 12 minutes, pass | met |
 
-The worst drop on both rails lies at one `BUFx24` of the clock tree in the
-west band, whose current runs through the M1 and M2 rails. Among the memories
-the pattern ID macro, next to the keep-out whose bump feeds the thermal
-sensor, has the highest VDD drop. The register clock tree has 350 to 398 ps of
-insertion delay at SS. The hold buffers fell from 9,622 to 3,161 once the scan
-chains were stitched again after the tree (`runs/hold_buffers.rst`).
+The worst drop on VDD lies at the pattern ID macro, next to the keep-out
+whose bump feeds only the thermal sensor, and on VSS at the Huffman macro in
+the south-west corner, whose corner bump is VDD. The register clock tree has
+363 to 403 ps of insertion delay at SS. The hold buffers fell from 9,622 to
+2,164 once the scan chains were stitched again after the tree and hold was
+repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
 - The design rule check samples 120 of the die's 600 windows in each run, as
-  the installed deck does. Run `full4` and a second draw (`--seed 2`) passed,
-  so two draws of 120 windows were checked and the rest of the die was not.
-- One control mutant survives (head length cleared, `runs/control_mutants.rst`).
-  It differs from the design only at byte 2^32 - 1 of a body, which no bench
-  run reaches, and it is not equivalent, so no proof can replace it.
+  the installed deck does. Run `full6` and two more draws on the same layout
+  (`--seed 2` and `--seed 3`) passed, so three draws of 120 windows were
+  checked, and the rest of the die was not.
+- One control mutant survives (number 106 in this draw, `runs/control_mutants.rst`).
+  Sign-off plants it in the head length register alone, which then differs
+  from the design only at byte 2^32 - 1 of a body. No bench run reaches that
+  byte, and the mutant is not equivalent, so no proof can replace it.
 - The own equivalence job's proof gives no verdict on a single-gate fault deep
   in the decoder. The two bench cases that the job simulates first catch that
   fault, but the proof alone does not.
-- Sign-off's RTL check proves all but 29 of 37,639 compare points and holds
+- Sign-off's RTL check proves all but 25 of 37,643 compare points and holds
   those to 20,000 random cycles (decoder code-length counters).
 - Scan shift and BIST fault simulations run at zero delay.
 - The memories have a typical timing view only, so every figure on a path
   through them, and their power and drop, are estimates.
 - The timing models describe functional mode only. The scan outputs' arcs
-  are up to 157 ps short of the block's own timing and are not used.
-- A literal/length set without an end-of-block code is accepted, and the
-  body ends TRUNCATED at `tlast` (design review, D-5). A dynamic header that
-  ends at a 64-bit word is not tested at the top level (D-4).
-- 1,137 hold buffers sit on paths that met hold in the routed timing without
-  them. Which repair step inserted them was not traced.
+  were up to 157 ps short of the block's own timing on layout `pb1`, and are
+  not used.
+- 688 hold buffers sit on paths that meet the hold margin in the routed
+  timing without them. 292 come from the hold ends that the router still
+  mends after the tree, where the memories' clock wires are priced as signal
+  wires, and 396 from the repair after global routing. Why the latter were
+  needed was not traced.
 
 ## Documents
 

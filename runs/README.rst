@@ -410,3 +410,11 @@ within 2%.
      - 0.84%, 0.90%
      - 0
      - `release.rst`
+   * - full7
+     - hold10, rebuilt from an empty build folder at ``dc097f7``
+     - PASS, with every own check (``make signoff``)
+     - +28.7
+     - +12.6
+     - 0.84%, 0.90%
+     - 0
+     - `signoff_full6.rst`

@@ -141,3 +141,28 @@ Run ``drc6b`` drew a third set with ``--seed 3`` and passed as well::
 
 So three draws of 120 windows were checked on this layout, and the rest of
 the die was not.
+
+Run full7
+---------
+
+Run ``full7`` is ``make signoff`` from an empty build folder at commit
+``dc097f7``, which holds the fixed arc check. It rebuilt the layout of full6,
+DEF for DEF, passed sign-off with the same figures (``runs/signoff.csv`` was
+written again unchanged), and passed every own check, the hand-off included.
+It took 48 minutes::
+
+   SIGNOFF PASS pme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   step           result  seconds
+   synthesis      PASS         23
+   layout         PASS        324
+   signoff        PASS       2254
+   equivalence    PASS         51
+   scan-shift     PASS          9
+   bist-fault     PASS         14
+   xcheck         PASS          1
+   vt-mix         PASS          1
+   layout-check   PASS         31
+   layout-clock   PASS         23
+   handoff        PASS        126
+   signoff: PASS

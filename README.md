@@ -14,9 +14,10 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 **Status: release 1.0, signed off.** `make release` from a clean checkout of
 commit `46eadfc` with an empty build folder (run `rel3`) gives SIGNOFF PASS
 at this level under the release bars, and every own check on the routed
-layout passes. `make signoff` from an empty build folder (run `full6`, commit
-`663358b`) passed the same way, apart from the hand-off's arc check, whose
-lookup was then fixed (commit `248e7ee`), and wrote `runs/signoff.csv`. The
+layout passes. `make signoff` from an empty build folder (run `full7`, commit
+`dc097f7`) passed the same way, every own check included, and wrote
+`runs/signoff.csv` again with the figures of run `full6`, whose only miss was
+the hand-off's arc check before its lookup was fixed (commit `248e7ee`). The
 RTL was frozen at commit `f875055` and changed four times since, each for a
 listed reason (specification, RTL freeze). The outline is the frozen core of
 288.36 x 192.24 um. `doc/release_notes.rst` describes the release, open items
@@ -26,7 +27,8 @@ are listed under "Open" below, and `signoff/pending` is empty.
 
 Figures are from the whole sign-off run `full6` (`make signoff`, from an empty
 build folder, at commit `663358b`), which wrote `runs/signoff.csv`. The
-release run `rel3` rebuilt the same layout and gave the same figures.
+release run `rel3` and run `full7` rebuilt the same layout and gave the same
+figures.
 `runs/signoff_full6.rst` and `runs/release.rst` record them, and
 `runs/README.rst` lists every layout and sign-off run. Figures that touch the
 memories rest on their typical-only timing view and are estimates.

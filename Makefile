@@ -20,10 +20,11 @@ SIM_MODELS := $(wildcard tb/models/*.sv)
 SDC_FUNC := constraints/pme_func.sdc
 
 # content stamps
-# build/stamps/NAME.sha is rewritten only when the content of its inputs or its settings change,
-# so a stage reruns on an edit and not on a checkout that only touches file dates.
+# build/stamps/NAME.sha, or NAME.sha in the folder given fourth, is rewritten only when the content
+# of its inputs or its settings change, so a stage reruns on an edit and not on a checkout that
+# only touches file dates.
 define content_stamp
-$(BUILD)/stamps/$(1).sha: FORCE
+$(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -70,7 +71,7 @@ MODEL_TESTS ?= $(wildcard tests/model/test_*.py)
 CASES_WRITE ?= python3 -m model.cases
 
 model:
-	@for test in $(MODEL_TESTS); do echo "model: $$test"; python3 $$test; done
+	@for test in $(MODEL_TESTS); do echo "model: $$test"; python3 $$test || exit 1; done
 
 cases:
 	$(CASES_WRITE)

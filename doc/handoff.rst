@@ -8,20 +8,24 @@ is complete and sign-off has judged it. The views are written into
 ``build/handoff/`` and the reports into ``build/handoff/reports/``, and the run
 ends with a check of each view against its source.
 
-By default the database is ``6_final.odb`` of the base layout variant, with the
-GDS and the DEF beside it, and the sign-off run is ``build/signoff/pme``, which
-``signoff run`` writes. You can take another routed database or run:
+By default the database is ``6_final.odb`` of the layout variant
+``LAYOUT_VARIANT`` (``base``), with the GDS and the DEF beside it, the sign-off
+run is ``build/signoff/pme``, which ``signoff run`` writes, and the hand-off is
+written to ``build/handoff/``. For a second layout of the block, such as an
+ECO, give it a hand-off folder of its own next to the first:
 
 .. code-block:: text
 
-   make handoff HANDOFF_DB=PATH/6_final.odb HANDOFF_SIGNOFF=build/signoff/RUN
+   make handoff LAYOUT_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_SIGNOFF=build/signoff/eco1
+
+``HANDOFF_DB`` takes any other routed database in the same way.
 
 Each view and report is written by a router session of its own, and its log is
-kept in ``build/handoff/work/``. Every target has a content stamp, so only the
-views and reports whose inputs changed in content are written again. Set
-``BUILD`` to another folder to keep a whole hand-off, stamps included, apart
-from the default one, and ``HANDOFF_THREADS`` (default 4) for the threads of
-each session. The sessions are independent, so ``make -j`` runs them side by
+kept in ``work/`` of the hand-off folder. Every target has a content stamp in
+``stamps/`` of the hand-off folder, so only the views and reports whose inputs
+changed in content are written again, and two hand-off folders never rewrite
+each other's views. ``HANDOFF_THREADS`` (default 4) sets the threads of each
+session. The sessions are independent, so ``make -j`` runs them side by
 side. From an empty folder, the views, reports and checks of layout
 ``base4`` took 4 minutes with one job and two threads.
 
@@ -49,6 +53,12 @@ Views
      - TT, 0.70 V, 25 C
    * - ``pme_ff.lib``
      - Timing model of the block as a single cell
+     - FF, 0.77 V, 0 C
+   * - ``pme_shift_ss.lib``
+     - Timing model of the block in scan shift mode
+     - SS, 0.63 V, 100 C
+   * - ``pme_shift_ff.lib``
+     - Timing model of the block in scan shift mode
      - FF, 0.77 V, 0 C
    * - ``pme.v``
      - Routed netlist without taps, fill and decap cells, for timing,
@@ -79,21 +89,58 @@ clock-to-output. The cell libraries are the platform's lists for the corner
 Wires come from an extraction of the routed layout, and clocks are propagated
 through the block's own tree. Times are in ps and capacitances in fF.
 
-The models are written from a copy of the functional constraints without the
-``set_driving_cell`` lines, which is made in ``build/handoff/work/`` at run
-time. With a driving cell, the model would count the driver of the clock port
+Use the model of the mode that you time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Models
+     - Constraints the models are written from
+     - ``test_mode``
+     - ``scan_en``
+   * - Functional
+     - ``pme_ss.lib``, ``pme_tt.lib``, ``pme_ff.lib``
+     - Functional constraints
+     - Held at 0, no arcs
+     - Held at 0, no arcs
+   * - Scan shift and capture
+     - ``pme_shift_ss.lib``, ``pme_shift_ff.lib``
+     - Shift constraints
+     - Held at 1, no arcs
+     - Free, with setup and hold arcs
+
+Both modes are timed on ``clk``, and every model has the same cell ``pme``
+with all 315 pins. The shift models time the 16 scan chains at the block's
+ports: a setup and hold arc at each ``scan_in`` and the clock-to-output of
+each ``scan_out``. In shift mode every clock gate is open, so the
+configuration registers are clocked by ``clk`` without the divide by two. The
+shift models have no TT corner.
+
+The models are written from copies of the committed constraints, made in
+``work/`` of the hand-off folder at run time (``model_func.sdc`` and
+``model_shift.sdc``). Neither copy has the ``set_driving_cell`` lines,
+because with a driving cell the model would count the driver of the clock port
 into every arc. Your own clock driver and input slews therefore apply at the
-block's pins.
+block's pins. The shift copy holds only ``test_mode`` by case analysis and
+leaves ``scan_en`` free. The tester switches ``scan_en`` between shift and
+capture, so it must be timed at the top like any other input. Its arcs
+include the clock gates' test enables and take the block's ``scan_en`` tree
+into account (a setup time of 807 ps at SS against the 5000 ps shift period).
+``test_mode`` is not modelled in either mode. It is set before a test and
+held for all of it, so time it at the top as a static pin
+(``set_case_analysis``, or a false path from it).
 
 Each output has two arcs from ``clk``. The one that carries an ``sdf_cond``
 holds the early delays, and the other holds the late ones. A timer that takes
 the smallest and largest delay over the arcs reads both correctly.
 
-The models describe functional mode, with ``test_mode`` and ``scan_en`` held
-low, so these two pins have no arcs. Shift timing must be taken from the
-netlist and the parasitics, or from the shift reports below. The configuration
-clock is made inside the block, so the AXI4-Lite pins are timed against
-``clk``.
+An output pin's capacitance in the models includes the capacitance of the
+block's own wire from its driver to the pin, and its delay tables start at
+that capacitance. A timer counts the pin capacitance into the load of the net
+at the top, and then reads the whole path. The configuration clock is made
+inside the block, so in the functional models the AXI4-Lite pins are timed
+against ``clk``.
 
 Note that the input checks depend on the driver that you put at the pins. With
 an ideal driver, the stream inputs need a hold time at SS that the block's own
@@ -148,7 +195,8 @@ Times are in ps.
    * - ``source.txt``
      - The database, the DEF and the sign-off run behind the reports, and
        the commit of the scripts
-   * - ``view_check.rpt``, ``arcs_ss.rpt``, ``arcs_ff.rpt``
+   * - ``view_check.rpt``, ``arcs_ss.rpt``, ``arcs_ff.rpt``,
+       ``arcs_shift_ss.rpt``, ``arcs_shift_ff.rpt``
      - The view checks described below
 
 The path groups are ``reg2reg``, ``in2reg``, ``reg2out`` and ``in2out``, in
@@ -178,10 +226,10 @@ either. The drop is the static drop of each rail from ideal supplies at the
 bumps, taken from the run's solution at every cell pin.
 
 ``make handoff-excerpts`` writes the excerpts of the run record Hand-off
-reports from the reports in ``build/handoff/reports/``. Give it the same
-``BUILD``, ``HANDOFF_DB`` and ``HANDOFF_SIGNOFF`` as ``make handoff``. It runs
-the checks again where they failed, records them as failed from their reports
-in ``build/handoff/work/``, and keeps the notes that follow the excerpts.
+reports from the reports of the hand-off folder. Give it the same
+``HANDOFF_DIR``, ``HANDOFF_DB`` and ``HANDOFF_SIGNOFF`` as ``make handoff``. It
+runs the checks again where they failed, records them as failed from their
+reports in ``work/``, and keeps the notes that follow the excerpts.
 
 Static IR drop
 --------------
@@ -287,25 +335,28 @@ leaves every report in place. It fails unless the following hold:
 - Every VDD and VSS shape of the abstract lies on an M9 strap of its own net
   in the DEF and touches no strap of the other net, and each supply has at
   least one shape.
-- Every timing model has a pin for every port. The late clock-to-output of
-  ``m_axis_tdata`` falls from SS through TT to FF, and the FF figure is under
-  80% of the SS figure. A fast model that was written with the slow corner
-  loaded fails here.
+- Every timing model, shift models included, has a pin for every port. The
+  late clock-to-output of ``m_axis_tdata`` falls from SS through TT to FF, and
+  in each mode the FF figure is under 80% of the SS figure. A fast model that
+  was written with the slow corner loaded fails here.
 - The netlist for timing has every instance of the database but the taps,
   fill and decap, each with the same cell, and as many signal nets as the
   database, port bits included. The physical netlist has every instance and
   declares VDD and VSS.
-- The SS and FF models agree with the block's own timing within
-  ``HANDOFF_ARC_LIMIT`` (10 ps). Every setup and hold arc of an input and every
-  late and early clock-to-output arc of an output is compared, rise and fall
-  apart, with the same paths timed on the database with the hand-off SPEF and
-  the models' constraints. Slews are ideal. A model's output tables count
-  the output pin's own capacitance in the load, as a timer does, so each
-  output is read at the constraints' load plus that capacitance. The flat
-  figures leave out the clock uncertainty, and at the
-  outputs the derates, because the models leave them out too. Reset inputs
-  under ``set_max_delay`` have no counterpart and are skipped, and so are the
-  scan outputs, which the models describe in no mode of use.
+- The SS and FF models of each mode agree with the block's own timing in that
+  mode within ``HANDOFF_ARC_LIMIT`` (10 ps). Every setup and hold arc of an
+  input and every late and early clock-to-output arc of an output is
+  compared, rise and fall apart, with the same paths timed on the database
+  with the hand-off SPEF and the model's own constraints. Slews are ideal.
+  Each output is read at the constraints' load plus the model pin's own
+  capacitance, as a timer reads it. The flat figures leave out the clock
+  uncertainty, and at the outputs the derates, because the models leave them
+  out too. Reset inputs under ``set_max_delay`` have no counterpart and are
+  skipped.
+- Every scan arc is compared: setup and hold at each ``scan_in`` and late
+  and early clock-to-output at each ``scan_out``, rise and fall (128 arcs),
+  and in the shift models the setup and hold of ``scan_en`` (4 more). A model
+  that lacks any of them fails.
 - The clock tree meets the limits of the clock report at SS and FF.
 - The sign-off run judged the same DEF, and its power and drop figures are
   present.
@@ -323,6 +374,7 @@ are not checked:
   DEF.
 - The TT model against the block's timing. It is held only to the ports and to
   the order of the corners.
+- ``test_mode``, which no model times.
 - The models' combinational arcs, minimum period and pulse width.
 - The SPEF files against sign-off's extraction, and ``pme.sdc`` against the
   committed constraints.
@@ -330,7 +382,7 @@ are not checked:
 Caveats
 -------
 
-- The memories have a typical view only, which all three models use. Every
+- The memories have a typical view only, which every model uses. Every
   figure of a path through a memory is therefore an estimate at SS and FF. The
   constraints derate the memories by 10% instead of 5% to allow for this.
 - The platform has one set of extraction rules, so both SPEF files come from
@@ -338,12 +390,10 @@ Caveats
 - The input checks of the models include the block's derates (5% on cells and
   wires), but the clock-to-output arcs leave them out. Derate those arcs at the
   top as for any other cell.
-- The models' clock-to-output arcs leave out the delay of the net from an
-  output's driver to its pin. Every port buffer is therefore placed at its
-  pin, which brought the worst output arc from 194 ps short to within 10 ps
-  (layout ``pb1``). The scan outputs keep the difference, up to 157 ps,
-  because a chain's last flip-flop can lie anywhere in the block. Take shift
-  timing from the netlist and the SPEF.
+- A timer that leaves an output pin's capacitance out of the load reads the
+  clock-to-output arcs short, by about the delay of the block's wire to that
+  pin (up to 8.9 ps at SS, at ``scan_out[1]``). Every port buffer is placed
+  at its pin to keep that wire short.
 - ``pme.sdc`` sets its port delays against clock pins of the block's registers
   (``-reference_pin``). It describes the block alone and is not meant to be
   merged into the chip's constraints.

@@ -2,8 +2,9 @@
 
 # Every view and report comes from one routed database, each in a session of
 # its own, and everything that is timed has one corner loaded.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_DB ?= $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(dir $(HANDOFF_DB))6_final.gds
 HANDOFF_DEF ?= $(dir $(HANDOFF_DB))6_final.def
@@ -15,23 +16,27 @@ HANDOFF_TIMING_SCRIPT := flow/handoff_timing.tcl
 HANDOFF_SIGNOFF_SCRIPT := flow/handoff_signoff.py
 HANDOFF_CLOCK_SCRIPT := tests/clock_report.tcl
 HANDOFF_VARS := $(HANDOFF_DIR)/work/vars.tcl
-HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/pme_model.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/pme,.gds .lef _ss.lib _ff.lib _tt.lib .v _physical.v _ss.spef _ff.spef .sdc \
-  _scan_chains.txt)
-HANDOFF_INPUTS := $(BUILD)/stamps/handoff.sha $(HANDOFF_VARS)
 HANDOFF_MODES := func shift
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/work/model_$(1).sdc
+HANDOFF_FUNC_MODELS := $(addprefix $(HANDOFF_DIR)/pme_,ss.lib ff.lib tt.lib)
+HANDOFF_SHIFT_MODELS := $(addprefix $(HANDOFF_DIR)/pme_shift_,ss.lib ff.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/pme,.gds .lef .v _physical.v _ss.spef _ff.spef .sdc _scan_chains.txt) \
+  $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)
+HANDOFF_INPUTS := $(HANDOFF_STAMPS)/handoff.sha $(HANDOFF_VARS)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
   $(HANDOFF_REPORTS)/timing_$(mode)_$(corner).rpt $(HANDOFF_REPORTS)/ports_$(mode)_$(corner).rpt))
 HANDOFF_REPORT_FILES := $(HANDOFF_REPORTS)/source.txt $(HANDOFF_TIMING) \
   $(addprefix $(HANDOFF_REPORTS)/,clocks_ss.rpt clocks_ff.rpt power.rpt ir.rpt)
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt arcs_shift_ss.rpt arcs_shift_ff.rpt)
 
-$(eval $(call content_stamp,handoff,$(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SCRIPT),$(HANDOFF_DB)))
-$(eval $(call content_stamp,handoff_timing,$(HANDOFF_TIMING_SCRIPT) $(addprefix constraints/pme_,$(addsuffix .sdc,$(HANDOFF_MODES))) /opt/signoff/sdc.tcl,$(HANDOFF_MODES)))
-$(eval $(call content_stamp,handoff_clocks,$(HANDOFF_CLOCK_SCRIPT) $(SDC_FUNC),clocks))
-$(eval $(call content_stamp,handoff_check,$(HANDOFF_DEF),$(HANDOFF_DEF) $(HANDOFF_ARC_LIMIT)))
+# The stamps stay in the hand-off folder, so that the hand-offs of two layouts
+# in one build folder do not rewrite each other's views.
+$(eval $(call content_stamp,handoff,$(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SCRIPT),$(HANDOFF_DB),$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,handoff_timing,$(HANDOFF_TIMING_SCRIPT) $(addprefix constraints/pme_,$(addsuffix .sdc,$(HANDOFF_MODES))) /opt/signoff/sdc.tcl,$(HANDOFF_MODES),$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,handoff_clocks,$(HANDOFF_CLOCK_SCRIPT) $(SDC_FUNC),clocks,$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,handoff_check,$(HANDOFF_DEF),$(HANDOFF_DEF) $(HANDOFF_ARC_LIMIT),$(HANDOFF_STAMPS)))
 $(eval $(call content_stamp,handoff_signoff,$(HANDOFF_SIGNOFF_SCRIPT) $(HANDOFF_DEF) $(addprefix $(HANDOFF_SIGNOFF)/,\
-  report.json power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv),$(HANDOFF_SIGNOFF)))
+  report.json power/instances.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv),$(HANDOFF_SIGNOFF),$(HANDOFF_STAMPS)))
 
 # Arguments: log name. The caller puts PME_VIEW, PME_OUT and the rest in front.
 handoff_run = PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) PME_THREADS=$(HANDOFF_THREADS) \
@@ -44,26 +49,42 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 
 # Key the settings and constraints by content
-$(eval $(call content_stamp,handoff_sources,$(LAYOUT_CONFIG) $(SDC_FUNC) /opt/signoff/sdc.tcl,$(LAYOUT_VARIANT)))
+$(eval $(call content_stamp,handoff_sources,$(LAYOUT_CONFIG) $(SDC_FUNC) constraints/pme_shift.sdc /opt/signoff/sdc.tcl,\
+  $(LAYOUT_VARIANT),$(HANDOFF_STAMPS)))
 
 # Take the corner library lists from the platform
-$(HANDOFF_VARS): $(BUILD)/stamps/handoff_sources.sha
+$(HANDOFF_VARS): $(HANDOFF_STAMPS)/handoff_sources.sha
 	@mkdir -p $(@D)
 	$(LAYOUT_MAKE) OBJECTS_DIR=$(abspath $(@D)) vars > /dev/null
 
 # Drop the input drivers for the timing models
 # The model would count the clock port's driver into every arc.
-$(HANDOFF_MODEL_SDC): $(BUILD)/stamps/handoff_sources.sha
+$(call HANDOFF_MODEL_SDC,func): $(HANDOFF_STAMPS)/handoff_sources.sha
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $@
-	@if grep -n set_driving_cell $@; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
+	{ echo "# Written by flow/handoff.mk from $(SDC_FUNC) without set_driving_cell"; \
+	  sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC); } > $@
+	@if grep -n '^[[:space:]]*set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
 
-$(HANDOFF_DIR)/pme.gds: $(BUILD)/stamps/handoff.sha
+# Free scan_en in the shift model as well
+# The tester switches scan_en between shift and capture, so the top must time
+# it like any other input. test_mode stays held, since it is static for a test.
+$(call HANDOFF_MODEL_SDC,shift): $(HANDOFF_STAMPS)/handoff_sources.sha
+	@mkdir -p $(@D)
+	{ echo "# Written by flow/handoff.mk from constraints/pme_shift.sdc without set_driving_cell, and with"; \
+	  echo "# scan_en free for the shift timing model"; \
+	  sed -e '/^[[:space:]]*set_driving_cell/d' \
+	    -e 's/^set_case_analysis 1 \[get_ports {test_mode scan_en}\]$$/set_case_analysis 1 [get_ports test_mode]/' \
+	    constraints/pme_shift.sdc; } > $@
+	@if grep -n '^[[:space:]]*set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
+	@if [ "$$(grep -c '^set_case_analysis' $@)" != 1 ] || ! grep -qx 'set_case_analysis 1 \[get_ports test_mode\]' $@; then \
+	  echo "handoff: $@ does not hold test_mode alone"; exit 1; fi
+
+$(HANDOFF_DIR)/pme.gds: $(HANDOFF_STAMPS)/handoff.sha
 	@mkdir -p $(@D)
 	cp $(HANDOFF_GDS) $@
 
 # Copy the stitch record, each chain's flip-flops from scan_in to scan_out
-$(HANDOFF_DIR)/pme_scan_chains.txt: $(BUILD)/stamps/handoff.sha
+$(HANDOFF_DIR)/pme_scan_chains.txt: $(HANDOFF_STAMPS)/handoff.sha
 	@mkdir -p $(@D)
 	cp $(dir $(HANDOFF_DB))scan_chains.txt $@
 
@@ -76,17 +97,23 @@ $(HANDOFF_DIR)/pme.v: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/pme_physical.v: $(HANDOFF_INPUTS)
 	PME_VIEW=physical_netlist PME_OUT=$@ $(call handoff_run,physical_netlist)
 
-$(HANDOFF_DIR)/pme.sdc: $(HANDOFF_INPUTS) $(BUILD)/stamps/handoff_sources.sha
+$(HANDOFF_DIR)/pme.sdc: $(HANDOFF_INPUTS) $(HANDOFF_STAMPS)/handoff_sources.sha
 	PME_VIEW=sdc PME_CORNER=ss PME_SDC=$(SDC_FUNC) PME_OUT=$@ $(call handoff_run,sdc)
 
 $(HANDOFF_DIR)/pme_%.spef: $(HANDOFF_INPUTS)
 	PME_VIEW=spef PME_CORNER=$* PME_OUT=$@ $(call handoff_run,spef_$*)
 
-$(HANDOFF_DIR)/pme_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_MODEL_SDC)
-	PME_VIEW=lib PME_CORNER=$* PME_SDC=$(HANDOFF_MODEL_SDC) PME_OUT=$@ $(call handoff_run,lib_$*)
+# Write a timing model of each mode and corner
+$(HANDOFF_FUNC_MODELS): $(HANDOFF_DIR)/pme_%.lib: $(HANDOFF_INPUTS) $(call HANDOFF_MODEL_SDC,func)
+	PME_VIEW=lib PME_CORNER=$* PME_LIBRARY=pme_$* PME_SDC=$(call HANDOFF_MODEL_SDC,func) PME_OUT=$@ \
+	  $(call handoff_run,lib_$*)
+
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/pme_shift_%.lib: $(HANDOFF_INPUTS) $(call HANDOFF_MODEL_SDC,shift)
+	PME_VIEW=lib PME_CORNER=$* PME_LIBRARY=pme_shift_$* PME_SDC=$(call HANDOFF_MODEL_SDC,shift) PME_OUT=$@ \
+	  $(call handoff_run,lib_shift_$*)
 
 # Name the database, the sign-off run and the commit behind the reports
-$(HANDOFF_REPORTS)/source.txt: $(BUILD)/stamps/handoff.sha $(BUILD)/stamps/handoff_signoff.sha
+$(HANDOFF_REPORTS)/source.txt: $(HANDOFF_STAMPS)/handoff.sha $(HANDOFF_STAMPS)/handoff_signoff.sha
 	@mkdir -p $(@D)
 	{ echo "database $(abspath $(HANDOFF_DB)) sha256 $$(sha256sum < $(HANDOFF_DB) | cut -c 1-16)"; \
 	  echo "def $(abspath $(HANDOFF_DEF)) sha256 $$(sha256sum < $(HANDOFF_DEF) | cut -c 1-16)"; \
@@ -98,7 +125,7 @@ $(HANDOFF_REPORTS)/source.txt: $(BUILD)/stamps/handoff.sha $(BUILD)/stamps/hando
 
 # Time each mode, setup at SS and hold at FF
 # The stem is MODE_CORNER. One session writes the timing and the port report.
-$(HANDOFF_REPORTS)/timing_%.rpt $(HANDOFF_REPORTS)/ports_%.rpt: $(BUILD)/stamps/handoff_timing.sha \
+$(HANDOFF_REPORTS)/timing_%.rpt $(HANDOFF_REPORTS)/ports_%.rpt: $(HANDOFF_STAMPS)/handoff_timing.sha \
   $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_ss.spef $(HANDOFF_DIR)/pme_ff.spef
 	@mkdir -p $(@D)
 	PME_MODE=$(word 1,$(subst _, ,$*)) PME_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -110,7 +137,7 @@ $(HANDOFF_REPORTS)/timing_%.rpt $(HANDOFF_REPORTS)/ports_%.rpt: $(BUILD)/stamps/
 # Report clock insertion and skew at each corner
 # The script judges the tree too. It writes into the work folder, so that a
 # failing tree leaves its report there and no report in the hand-off.
-$(HANDOFF_REPORTS)/clocks_%.rpt: $(BUILD)/stamps/handoff_clocks.sha $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_%.spef
+$(HANDOFF_REPORTS)/clocks_%.rpt: $(HANDOFF_STAMPS)/handoff_clocks.sha $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_%.spef
 	@mkdir -p $(@D)
 	@rm -f $@
 	PME_CORNER=$(if $(filter ss,$*),slow,fast) PME_SDC=$(SDC_FUNC) PME_SPEF=$(HANDOFF_DIR)/pme_$*.spef \
@@ -119,29 +146,35 @@ $(HANDOFF_REPORTS)/clocks_%.rpt: $(BUILD)/stamps/handoff_clocks.sha $(HANDOFF_IN
 	cp $(HANDOFF_DIR)/work/clocks_$*.rpt $@
 
 # Take power and supply drop from the sign-off run
-$(HANDOFF_REPORTS)/power.rpt $(HANDOFF_REPORTS)/ir.rpt &: $(BUILD)/stamps/handoff_signoff.sha
+$(HANDOFF_REPORTS)/power.rpt $(HANDOFF_REPORTS)/ir.rpt &: $(HANDOFF_STAMPS)/handoff_signoff.sha
 	@mkdir -p $(@D)
 	python3 $(HANDOFF_SIGNOFF_SCRIPT) --run $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) \
 	  --power $(HANDOFF_REPORTS)/power.rpt --ir $(HANDOFF_REPORTS)/ir.rpt
 
 # Check each view against its source
 # A check's report enters the hand-off only once the check has passed.
-$(HANDOFF_REPORTS)/view_check.rpt: $(HANDOFF_VIEWS) $(BUILD)/stamps/handoff_check.sha
+$(HANDOFF_REPORTS)/view_check.rpt: $(HANDOFF_VIEWS) $(HANDOFF_STAMPS)/handoff_check.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	PME_VIEW=check PME_LEF=$(HANDOFF_DIR)/pme.lef PME_DEF=$(HANDOFF_DEF) PME_LIB_SS=$(HANDOFF_DIR)/pme_ss.lib \
-	  PME_LIB_FF=$(HANDOFF_DIR)/pme_ff.lib PME_LIB_TT=$(HANDOFF_DIR)/pme_tt.lib PME_NETLIST=$(HANDOFF_DIR)/pme.v \
+	  PME_LIB_FF=$(HANDOFF_DIR)/pme_ff.lib PME_LIB_TT=$(HANDOFF_DIR)/pme_tt.lib \
+	  PME_LIB_SHIFT_SS=$(HANDOFF_DIR)/pme_shift_ss.lib PME_LIB_SHIFT_FF=$(HANDOFF_DIR)/pme_shift_ff.lib \
+	  PME_NETLIST=$(HANDOFF_DIR)/pme.v \
 	  PME_PHYSICAL_NETLIST=$(HANDOFF_DIR)/pme_physical.v PME_REPORT=$(HANDOFF_DIR)/work/view_check.rpt \
 	  $(call handoff_run,check)
 	cp $(HANDOFF_DIR)/work/view_check.rpt $@
 
-$(HANDOFF_REPORTS)/arcs_%.rpt: $(HANDOFF_INPUTS) $(BUILD)/stamps/handoff_check.sha $(HANDOFF_MODEL_SDC) \
-  $(HANDOFF_DIR)/pme_%.lib $(HANDOFF_DIR)/pme_%.spef
+# Compare each model with the block's own timing in its mode
+# The stem is the model's name after pme_, and its mode is shift or func.
+$(addprefix $(HANDOFF_REPORTS)/arcs_,ss.rpt ff.rpt shift_ss.rpt shift_ff.rpt): $(HANDOFF_REPORTS)/arcs_%.rpt: \
+  $(HANDOFF_INPUTS) $(HANDOFF_STAMPS)/handoff_check.sha $(HANDOFF_DIR)/pme_%.lib \
+  $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_MODEL_SDC,$(mode))) $(HANDOFF_DIR)/pme_ss.spef $(HANDOFF_DIR)/pme_ff.spef
 	@mkdir -p $(@D)
 	@rm -f $@
-	PME_VIEW=arcs PME_CORNER=$* PME_SDC=$(HANDOFF_MODEL_SDC) PME_LIB=$(HANDOFF_DIR)/pme_$*.lib \
-	  PME_SPEF=$(HANDOFF_DIR)/pme_$*.spef PME_REPORT=$(HANDOFF_DIR)/work/arcs_$*.rpt PME_ARC_LIMIT=$(HANDOFF_ARC_LIMIT) \
-	  $(call handoff_run,arcs_$*)
+	PME_VIEW=arcs PME_MODE=$(if $(filter shift_%,$*),shift,func) PME_CORNER=$(lastword $(subst _, ,$*)) \
+	  PME_SDC=$(call HANDOFF_MODEL_SDC,$(if $(filter shift_%,$*),shift,func)) PME_LIB=$(HANDOFF_DIR)/pme_$*.lib \
+	  PME_SPEF=$(HANDOFF_DIR)/pme_$(lastword $(subst _, ,$*)).spef PME_REPORT=$(HANDOFF_DIR)/work/arcs_$*.rpt \
+	  PME_ARC_LIMIT=$(HANDOFF_ARC_LIMIT) $(call handoff_run,arcs_$*)
 	cp $(HANDOFF_DIR)/work/arcs_$*.rpt $@
 
 # Write the excerpts of the run record from the reports

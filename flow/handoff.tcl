@@ -65,7 +65,7 @@ if {$view eq "sdc"} {
   write_sdc $output
 }
 if {$view eq "lib"} {
-  write_timing_model -library_name pme_$corner -cell_name pme $output
+  write_timing_model -library_name $::env(PME_LIBRARY) -cell_name pme $output
 }
 
 # Find the bump landings
@@ -471,8 +471,8 @@ if {$view eq "check"} {
 # a little over half the SS one, and a fast view above 80% of the slow one
 # carries slow delays.
 if {$view eq "check"} {
-  foreach corner {ss tt ff} {
-    set model [read_timing_view $::env(PME_LIB_[string toupper $corner])]
+  foreach name {ss tt ff shift_ss shift_ff} {
+    set model [read_timing_view $::env(PME_LIB_[string toupper $name])]
     set missing {}
     foreach port $ports {
       if {$port ni [dict get $model pins]} {
@@ -480,24 +480,27 @@ if {$view eq "check"} {
       }
     }
     if {[llength $missing] > 0} {
-      lappend failures "$corner timing view lacks [llength $missing] ports, such as [lindex $missing 0]"
+      lappend failures "$name timing view lacks [llength $missing] ports, such as [lindex $missing 0]"
     }
-    set delay($corner) 0.0
+    set delay($name) 0.0
     foreach arc [dict get $model arcs] {
       if {[string match m_axis_tdata* [dict get $arc pin]] && [dict get $arc type] eq "rising_edge" && ![dict get $arc early]} {
         foreach table {cell_rise cell_fall} {
-          set delay($corner) [expr {max($delay($corner), [lindex [dict get $arc tables $table values] 0 0])}]
+          set delay($name) [expr {max($delay($name), [lindex [dict get $arc tables $table values] 0 0])}]
         }
       }
     }
-    if {$delay($corner) <= 0.0} {
-      lappend failures "$corner timing view has no clock-to-output on m_axis_tdata"
+    if {$delay($name) <= 0.0} {
+      lappend failures "$name timing view has no clock-to-output on m_axis_tdata"
     }
-    say [format "Liberty %s: %d pins, m_axis_tdata clock-to-output %.1f ps" $corner \
-      [llength [dict get $model pins]] $delay($corner)]
+    say [format "Liberty %s: %d pins, m_axis_tdata clock-to-output %.1f ps" $name \
+      [llength [dict get $model pins]] $delay($name)]
   }
-  if {$delay(ff) > 0.8 * $delay(ss)} {
-    lappend failures [format "fast clock-to-output %.1f ps is not under 80%% of the slow %.1f ps" $delay(ff) $delay(ss)]
+  foreach {fast slow} {ff ss shift_ff shift_ss} {
+    if {$delay($fast) > 0.8 * $delay($slow)} {
+      lappend failures [format "%s clock-to-output %.1f ps is not under 80%% of the %s %.1f ps" \
+        $fast $delay($fast) $slow $delay($slow)]
+    }
   }
   if {!($delay(ff) < $delay(tt) && $delay(tt) < $delay(ss))} {
     lappend failures "typical clock-to-output does not lie between the fast and the slow"
@@ -579,7 +582,8 @@ if {$view eq "check"} {
 if {$view eq "arcs"} {
   set limit $::env(PME_ARC_LIMIT)
   set model [read_timing_view $::env(PME_LIB)]
-  say "Timing model $::env(PME_LIB) against $::env(PME_DB) at [string toupper $corner], limit $limit ps"
+  set mode $::env(PME_MODE)
+  say "Timing model $::env(PME_LIB) of mode $mode against $::env(PME_DB) at [string toupper $corner], limit $limit ps"
 
   set constraints [file rootname $::env(PME_REPORT)].sdc
   write_sdc $constraints
@@ -604,14 +608,6 @@ if {$view eq "arcs"} {
       set port [dict get $arc pin]
       set type [dict get $arc type]
 
-      # Skip the scan outputs, which the models describe in no mode of use
-      # A chain's last flip-flop lies anywhere in the block, and the model's
-      # arc from it to scan_out leaves out that wire. Shift timing is taken
-      # from the netlist and the parasitics.
-      if {[string match scan_out* $port]} {
-        lappend skipped "$port $type"
-        continue
-      }
       if {$phase eq "inputs" && $type in {setup_rising hold_rising}} {
         set check [expr {$type eq "setup_rising" ? "max" : "min"}]
         set kind [expr {$type eq "setup_rising" ? "setup" : "hold"}]
@@ -703,7 +699,45 @@ if {$view eq "arcs"} {
       lappend failures "$over $kind arcs differ from the flat timing by more than $limit ps"
     }
   }
-  say "[llength $skipped] arcs skipped, scan outputs and ends with no clocked path: [lrange $skipped 0 5]"
+  say "[llength $skipped] arcs skipped with no clocked path: [lrange $skipped 0 5]"
+
+  # Require every arc of the scan ports
+  # scan_en has arcs only in the shift model, whose constraints leave it free.
+  set scan_kinds [dict create scan_in {setup hold} scan_out {{late out} {early out}}]
+  if {$mode eq "shift"} {
+    dict set scan_kinds scan_en {setup hold}
+  }
+  set compared [dict create]
+  foreach row $rows {
+    dict set compared [lrange $row 0 2] [lindex $row 5]
+  }
+  set wanted 0
+  set missing {}
+  set largest {0.0 -}
+  foreach port $ports {
+    set bus [regsub {\[\d+\]$} $port {}]
+    if {![dict exists $scan_kinds $bus]} {
+      continue
+    }
+    foreach kind [dict get $scan_kinds $bus] {
+      foreach edge {rise fall} {
+        incr wanted
+        if {![dict exists $compared [list $kind $port $edge]]} {
+          lappend missing "$port $kind $edge"
+          continue
+        }
+        set difference [dict get $compared [list $kind $port $edge]]
+        if {abs($difference) > abs([lindex $largest 0])} {
+          set largest [list $difference "$port $kind $edge"]
+        }
+      }
+    }
+  }
+  say [format "scan      %4d of %d arcs of %s, largest difference %+7.1f ps at %s" \
+    [expr {$wanted - [llength $missing]}] $wanted [join [dict keys $scan_kinds] ", "] {*}$largest]
+  if {[llength $missing] > 0 || $wanted == 0} {
+    lappend failures "[llength $missing] scan arcs not compared, such as [lrange $missing 0 2]"
+  }
   puts $report_file ""
   puts $report_file "The port net is the delay from the output's driver to the pin in the flat timing."
   puts $report_file [format "%-9s %-22s %-4s %9s %9s %9s %9s" kind port edge "model ps" "flat ps" "diff ps" "port net"]

@@ -76,7 +76,7 @@ def main():
     out += [f"These are excerpts of the reports that ``make handoff`` wrote from the routed database "
             f"``{database}`` (sha256 ``{database_hash}``), with power and supply drop from sign-off run "
             f"``{run}``. The scripts were those of commit ``{commit}``{' ' + changes if changes else ''}. "
-            "``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.",
+            f"``make handoff-excerpts`` writes this part again from the reports in ``{args.reports}/``.",
             ""]
 
     # Timing summaries
@@ -158,7 +158,9 @@ def main():
     # View checks
     out += heading("View checks")
     for name, title in (("view_check.rpt", "Abstract, timing views and netlists"),
-                        ("arcs_ss.rpt", "Timing model at SS"), ("arcs_ff.rpt", "Timing model at FF")):
+                        ("arcs_ss.rpt", "Timing model at SS"), ("arcs_ff.rpt", "Timing model at FF"),
+                        ("arcs_shift_ss.rpt", "Shift timing model at SS"),
+                        ("arcs_shift_ff.rpt", "Shift timing model at FF")):
         lines, passed = check_report(args.reports, args.work, name)
         verdict = "passed" if passed else "failed"
         summary = [line for line in lines if line.strip() and not line.startswith("FAIL")]

@@ -1,7 +1,7 @@
 Hand-off reports
 ================
 
-These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``029f6459e8d29915``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``46eadfc``. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
+These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``029f6459e8d29915``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``b54b2f1`` with local changes. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
 
 Timing
 ------
@@ -274,7 +274,7 @@ Abstract, timing views and netlists (view_check.rpt), passed:
 
 .. code-block:: text
 
-   View checks of /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb
+   View checks of /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb
    DEF: 315 pins, 110 VDD and 94 VSS straps on M9
    LEF: 315 of 315 signal pins equal to the DEF's in layer, shape and direction
      210 pins on the west edge on M4
@@ -285,6 +285,8 @@ Abstract, timing views and netlists (view_check.rpt), passed:
    Liberty ss: 315 pins, m_axis_tdata clock-to-output 547.2 ps
    Liberty tt: 315 pins, m_axis_tdata clock-to-output 380.9 ps
    Liberty ff: 315 pins, m_axis_tdata clock-to-output 287.2 ps
+   Liberty shift_ss: 315 pins, m_axis_tdata clock-to-output 547.2 ps
+   Liberty shift_ff: 315 pins, m_axis_tdata clock-to-output 287.2 ps
    Netlist: 59321 instances for the database's 59321, 0 of them missing or of another cell
      62767 signal nets for the database's 62767
    Physical netlist: 185590 instances for 185590, VDD and VSS declared
@@ -295,12 +297,13 @@ Timing model at SS (arcs_ss.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ss.lib against /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   Timing model build/handoff/pme_ss.lib of mode func against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
    setup      366 arcs, largest difference    -0.0 ps at s_axis_tvalid fall, 0 over the limit
    hold       366 arcs, largest difference    -0.0 ps at s_axil_awaddr[7] rise, 0 over the limit
-   late out   222 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
-   early out  222 arcs, largest difference    +1.3 ps at s_axil_rdata[0] rise, 0 over the limit
-   68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
+   late out   254 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  254 arcs, largest difference    +1.3 ps at s_axil_rdata[0] rise, 0 over the limit
+   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   scan       128 of 128 arcs of scan_in, scan_out, largest difference    -0.9 ps at scan_out[8] late out fall
    kind      port                   edge  model ps   flat ps   diff ps  port net
    early out s_axil_rdata[0]        rise     664.7     666.0      +1.3       0.7
    early out m_axis_tdata[0]        rise     525.4     526.5      +1.1       1.3
@@ -311,25 +314,125 @@ Timing model at FF (arcs_ff.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ff.lib against /work/pme-rel3/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   Timing model build/handoff/pme_ff.lib of mode func against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
    setup      366 arcs, largest difference    -0.0 ps at s_axil_araddr[11] fall, 0 over the limit
    hold       366 arcs, largest difference    -0.0 ps at s_axil_araddr[9] rise, 0 over the limit
-   late out   222 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
-   early out  222 arcs, largest difference    +0.6 ps at s_axil_rdata[0] fall, 0 over the limit
-   68 arcs skipped, scan outputs and ends with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall} {scan_out[15] rising_edge} {scan_out[15] rising_edge}
+   late out   254 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  254 arcs, largest difference    +0.6 ps at s_axil_rdata[0] fall, 0 over the limit
+   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   scan       128 of 128 arcs of scan_in, scan_out, largest difference    -0.5 ps at scan_out[8] late out fall
    kind      port                   edge  model ps   flat ps   diff ps  port net
    early out s_axil_rdata[0]        fall     345.8     346.5      +0.6       0.7
    late out  s_axil_rdata[27]       rise     391.3     390.7      -0.6       0.8
    late out  s_axil_rdata[1]        rise     396.0     395.4      -0.6       0.8
    late out  s_axil_rdata[22]       rise     376.2     375.6      -0.6       0.8
 
+Shift timing model at SS (arcs_shift_ss.rpt), passed:
+
+.. code-block:: text
+
+   Timing model build/handoff/pme_shift_ss.lib of mode shift against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   setup      368 arcs, largest difference    -0.0 ps at s_axis_tvalid fall, 0 over the limit
+   hold       368 arcs, largest difference    -0.0 ps at s_axil_awaddr[7] rise, 0 over the limit
+   late out   254 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  254 arcs, largest difference    +1.3 ps at s_axil_rdata[0] rise, 0 over the limit
+   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   scan       132 of 132 arcs of scan_in, scan_out, scan_en, largest difference    -0.9 ps at scan_out[8] late out fall
+   kind      port                   edge  model ps   flat ps   diff ps  port net
+   early out s_axil_rdata[0]        rise     664.7     666.0      +1.3       0.7
+   early out m_axis_tdata[0]        fall     502.4     503.5      +1.2       0.7
+   early out m_axis_tdata[0]        rise     508.8     510.0      +1.1       0.7
+   late out  s_axil_rdata[27]       rise     764.6     763.5      -1.1       0.8
+
+Shift timing model at FF (arcs_shift_ff.rpt), passed:
+
+.. code-block:: text
+
+   Timing model build/handoff/pme_shift_ff.lib of mode shift against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   setup      368 arcs, largest difference    +0.0 ps at s_axis_tdata[51] rise, 0 over the limit
+   hold       368 arcs, largest difference    -0.0 ps at s_axil_araddr[9] rise, 0 over the limit
+   late out   254 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
+   early out  254 arcs, largest difference    +1.5 ps at s_axis_tready rise, 0 over the limit
+   4 arcs skipped with no clocked path: {rst_n setup rise} {rst_n setup fall} {s_axil_aresetn setup rise} {s_axil_aresetn setup fall}
+   scan       132 of 132 arcs of scan_in, scan_out, scan_en, largest difference    -0.5 ps at scan_out[8] late out fall
+   kind      port                   edge  model ps   flat ps   diff ps  port net
+   early out s_axis_tready          rise     361.6     363.1      +1.5       4.1
+   early out s_axil_rdata[0]        fall     345.8     346.5      +0.6       0.7
+   late out  s_axil_rdata[27]       rise     391.3     390.7      -0.6       0.8
+   late out  s_axil_rdata[1]        rise     396.0     395.4      -0.6       0.8
+
 .. end of the excerpts
+
+Notes on the scan outputs and the shift models
+----------------------------------------------
+
+The excerpts above were written from a copy of the 1.0 build, with the
+layout of release run ``rel3``, after the scan outputs were put back into the
+arc check and the shift models were added. ``make handoff`` took 2 minutes
+34 seconds with one job and four threads, from an empty stamp folder.
+
+The scan output arcs were never short. The model writer gives each output
+pin the capacitance of its port net as pin capacitance, and starts the pin's
+delay tables at that capacitance. Before commit ``248e7ee`` the check read
+those tables at the constraints' load alone, below their first index, and
+the extrapolation came out short by roughly the delay of the port net. This
+is where the 157 ps on layout ``pb1`` came from. The scan outputs had been
+taken out of the check before that fix, so the fix never reached them. On
+the 1.0 layout every ``scan_out`` is driven by its own port buffer at the
+pin (port nets of 0.7 to 8.9 ps at SS), and no cell needs to be added.
+
+Two runs that are not part of ``make handoff`` back this up. The first read
+the 1.0 SS model with the old lookup. It found the scan outputs short again,
+by an amount that follows the pin capacitance:
+
+.. code-block:: text
+
+   late out   254 arcs, largest difference   +14.2 ps at scan_out[1] rise, 4 over the limit
+   early out scan_out[1]            rise     556.9     571.8     +14.9       8.9
+
+In the second run, the port buffer of ``scan_out[1]`` was moved to the die's
+centre, with wires estimated from placement, and the model was written and
+timed in that session. The model then gave the pin 36.3 fF, and read at
+5 fF plus that capacitance it gave 919.2 ps against a flat 918.8 ps, port net
+131.3 ps included. Read at 5 fF alone, it gave 705.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc check, 1.0 layout
+     - Scan arcs compared
+     - Largest scan difference, SS
+     - Largest scan difference, FF
+   * - Before, functional models
+     - 64 scan_in, no scan_out
+     - 0.0 ps
+     - 0.0 ps
+   * - After, functional models
+     - 128 of 128
+     - 0.9 ps (``scan_out[8]`` late fall)
+     - 0.5 ps
+   * - After, shift models
+     - 132 of 132, ``scan_en`` included
+     - 0.9 ps (``scan_out[8]`` late fall)
+     - 0.5 ps
+
+The check was seen to fail twice. In one run a copy of ``pme_shift_ss.lib``
+had the late ``cell_rise`` table of ``scan_out[3]`` raised by 25 ps, and the
+check reported ``late out 254 arcs, largest difference -25.4 ps at
+scan_out[3] rise, 1 over the limit`` and FAIL. In the other, the functional
+``pme_ss.lib`` was checked as a shift model and failed with ``4 scan arcs
+not compared`` (``scan_en``). Neither run is part of ``make handoff``.
+
+Not run: the TT model against the block's timing, a top-level timing run
+with the shift models, a hand-off of a second layout with ``HANDOFF_DIR``
+set (only ``make -n`` was run for it), and ``make -j handoff``.
 
 Notes on release run rel3
 -------------------------
 
-The excerpts above are from release run ``rel3`` (``make release`` from a
-clean checkout of commit ``46eadfc``), whose sign-off folder is named after
+Release run ``rel3`` (``make release`` from a clean checkout of commit
+``46eadfc``) wrote the same figures from the same layout, but without the
+scan outputs and the shift models. Its sign-off folder is named after
 the level, ``pme``. Its layout is that of run ``full6``, DEF for DEF. In run
 ``full6`` the output arcs were read at the constraints' load alone, and the
 check failed on ``s_axis_tready`` (12.1 ps late out, 13.0 ps early out at

@@ -86,9 +86,8 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - Scan shift and BIST fault simulations run at zero delay.
 - The memories have a typical timing view only, so every figure on a path
   through them, and their power and drop, are estimates.
-- The timing models describe functional mode only. The scan outputs' arcs
-  were up to 157 ps short of the block's own timing on layout `pb1`, and are
-  not used.
+- `test_mode` has no arcs in any timing model, and `scan_en` has arcs only in
+  the shift models (`doc/handoff.rst`, Timing models).
 - 688 hold buffers sit on paths that meet the hold margin in the routed
   timing without them. 292 come from the hold ends that the router still
   mends after the tree, where the memories' clock wires are priced as signal
@@ -130,7 +129,7 @@ content, so only the stages whose inputs changed are run again.
 | `make layout` | Floorplan to GDS, and the DEF that sign-off reads |
 | `make layout-check`, `make layout-clock`, `make layout-hold` | Floorplan and scan targets, clock skew and insertion, and the hold buffers by class and cause |
 | `make early` | Sign-off's early constraint checks |
-| `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF, SDC and scan chains, the timing, power and drop reports, and a check of each view |
+| `make handoff` | GDS, abstract LEF, Liberty per corner for functional and shift mode, netlists, SPEF, SDC and scan chains, the timing, power and drop reports, and a check of each view |
 | `make routed-picture`, `make ir-maps` | The layout picture and the drop maps in `doc/` |
 | `make ci` | Everything CI runs (the test command) |
 | `make signoff` | Builds from the sources to GDS, runs the whole sign-off on that layout, then the own checks on the routed netlist and DEF and the hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |

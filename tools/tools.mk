@@ -27,6 +27,10 @@ TEST_SIM := $(TOOLS_DIR)/test_sim.sh
 # Arguments: netlist, output folder, RTL, folder of synthesis stages.
 prove_equal = EQ_HINTS=$(4) $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3)
 
+# patched netlist against a synthesis, for the ECO's cone rounds
+# Arguments: golden netlist, candidate netlist, output folder.
+eco_check = TOOL_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/eco_check.sh
+
 # versions, and a stop where a tool is missing
 .PHONY: tools-check
 tools-check:

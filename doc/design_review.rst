@@ -249,3 +249,105 @@ against zlib and fixed.
      - ``test=malformed`` (a complete set without code 256, and the one-bit
        end-of-block code alone as an empty block, before a block with data,
        and followed by a 1 bit)
+
+Review of the match limit
+-------------------------
+
+The match limit of release 1.1 was reviewed from the interface specification
+with the change and the RTL of the match reporter and the AXI4-Lite slave. The
+two modules were simulated on their own, with behavioural models of the clock
+gate and the pattern table macro, in directed cases, against a model of the
+specification on random bodies, limits and output stalls, and with a mutation
+of the limit check, which was caught. Limits 1, 4 and 65535, limit 0, a core
+reset while records are dropped, the new registers under both resets and
+``CLEAR_COUNTERS`` during drops behaved as specified. The findings are listed
+below. E-4 to E-7 are ambiguities, outcomes that the specification left open.
+Each is now stated as the RTL behaves, and none needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - serious
+     - The specification said that the limit changes no counter but
+       ``MATCHES_DROPPED``. With the output never stalled, a body of 40
+       matches at consecutive offsets, each with one list entry of three
+       IDs, was accepted in 116 cycles at limit 0, 44 at limit 4 and 42 at
+       limit 1, because dropped entries free the reporter sooner. Counters
+       that depend on timing differ with that.
+     - Interface specification, Match limit: the limit changes timing like
+       an output stall. The records sent, status, inflated length and
+       ``BYTES_INFLATED`` are unchanged, while ``SCANNER_BUSY``,
+       ``UNMARKED_COPY_MAX``, ``BYTES_SCANNED``, ``BYTES_SKIPPED`` and
+       ``COPIES_SKIPPED`` can differ.
+     - ``test=registers`` (two bodies at limits 0 and 1 with equal
+       ``BYTES_INFLATED``. ``SCANNER_BUSY`` of the 1,278-match body is 272
+       cycles at limit 0 and 104 at limit 1, and is not compared.)
+   * - E-2
+     - minor
+     - With the output stalled from the start and 60 matches of one ID at
+       limit 20, records 19 and 20 stayed in the reporter's two-entry queue,
+       the list walk stopped, and no drop was counted during 400 stalled
+       cycles. Limits up to 19 went on dropping. After the stall the totals
+       were right.
+     - Interface specification, Match limit, match output stalled: while
+       entries within the limit wait in the two-entry queue, the walk is
+       paced as without a limit, so the drops run at full rate only once
+       records 1 to L have room in the 18-record output queue.
+     - ``test=stalls +seed=1`` (limit pass at limit 3, output held at
+       record 3 of the body with the most drops). A limit beyond the output
+       queue is not run.
+   * - E-3
+     - minor
+     - Two comments of the match reporter were wrong. One says that a
+       later body's event is pushed only after every earlier body's first
+       event has been popped, which is false after a body without matches.
+       The other described when ``body_first_q`` is set and cleared.
+     - Both comments were corrected in the patch. The comment on the event
+       limit register now says that a body without matches may load a later
+       body's limit at its end event, which uses none, and that the next pop
+       reloads it.
+     - Reading of the patched RTL
+   * - E-4
+     - ambiguity
+     - The rate of the list walk was not stated. A 256-entry list costs 256
+       cycles at limit 1, so long lists hold back the input after the
+       limit has been reached.
+     - Interface specification, Throughput: one list entry a cycle, sent or
+       dropped, and at most one record a cycle.
+     - Review simulation of the reporter. Not measured by the testbench.
+   * - E-5
+     - ambiguity
+     - The reporter ends a list walk after 256 entries. Records past that
+       point were neither sent nor counted in ``MATCHES_DROPPED``, and the
+       specification did not say so.
+     - Interface specification, Tables (pattern table) and Match limit: the
+       cut is stated, and N counts only records within it.
+     - Not run. The long-list bodies of ``test=registers`` end at exactly
+       256 entries.
+   * - E-6
+     - ambiguity
+     - The settings are reset by the synchronized configuration reset, so
+       for a few configuration cycles after ``s_axil_aresetn`` falls,
+       ``ENABLE`` and ``MATCH_LIMIT`` hold their old values and a first beat
+       can start a body with the old limit.
+     - Interface specification, Resets: the settings reset at the third
+       rising edge of the configuration clock after the fall.
+     - Not run at that edge. ``test=cfg_reset`` checks ``MATCH_LIMIT`` after
+       the reset.
+   * - E-7
+     - ambiguity
+     - ``MATCHES_DROPPED`` lags the reporter's decision by two registers,
+       so the cycle in which a clear takes effect cannot be seen at the
+       ports.
+     - Interface specification, Registers: a record dropped in core cycle t
+       is added at the end of cycle t + 2, and the clear applies to that
+       cycle.
+     - ``test=registers`` (``CLEAR_COUNTERS`` during drops, checked against
+       the bounds seen at the ports)

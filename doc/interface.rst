@@ -161,7 +161,7 @@ Every record is one 64-bit beat on the match output.
      - 0
    * - End of body
      - flow tag
-     - status (below), zero-extended
+     - status half-word (below)
      - inflated length in bytes
      - 1
      - 1
@@ -169,7 +169,36 @@ Every record is one 64-bit beat on the match output.
 The records of a body come in order of offset. Matches that end at the same
 offset come in the order of the pattern list of the state (see `Pattern
 table`_). The end-of-body record follows the last match of its body, and the
-records of one body are all sent before any of the next.
+records of one body are all sent before any of the next. In release 1.1 a
+body's match records can be cut short by its match limit (see `Match
+limit`_).
+
+The offset and the inflated length count bytes from the start of the
+inflated body. Both are 32 bits wide, as are the engine's byte positions. A
+body of up to 2\ :sup:`32` - 1 inflated bytes is supported, and within it
+every offset and length is exact. Past 2\ :sup:`32` bytes the positions
+wrap, so an offset or length would read as its value modulo
+2\ :sup:`32`, as ISIZE and the counters do. Such a body is not supported,
+though. The scanner's fetch, the window's write release and the mark
+bitmap's range check compare byte positions as plain unsigned numbers, and
+these compares fail once a position wraps, so the body is not scanned
+correctly and may never end. Do not send one.
+
+The status half-word of the end-of-body record is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Content
+   * - 7:0
+     - Status code (below).
+   * - 14:8
+     - 0.
+   * - 15
+     - DROPPED (release 1.1): set when the match limit dropped at least one
+       match record of this body. Always 0 in release 1.0.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -261,6 +290,110 @@ the scanner goes on scanning the copy meanwhile, so how many bytes are skipped
 depends on timing. Every other copy is scanned whole. A byte's mark is set when
 the depth after it is at least ``MARK_DEPTH``.
 
+Match limit
+-----------
+
+Release 1.1 adds a limit on the number of match records sent for each body.
+The limit is set in ``MATCH_LIMIT``, and 0 there means no limit. With
+``MATCH_LIMIT`` at 0, its reset value, release 1.1 behaves exactly as release
+1.0: the same records, register values and status codes, DROPPED always 0,
+and ``MATCHES_DROPPED`` always 0. The ports are the same in both releases.
+
+A body takes as its limit L the value of ``MATCH_LIMIT`` in the core cycle in
+which its first beat is accepted (``s_axis_tvalid`` and ``s_axis_tready``
+both high). The limit stays with the body until its end-of-body record has
+been sent. A later write to ``MATCH_LIMIT`` or a configuration reset changes
+neither this body's limit nor that of any body accepted before it.
+
+Number the match records of a body from 1 in the order in which they are sent
+without a limit, that is by offset and, among matches that end at the same
+offset, in pattern-list order. With L greater than 0, records 1 to L are sent
+unchanged and every later match record of the body is dropped. A body with N
+matches therefore sends exactly min(N, L) match records. N counts only the
+records of each pattern list within its first 256 entries, because the engine
+cuts a list there (see `Tables`_). Each dropped record adds 1 to
+``MATCHES_DROPPED``. The end-of-body record is always sent, except when a core
+reset drops the body. Its DROPPED bit is set when L is greater than 0 and
+N > L, and clear otherwise, also when N equals L.
+
+Apart from the records it drops, the limit changes only timing, as an output
+stall does. A dropped record frees the match reporter sooner than a sent one
+(see `Throughput`_), so the scanner is held back less, and how much of a copy
+is skipped depends on timing (see `Matching`_). The records that are sent,
+the status code, the inflated length and ``BYTES_INFLATED`` are those of the
+same body without a limit. ``SCANNER_BUSY``, ``UNMARKED_COPY_MAX``,
+``BYTES_SCANNED``, ``BYTES_SKIPPED`` and ``COPIES_SKIPPED`` depend on timing
+and can differ from those of the same body without a limit.
+
+Any limit from 1 to 65535 can be set. A short body reaches the highest limit
+when its states have long pattern lists. A list can hold 256 entries of three
+IDs, so a single inflated byte can give 768 match records, and 86 such bytes
+give more than 65535.
+
+The cases below are those in which the limit meets other requests. Each
+outcome is given for a body with N matches and limit L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - The limit is reached among several matches that end at the same
+       offset
+     - The first matches of that offset in pattern-list order are sent up
+       to record L. The rest of that offset and every later match are
+       dropped. DROPPED is set and ``MATCHES_DROPPED`` grows by N - L.
+   * - L = 1
+     - Only the first match record of each body is sent. DROPPED is set
+       when N is 2 or more.
+   * - L = 65535
+     - Up to 65535 match records are sent, and the rest are dropped as
+       above.
+   * - ``MATCH_LIMIT`` written while a body is in flight
+     - The write gets OKAY. The body in flight keeps the limit it started
+       with, also while its records still drain. A body whose first beat is
+       offered after the write's response has been received takes the new
+       value. A body whose first beat is accepted before the write is
+       offered (``awvalid`` or ``wvalid`` raised) takes the old value. A body
+       whose first beat is accepted between these points can take either.
+   * - ``CTRL.CLEAR_COUNTERS`` written while records are being dropped
+     - The clear wins, as for the other counters. A dropped record that
+       reaches the counter in the core cycle in which the clear takes
+       effect is not counted, and records that reach it later are (see
+       `Registers`_ for the delay). After the clear, ``MATCHES_DROPPED``
+       counts no more than the records dropped after the write was offered,
+       and no fewer than those dropped after its response was received.
+   * - Match output stalled (``m_axis_tready`` low) when the limit is
+       reached
+     - Records 1 to L wait as usual in the output queue, which holds 18
+       records (16 in the queue, one in the skid register and one in the
+       output register), and beyond it as list entries in the match
+       reporter's two-entry queue. While entries within the limit wait in
+       that queue, the list walk is paced as without a limit. It stops while
+       two wait, so no drop is counted and the scanner and then the input
+       are held, and it reads an entry every second cycle while one waits.
+       Once records 1 to L have all found room in the output queue, dropped
+       records take no place, the walk goes on through the body and counts
+       its drops while the output is stalled, and only the end-of-body
+       record waits for room. Stalls change the timing only, never which
+       records are sent, their order, DROPPED or the final
+       ``MATCHES_DROPPED``.
+   * - Core reset alone in mid-body while records are being dropped
+     - As in release 1.0, ``s_axis_tready`` and ``m_axis_tvalid`` fall at
+       once, and the body and all queued records are dropped with no
+       end-of-body record. ``MATCHES_DROPPED`` clears. ``MATCH_LIMIT`` is
+       a setting and is kept, and the first body accepted after the reset
+       takes its value.
+   * - Configuration reset alone in mid-body while records are being
+       dropped
+     - The body in flight finishes with the limit it started with, and its
+       records, DROPPED and drop count are those without the reset.
+       ``MATCH_LIMIT`` reads 0 afterwards, so later bodies have no limit
+       until it is written again. ``MATCHES_DROPPED`` is not cleared.
+       ``CTRL.ENABLE`` clears as well, so no body starts until you set it
+       again.
+
 Throughput
 ----------
 
@@ -272,6 +405,13 @@ copy is in the window before the scanner reaches it, the scanner misses
 cycles only at the jump to the copy's tail, at most four, so
 ``UNMARKED_COPY_MAX`` for that copy is at most its scanned bytes plus four.
 
+The match reporter reads one pattern-list entry a cycle, whether the entry's
+records are sent or dropped, and sends at most one record a cycle. Its queues
+are short, so a body whose states have long pattern lists holds back the
+scanner and the input even after its match limit has been reached. A list of
+256 entries of three IDs takes 256 cycles once the limit has been reached,
+and 768 cycles while its records are sent.
+
 Registers
 ---------
 
@@ -279,6 +419,11 @@ All registers are 32 bits wide at 4-byte aligned addresses. Every write must
 set all four strobes. A write with any strobe clear gets SLVERR and changes
 nothing. An address that is not listed gets DECERR, and reads there return 0.
 Read-only fields ignore writes, which get OKAY.
+
+Release 1.1 adds ``MATCH_LIMIT`` and ``MATCHES_DROPPED``, marked (1.1) in the
+table. In release 1.0 their addresses are not listed and get DECERR. This is
+the only difference that a 1.0 driver can see, and only if it accesses
+addresses that release 1.0 does not list.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +454,11 @@ Read-only fields ignore writes, which get OKAY.
      - MBIST_RESULT
      - Read only. Bits 9:0, one per macro (below), set when that macro failed
        the last test.
+   * - 0x0014
+     - MATCH_LIMIT (1.1)
+     - Bits 15:0 (rw, reset 0): the most match records sent for one body, 0
+       for no limit (see `Match limit`_). Bits 31:16 read 0 and ignore
+       writes. A write gets OKAY at any time, also while a body is in flight.
    * - 0x0020
      - BYTES_INFLATED
      - Read only. Bytes written to the window.
@@ -328,6 +478,9 @@ Read-only fields ignore writes, which get OKAY.
      - UNMARKED_COPY_MAX
      - Read only. The longest scanner time, in cycles, of one copy of 32 bytes
        or more whose decision found no mark (saturates at 255).
+   * - 0x0038
+     - MATCHES_DROPPED (1.1)
+     - Read only. Counter of the match records dropped by the match limit.
    * - 0x1000 to 0x13FC
      - Class table
      - Entry b at 0x1000 + 4b, bits 4:0, the class of byte value b.
@@ -342,7 +495,12 @@ Read-only fields ignore writes, which get OKAY.
 
 The counters count from the last core reset or ``CLEAR_COUNTERS`` write, and
 wrap at 2\ :sup:`32`. A read returns the value in the core cycle before the
-read's response is registered.
+read's response is registered. Each counter adds an event a fixed number of
+core cycles after it happens. A match record that the match reporter drops in
+core cycle t is added to ``MATCHES_DROPPED`` at the end of cycle t + 2, so a
+read can see it from cycle t + 3 on. Every inflated byte is either stepped
+through the automaton or skipped, so once the engine is idle
+``BYTES_SCANNED`` plus ``BYTES_SKIPPED`` equals ``BYTES_INFLATED``.
 
 The macro indexes of ``MBIST_RESULT`` are 0 to 3 for window banks 0 to 3, 4
 and 5 for automaton banks 0 and 1, 6 and 7 for the even and odd bitmap words,
@@ -366,7 +524,10 @@ Pattern table
    pattern IDs, bits 49:48 the number of valid IDs (0 to 3), and bit 63 is
    set when the list goes on in the next entry (entry 255 goes on in entry
    0). Bits 62:50 are unused. A state's pattern list starts at its output
-   pointer.
+   pointer. The engine ends a list after 256 entries even if bit 63 is set
+   there, as release 1.0 does, so a list is read at most once round the
+   table. The records of entries past that point are neither sent nor
+   counted in ``MATCHES_DROPPED``.
 
 A row or entry is written whole. Words 0 to 6 of an automaton row, and word 0
 of a pattern entry, go to a staging register, and the write of the last word
@@ -453,6 +614,13 @@ Resets
    * - Registers
      - Counters and ``MBIST_DONE`` clear. Settings are kept.
      - CTRL, MARK_DEPTH and TABLES_VALID return to their reset values.
+       Counters are kept.
+   * - Match limit (1.1)
+     - ``MATCHES_DROPPED`` clears. ``MATCH_LIMIT`` is kept, and the first
+       body accepted after the reset takes its value.
+     - ``MATCH_LIMIT`` returns to 0. The body in flight keeps its limit, and
+       its drops, DROPPED and count are those without the reset.
+       ``MATCHES_DROPPED`` is kept.
    * - Tables
      - Kept, unless a memory test was running.
      - Kept. ``TABLES_VALID`` clears.
@@ -460,8 +628,13 @@ Resets
 Both resets are synchronized inside the engine, and each domain leaves reset
 four cycles of its own clock after its reset input rises. In test mode the
 synchronizers are bypassed, so each domain leaves reset two cycles of its own
-clock after its reset input rises. The first beat
-accepted after a core reset starts a new body. The first AXI4-Lite access
-after a configuration reset sees the reset values above. The flow manager and
-the aggregator share ``rst_n`` with the engine, so both stream interfaces
-restart together.
+clock after its reset input rises. A configuration reset reaches the settings
+at the third rising edge of the configuration clock after ``s_axil_aresetn``
+falls, in functional and test mode alike, while the AXI4-Lite ready and valid
+outputs fall at once. Until that edge ``CTRL``, ``MARK_DEPTH`` and
+``MATCH_LIMIT`` keep their old values, so a first beat accepted meanwhile
+starts a body with the old settings, its limit included. The first beat
+accepted after a core reset starts a new body. The first AXI4-Lite access after
+a configuration reset sees the reset values above. The flow manager and the
+aggregator share ``rst_n`` with the engine, so both stream interfaces restart
+together.

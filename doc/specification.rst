@@ -645,6 +645,67 @@ run record of RTL changes after freeze gives their figures.
      - Review of the table build, finding D-5. zlib rejects the first and
        inflates the second.
 
+Release 1.1: match limit ECO
+----------------------------
+
+Release 1.1 adds the per-body match limit (interface specification, Match
+limit) as a functional ECO on the routed 1.0 database, which keeps what
+integration depends on: the outline, the pins and their order, the abstract,
+the bump alignment, the clock tree and the place of every 1.0 cell. The 1.0
+RTL, constraints and layout scripts stay as they are, so ``make`` still builds
+the 1.0 database, and the change is the patch ``eco/match_limit.patch`` on a
+copy of the sources in the build folder.
+
+The limit is taken by the input aligner in the cycle that accepts a body's
+first beat, rides in the START token to the copy engine, which holds it for
+the body, and is loaded by the match reporter with every event. The reporter
+counts the records that a body may still send, writes fewer IDs of a list
+entry once the count runs out, and sets the DROPPED flag in the end-of-body
+record. The configuration slave holds ``MATCH_LIMIT`` and counts the dropped
+records in ``MATCHES_DROPPED``. The change adds 121 flip-flops and three clock
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Change
+     - New flip-flops
+   * - Configuration slave
+     - ``MATCH_LIMIT``, ``MATCHES_DROPPED`` and its clock gate, the
+       registered drop count
+     - 50
+   * - Input aligner
+     - The limit of the body whose first beat is accepted
+     - 16
+   * - Decoder
+     - The limit in bits 31:16 of the START token
+     - 0
+   * - Copy engine
+     - The limit of the body in hand
+     - 16
+   * - Match reporter
+     - The limit of the last event, the records left and the drop flags,
+       two clock gates
+     - 39
+
+The ECO stage (``eco/eco.tcl``) synthesizes the patched RTL, finds the
+registers, clock gate enables, memory inputs and outputs whose next-state
+function changes (``eco/cones.py``), copies their fan-in cones from the new
+synthesis into the routed database, and removes the logic that no longer
+drives anything. The copy is proved equal to the new synthesis, register by
+register, before any cell is placed. New cells are placed in free sites next
+to the cells that they connect to, with every 1.0 cell locked. New flip-flops
+take their clock from a leaf of their own tree, or from a new leaf buffer on
+a leaf's parent net where four or more of them share a unit and a root, and
+new clock gates hang one level above the leaves. The new flip-flops join the
+scan chains next to their nearest flip-flop of the same clock, and the chains
+are cut again to 749 or 750 flip-flops each. Setup and hold are repaired on
+the changed nets with sign-off's derates, the changed nets are routed again,
+repaired once more on the extracted wires if a margin is missed, and the fill
+is placed again. The run record of the ECO gives its figures.
+
 Sign-off names
 --------------
 

@@ -142,6 +142,8 @@ ci:
 	$(MAKE) lint
 	$(MAKE) model
 	$(MAKE) bench-signoff
+	$(MAKE) eco-model
+	$(MAKE) eco-bench-signoff
 	$(MAKE) xcheck
 	$(MAKE) bist-fault
 	$(MAKE) synth
@@ -190,18 +192,24 @@ signoff_passed = tail -n 1 $$log | grep -Eq '^SIGNOFF PASS( |$$)'
 scan_passed = [ "$$(grep -c '^scan shift: chain .* PASS' $$log)" = $(SCAN_CHAINS) ] && grep -qx 'scan shift: PASS' $$log
 bist_passed = grep -Eq '^bist fault: macros flagged $(BIST_MACROS) of $(BIST_MACROS) by register start, \
   $(BIST_MACROS) of $(BIST_MACROS) by pin start, [1-9][0-9]* clean runs passed' $$log && grep -qx 'bist fault: PASS' $$log
-handoff_passed = [ "$$(tail -q -n 1 $(HANDOFF_CHECKS) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
+handoff_passed = [ "$$(tail -q -n 1 $(subst $(HANDOFF_DIR)/,$(1)/,$(HANDOFF_CHECKS)) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
 
+# Own checks of one design. Arguments: step prefix, routed netlist, layout
+# variant, RTL files, synthesis stages, hand-off folder, sign-off run folder.
 define own_checks
-$(call run_step,equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(STEPS_DIR)/equiv,grep -qx 'equivalence: PASS' $$log)
-$(call run_step,scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(STEPS_DIR)/scan_shift,$(scan_passed))
-$(call run_step,bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=$(STEPS_DIR)/bist_fault,$(bist_passed))
-$(call run_step,xcheck,$(STEP_MAKE) xcheck,grep -qx 'xcheck: PASS' $$log)
-$(call run_step,vt-mix,python3 tests/check_vt_mix.py $(FINAL_NETLIST),grep -q '^check_vt_mix: PASS' $$log)
-$(call run_step,layout-check,$(STEP_MAKE) layout-check LAYOUT_STAGE=6_final,tail -n 1 $$log | grep -qx PASS)
-$(call run_step,layout-clock,$(STEP_MAKE) layout-clock LAYOUT_STAGE=6_final,[ "$$(grep -cx PASS $$log)" = 2 ])
-$(call run_step,handoff,$(STEP_MAKE) handoff,$(handoff_passed))
+$(call run_step,$(1)equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(2) EQ_DIR=$(STEPS_DIR)/$(1)equiv RTL_FILES="$(4)" SYNTH_DIR=$(dir $(5)),grep -qx 'equivalence: PASS' $$log)
+$(call run_step,$(1)scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(2) SCAN_DIR=$(STEPS_DIR)/$(1)scan_shift,$(scan_passed))
+$(call run_step,$(1)bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(2) BIST_DIR=$(STEPS_DIR)/$(1)bist_fault,$(bist_passed))
+$(call run_step,$(1)xcheck,$(xcheck_run) $(4),grep -qx 'xcheck: PASS' $$log)
+$(call run_step,$(1)vt-mix,python3 tests/check_vt_mix.py $(2),grep -q '^check_vt_mix: PASS' $$log)
+$(call run_step,$(1)layout-check,$(STEP_MAKE) layout-check LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,$(1)layout-clock,$(STEP_MAKE) layout-clock LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final,[ "$$(grep -cx PASS $$log)" = 2 ])
+$(call run_step,$(1)handoff,$(STEP_MAKE) handoff LAYOUT_VARIANT=$(3) HANDOFF_DIR=$(6) HANDOFF_SIGNOFF=$(7),$(call handoff_passed,$(6)))
 endef
+
+# own checks of 1.0 and of the ECO
+base_checks = $(call own_checks,,$(FINAL_NETLIST),$(LAYOUT_VARIANT),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD)/handoff,$(BUILD)/signoff/pme)
+eco_checks = $(call own_checks,eco-,$(ECO_RESULTS)/6_final.v,$(ECO_NAME),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,$(BUILD)/handoff_$(ECO_NAME),$(BUILD)/signoff/pme_$(ECO_NAME))
 
 # make release is the same with the release bars, from a clean checkout and an
 # empty build folder; FORCE_RELEASE=1 starts it anyway
@@ -211,6 +219,8 @@ release: SIGNOFF_MODE := --release
 # make signoff wrote, so it records nothing itself.
 release: SIGNOFF_ARGS := -j $(SIGNOFF_JOBS)
 
+# Both designs are built before either is judged, and the ECO's sign-off and
+# checks follow those of 1.0.
 signoff release:
 	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
 	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \
@@ -222,15 +232,20 @@ signoff release:
 	$(start_steps)
 	$(call run_step,synthesis,$(STEP_MAKE) synth,true,stop)
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
+	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
 	$(call run_step,signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(own_checks)
+	$(base_checks)
+	$(call run_step,eco-signoff,signoff run $(ECO_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(eco_checks)
 	$(call print_steps,$@)
 
 # own checks alone, on a layout already built
 final-checks:
 	$(start_steps)
-	$(own_checks)
+	$(base_checks)
+	$(eco_checks)
 	$(call print_steps,$@)
 
 include flow/handoff.mk
 include flow/pictures.mk
+include eco/eco.mk

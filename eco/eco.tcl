@@ -325,6 +325,30 @@ foreach cell $new_cells {
   }
 }
 
+# Move a new clock gate to the middle of its flops
+foreach cell $new_cells {
+  if {![regexp {^ICG} [[$cell getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [$load getPlacementStatus] eq "PLACED"} {
+      lassign [center $load] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $cell setPlacementStatus PLACED
+  }
+}
+
+
 # Flops go on the nearest leaf; a new clock gate goes one level higher, on the
 # net that feeds the nearest leaf buffer, so that its flops see about the
 # leaves' insertion delay, and is sized for its flops.
@@ -359,6 +383,38 @@ proc nearest_leaf {root x y} {
   return $best
 }
 
+# The nearest 1.0 clock gate on the same root whose output drives buffers
+# (buffered) or flops only
+proc nearest_gate {root x y buffered} {
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || ![dict exists $::start_cells [$inst getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$clock eq "NULL" || $gated eq "NULL" || [clock_root $clock] ne $root} {
+      continue
+    }
+    set drives_buffers 0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_buffers 1
+      }
+    }
+    if {$drives_buffers != $buffered} {
+      continue
+    }
+    lassign [center $inst] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set groups [dict create]
 set leaf_index 0
 foreach inst $clock_order {
@@ -381,15 +437,11 @@ foreach inst $clock_order {
     set parent [[[driver_of $best] findITerm A] getNet]
     set sinks [sinks_of $cell]
     set level "above leaf [$best getName]"
+    set loads_split {}
     if {$sinks > 12} {
-      # Split a large gate's flops over leaf buffers of their own, and hang the
-      # gate one level higher again, so that the flops keep the leaves' slew
-      # and insertion delay
-      set grand [driver_of $parent]
-      if {$grand ne "" && [regexp {^BUF} [[$grand getMaster] getName]]} {
-        set parent [[$grand findITerm A] getNet]
-        set level "two levels above leaf [$best getName]"
-      }
+      # Split a large gate's flops over leaf buffers of their own, so that the
+      # flops keep the leaves' slew
+      set loads_split 1
       set gated [[$cell findITerm GCLK] getNet]
       set loads {}
       foreach iterm [$gated getITerms] {
@@ -427,11 +479,69 @@ foreach inst $clock_order {
       }
       set sinks $parts
     }
-    set size [expr {$sinks > 16 ? 4 : ($sinks > 8 ? 3 : ($sinks > 4 ? 2 : 1))}]
+    set size [expr {$sinks > 16 ? 4 : ($sinks > 8 ? 3 : ($sinks > 1 ? 2 : 1))}]
     set master [$db findMaster [regsub {^ICGx[0-9]+} [[$cell getMaster] getName] ICGx$size]]
     if {$master ne "NULL" && $size > 1} {
       $cell swapMaster $master
     }
+    # Hang the gate on the net, the leaf or one of the buffers above it, that
+    # gives its flops the arrival of the flops on the nearest leaf, since a gate
+    # and its new leaves delay the clock more than one leaf buffer does
+    set target_pin ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        set target_pin "[[$iterm getInst] getName]/CLK"
+        break
+      }
+    }
+    set sink_pin ""
+    set probe [[$cell findITerm GCLK] getNet]
+    while {$sink_pin eq ""} {
+      set next ""
+      foreach iterm [$probe getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^SDFH} [[$load getMaster] getName]]} {
+          set sink_pin "[$load getName]/CLK"
+          break
+        }
+        set next [[$load findITerm Y] getNet]
+      }
+      if {$sink_pin eq "" && $next eq ""} {
+        break
+      }
+      set probe $next
+    }
+    set candidates [list $parent]
+    set net $parent
+    for {set up 0} {$up < 3} {incr up} {
+      set above [driver_of $net]
+      if {$above eq "" || ![regexp {^BUF} [[$above getMaster] getName]]} {
+        break
+      }
+      set net [[$above findITerm A] getNet]
+      lappend candidates $net
+    }
+    set candidates [linsert $candidates 0 $best]
+    set chosen $parent
+    set chosen_error ""
+    foreach candidate $candidates {
+      $clock_pin connect $candidate
+      estimate_parasitics -placement
+      set target [get_property [get_pins [string map {[ \\[ ] \\]} $target_pin]] arrival_max_rise]
+      set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $sink_pin]] arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
+      note [format "clock: %s on %s gives %.1f ps at its flops, %.1f ps at the leaf's" $inst [$candidate getName] $arrival $target]
+      if {$chosen_error eq "" || $error < $chosen_error} {
+        set chosen $candidate
+        set chosen_error $error
+      }
+      $clock_pin disconnect
+    }
+    set parent $chosen
+    set level "arrival within [format %.1f $chosen_error] ps of leaf [$best getName]"
     $clock_pin connect $parent
     touch $parent
     note [format "clock: %s (%d loads) on %s, %s" $inst $sinks [$parent getName] $level]
@@ -632,13 +742,126 @@ estimate_parasitics -global_routing
 note "after edits: setup [slack max] ps, hold [slack min] ps (global route estimate)"
 repair first
 
+# Move each new clock gate and new leaf buffer to the clock net whose arrival,
+# plus the delay measured below it, lands its flops nearest the middle of the
+# 1.0 registers' insertion range. The estimate before routing misses by up to
+# 40 ps, so this runs on the extracted wires.
+proc pin_arrival {name} {
+  get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise
+}
+
+proc first_flop_below {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^SDFH} [[$load getMaster] getName]]} {
+        return "[$load getName]/CLK"
+      }
+      if {[$load findITerm Y] ne "NULL"} {
+        set next [[$load findITerm Y] getNet]
+      } elseif {[$load findITerm GCLK] ne "NULL"} {
+        set next [[$load findITerm GCLK] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc balance_clocks {} {
+  set low ""
+  set high ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || ![dict exists $::start_cells [$inst getName]]} {
+      continue
+    }
+    set arrival [pin_arrival "[$inst getName]/CLK"]
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  set target [expr {($low + $high) / 2.0}]
+  note [format "clock balance: 1.0 registers from %.1f to %.1f ps, new ones aimed at %.1f ps" $low $high $target]
+  set moved 0
+  foreach cell [$::block getInsts] {
+    if {[dict exists $::start_cells [$cell getName]]} {
+      continue
+    }
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set input [$cell findITerm CLK]
+      set output [[$cell findITerm GCLK] getNet]
+    } elseif {[regexp {_clock_leaf_} [$cell getName]] && [regexp {^BUF} $master]} {
+      set input [$cell findITerm A]
+      set output [[$cell findITerm Y] getNet]
+      set feeder [driver_of [$input getNet]]
+      if {$feeder ne "" && [regexp {^ICG} [[$feeder getMaster] getName]]} {
+        continue
+      }
+    } else {
+      continue
+    }
+    set sink [first_flop_below $output]
+    set current [$input getNet]
+    set current_driver [driver_of $current]
+    if {$sink eq "" || $current_driver eq ""} {
+      continue
+    }
+    set root [clock_root $current]
+    set below [expr {[pin_arrival $sink] - [pin_arrival "[$current_driver getName]/[expr {[regexp {^ICG} [[$current_driver getMaster] getName]] ? "GCLK" : "Y"}]"]}]
+    lassign [center $cell] x y
+    set best $current
+    set best_error [expr {abs([pin_arrival $sink] - $target)}]
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq $output} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [regexp {^clock_macro_} [$net getName]]} {
+        continue
+      }
+      lassign [center $driver] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 25 * $::dbu || [clock_root $net] ne $root} {
+        continue
+      }
+      set error [expr {abs([pin_arrival "[$driver getName]/Y"] + $below - $target)}]
+      if {$error + 5.0 < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $current} {
+      touch $current
+      held_edit $input $best
+      touch $best
+      incr moved
+      note [format "clock balance: %s from %s to %s, %.1f ps from the aim" [$cell getName] \
+        [$current getName] [$best getName] $best_error]
+    } else {
+      note [format "clock balance: %s stays on %s, %.1f ps from the aim" [$cell getName] [$current getName] $best_error]
+    }
+  }
+  return $moved
+}
+
 # Route the changes, then repair on the extracted wires and route again
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   clear_changed_wires
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1
   extracted_slack "route $round"
-  if {$round == 2 || ([sta::worst_slack_cmd max] * 1e12 >= $setup_margin / 2.0
+  set moved [expr {$round < 3 ? [balance_clocks] : 0}]
+  if {$round == 3 || ($moved == 0 && [sta::worst_slack_cmd max] * 1e12 >= $setup_margin / 2.0
                       && [sta::worst_slack_cmd min] * 1e12 >= $hold_margin / 2.0)} {
     break
   }

@@ -85,7 +85,8 @@ In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
 200 MHz. Both reset synchronizers are bypassed in test mode, so the tester
 drives ``rst_n`` and ``s_axil_aresetn`` straight into the two domains. The 16
 chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds 742 scan
-flip-flops, and chain 0 starts in the configuration domain and has the only
+flip-flops in release 1.0, and 749 or 750 in release 1.1, whose ECO added 121
+flip-flops. Chain 0 starts in the configuration domain and has the only
 lockup latch. The hand-off lists each chain's flip-flops in order
 (``pme_scan_chains.txt``). Every scan flip-flop inverts, so a chain returns
 its input inverted when it holds an odd number of inversions.
@@ -168,6 +169,14 @@ The memory test destroys the tables. Run it only while the engine is idle with
 
 The counters are free-running 32-bit values. Read them before and after a body
 and take the difference.
+
+Release 1.1 adds a cap on the match records of one body. Write the cap to
+``MATCH_LIMIT`` before the body's first beat is offered; 0, the reset value,
+means no limit, so a driver written for release 1.0 sees the 1.0 behaviour.
+A body whose matches were cut sends its end-of-body record with the DROPPED
+flag (bit 15 of the status half-word), and ``MATCHES_DROPPED`` counts the
+records that were not sent. Set the cap so that the aggregator's queue can
+take a full body from every engine behind it.
 
 Open items
 ----------

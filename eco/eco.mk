@@ -91,7 +91,7 @@ eco-cones: $(ECO_CONES)/edits.tcl
 
 # Edit, place, repair and route on the routed 1.0 database, then the flow's final report and GDS merge
 $(ECO_RESULTS)/6_final.gds: $(BUILD)/stamps/eco_layout_$(ECO_NAME).sha
-	@rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	@rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(LAYOUT_WORK)/keys/asap7/pme/$(ECO_NAME)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	PME_START_DB=$(ECO_BASE)/6_final.odb PME_START_CHAINS=$(ECO_BASE)/scan_chains.txt \
 	  PME_END_CHAINS=$(ECO_RESULTS)/scan_chains.txt PME_EDITS=$(abspath $(ECO_CONES)/edits.tcl) \

@@ -30,7 +30,7 @@ ECO_LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG
   WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(LAYOUT_THREADS) \
   OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: eco-sources eco-synth eco-cones eco-layout eco eco-sim eco-model eco-bench-signoff
+.PHONY: eco-sources eco-synth eco-cones eco-layout eco eco-sim eco-model eco-bench-signoff eco-picture
 
 # Stamps that name built files list them as prerequisites too, so they exist when hashed
 ECO_SOURCE_FILES := $(ECO_PATCH) eco/design.py $(shell find $(ECO_COPIED) -type f | sort)
@@ -123,3 +123,9 @@ eco-model: $(ECO_DESIGN)
 # Sign-off groups of the ECO that need only the sources
 eco-bench-signoff: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pme_$(ECO_NAME)_bench
+
+# Placement picture of the new cells for the run record
+eco-picture:
+	python3 eco/picture.py --def $(ECO_RESULTS)/6_final.def --eco-report $(ECO_REPORTS)/eco.rpt \
+	  --cones-report $(ECO_CONES)/cones.rpt --out runs/$(ECO_NAME)_cells.png \
+	  --title "ECO $(ECO_NAME): new cells"

@@ -67,7 +67,7 @@ window = (x0 - margin, y0 - margin - 9.0, x1 + margin, y1 + margin)
 caption_y = y0 - margin - 4.5
 if args.title:
     canvas.text(labels, args.title, x0, caption_y, 4.0, halign=0)
-key = ((cone, "cone logic"), (register, "new flops, gates"), (repair, "repair"), (old, "1.0 cells"))
+key = ((cone, "cone logic"), (register, "new flops, gates"), (repair, "repair, clock"), (old, "1.0 cells"))
 key_size = 3.2
 key_x = x1 - sum(6.0 + 0.95 * key_size * len(name) + 5.0 for layer, name in key) + 5.0
 for layer, name in key:

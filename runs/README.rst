@@ -301,6 +301,38 @@ cells and macros.
      - not counted
      - `hold_buffers.rst`
 
+   * - eco1a
+     - ECO on base (hold10), patched synthesis
+     - routed
+     - -3.6 (estimate)
+     - not counted
+     - +10.1 (estimate)
+     - 0
+     - 0
+     - not counted
+     - `eco1.rst`; first ECO layout, judged by sign-off run eco1-t1
+   * - eco1b
+     - ECO trials of the clock hookup
+     - routed
+     - +4.7 (estimate)
+     - not counted
+     - +11.4 (estimate)
+     - 0
+     - 0
+     - not counted
+     - `eco1.rst`; register skew 67 to 129 ps until the gates and leaves were
+       balanced on the extracted wires
+   * - eco1
+     - ECO on base (hold10), patched synthesis
+     - routed
+     - +4.7 (derated, extracted)
+     - not counted
+     - +11.4 (derated, extracted)
+     - 0
+     - 0
+     - not counted
+     - `eco1.rst`
+
 Sign-off runs
 -------------
 

@@ -15,3 +15,19 @@ pme,setup_slack_ns,0.028732
 pme,synth_cells,51232
 pme,timed_endpoints,51257
 pme,wire_length_um,586627
+pme_eco1,bench_cycles,44602
+pme_eco1,bench_scan_rate_pct,99.39
+pme_eco1,bench_unmarked_copy_cycles,44
+pme_eco1,cell_area_um2,9353.41
+pme_eco1,core_area_um2,55434.3
+pme_eco1,die_area_um2,57529.2
+pme_eco1,excepted_endpoints,63
+pme_eco1,exceptions,8
+pme_eco1,hold_slack_ns,0.011003
+pme_eco1,max_delays_ns,6.907
+pme_eco1,period_ns,0.909
+pme_eco1,power_mw,62.0511
+pme_eco1,setup_slack_ns,0.015028
+pme_eco1,synth_cells,51898
+pme_eco1,timed_endpoints,51747
+pme_eco1,wire_length_um,632388

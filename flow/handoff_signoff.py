@@ -65,9 +65,14 @@ def main():
         fail(f"cannot read {args.run / 'report.json'}: {error}")
     if not args.def_file.is_file():
         fail(f"cannot read {args.def_file}")
+    # An ECO's run also reads the start of its frozen table, so take the DEF
+    # of the run's layout, which lies in the hand-off DEF's variant folder
     run_defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if len(run_defs) > 1:
+        tail = "/".join(args.def_file.resolve().parts[-2:])
+        run_defs = {name: digest for name, digest in run_defs.items() if name.endswith(tail)}
     if len(run_defs) != 1:
-        fail(f"the run names {len(run_defs)} DEF files among its inputs")
+        fail(f"the run names {len(run_defs)} DEF files of this layout among its inputs")
     run_def, run_digest = next(iter(run_defs.items()))
     if sha256(args.def_file) != run_digest:
         fail(f"the run judged another layout: its {run_def} is not {args.def_file}")

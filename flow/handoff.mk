@@ -179,7 +179,11 @@ $(addprefix $(HANDOFF_REPORTS)/arcs_,ss.rpt ff.rpt shift_ss.rpt shift_ff.rpt): $
 
 # Write the excerpts of the run record from the reports
 # A failed check is recorded as failed from its report in the work folder.
+# The ECO's excerpts go to their own record:
+#   make handoff-excerpts LAYOUT_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 \
+#     HANDOFF_SIGNOFF=build/signoff/pme_eco1 HANDOFF_EXCERPTS=runs/handoff_reports_eco1.rst
+HANDOFF_EXCERPTS ?= runs/handoff_reports.rst
 handoff-excerpts: $(HANDOFF_REPORT_FILES)
 	-$(MAKE) -k --no-print-directory $(HANDOFF_CHECKS)
 	python3 flow/handoff_excerpts.py --reports $(HANDOFF_REPORTS) --work $(HANDOFF_DIR)/work \
-	  --out runs/handoff_reports.rst
+	  --out $(HANDOFF_EXCERPTS)

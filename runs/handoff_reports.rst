@@ -1,7 +1,7 @@
 Hand-off reports
 ================
 
-These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``029f6459e8d29915``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``b54b2f1`` with local changes. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
+These are excerpts of the reports that ``make handoff`` wrote from the routed database ``/work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb`` (sha256 ``029f6459e8d29915``), with power and supply drop from sign-off run ``pme``. The scripts were those of commit ``1c3e2ed``. ``make handoff-excerpts`` writes this part again from the reports in ``build/handoff/reports/``.
 
 Timing
 ------
@@ -274,7 +274,7 @@ Abstract, timing views and netlists (view_check.rpt), passed:
 
 .. code-block:: text
 
-   View checks of /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb
+   View checks of /work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb
    DEF: 315 pins, 110 VDD and 94 VSS straps on M9
    LEF: 315 of 315 signal pins equal to the DEF's in layer, shape and direction
      210 pins on the west edge on M4
@@ -297,7 +297,7 @@ Timing model at SS (arcs_ss.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ss.lib of mode func against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   Timing model build/handoff/pme_ss.lib of mode func against /work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
    setup      366 arcs, largest difference    -0.0 ps at s_axis_tvalid fall, 0 over the limit
    hold       366 arcs, largest difference    -0.0 ps at s_axil_awaddr[7] rise, 0 over the limit
    late out   254 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
@@ -314,7 +314,7 @@ Timing model at FF (arcs_ff.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_ff.lib of mode func against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   Timing model build/handoff/pme_ff.lib of mode func against /work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
    setup      366 arcs, largest difference    -0.0 ps at s_axil_araddr[11] fall, 0 over the limit
    hold       366 arcs, largest difference    -0.0 ps at s_axil_araddr[9] rise, 0 over the limit
    late out   254 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
@@ -331,7 +331,7 @@ Shift timing model at SS (arcs_shift_ss.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_shift_ss.lib of mode shift against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
+   Timing model build/handoff/pme_shift_ss.lib of mode shift against /work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb at SS, limit 10 ps
    setup      368 arcs, largest difference    -0.0 ps at s_axis_tvalid fall, 0 over the limit
    hold       368 arcs, largest difference    -0.0 ps at s_axil_awaddr[7] rise, 0 over the limit
    late out   254 arcs, largest difference    -1.1 ps at s_axil_rdata[27] rise, 0 over the limit
@@ -348,7 +348,7 @@ Shift timing model at FF (arcs_shift_ff.rpt), passed:
 
 .. code-block:: text
 
-   Timing model build/handoff/pme_shift_ff.lib of mode shift against /work/hand-wt/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
+   Timing model build/handoff/pme_shift_ff.lib of mode shift against /work/pme-rel5/build/layout/results/asap7/pme/base/6_final.odb at FF, limit 10 ps
    setup      368 arcs, largest difference    +0.0 ps at s_axis_tdata[51] rise, 0 over the limit
    hold       368 arcs, largest difference    -0.0 ps at s_axil_araddr[9] rise, 0 over the limit
    late out   254 arcs, largest difference    -0.6 ps at s_axil_rdata[27] rise, 0 over the limit
@@ -366,10 +366,13 @@ Shift timing model at FF (arcs_shift_ff.rpt), passed:
 Notes on the scan outputs and the shift models
 ----------------------------------------------
 
-The excerpts above were written from a copy of the 1.0 build, with the
-layout of release run ``rel3``, after the scan outputs were put back into the
-arc check and the shift models were added. ``make handoff`` took 2 minutes
-34 seconds with one job and four threads, from an empty stamp folder.
+The excerpts above are from release run ``rel5`` (commit ``1c3e2ed``),
+whose 1.0 database has the same sha256 as the copy of release run
+``rel3``'s build that the earlier excerpts came from, so they are the
+hand-off of release 1.0 as the scripts now write it, with the
+scan outputs back in the arc check and the shift models added. ``make
+handoff`` took 170 seconds in that run, with one job and four threads, from
+an empty stamp folder.
 
 The scan output arcs were never short. The model writer gives each output
 pin the capacitance of its port net as pin capacitance, and starts the pin's

@@ -16,9 +16,12 @@ ECO, give it a hand-off folder of its own next to the first:
 
 .. code-block:: text
 
-   make handoff LAYOUT_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_SIGNOFF=build/signoff/eco1
+   make handoff LAYOUT_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_SIGNOFF=build/signoff/pme_eco1
 
-``HANDOFF_DB`` takes any other routed database in the same way.
+``HANDOFF_DB`` takes any other routed database in the same way. Release 1.1
+is the match limit ECO: ``make signoff`` and ``make release`` write its views
+with exactly this command, so the views of release 1.1 are those in
+``build/handoff_eco1/``, and ``build/handoff/`` holds those of 1.0.
 
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in

@@ -167,8 +167,8 @@ Every record is one 64-bit beat on the match output.
      - 1
 
 The records of a body come in order of offset. Matches that end at the same
-offset come in the order of the pattern list of the state (see `Pattern
-table`_). The end-of-body record follows the last match of its body, and the
+offset come in the order of the pattern list of the state (see `Tables`_,
+pattern table). The end-of-body record follows the last match of its body, and the
 records of one body are all sent before any of the next. In release 1.1 a
 body's match records can be cut short by its match limit (see `Match
 limit`_).

@@ -1,3 +1,170 @@
+Release 1.1
+===========
+
+Release 1.1 of Corbina-PME is release 1.0 with the per-body match limit
+(interface specification, Match limit), made as a functional ECO on the routed
+1.0 database. The outline, the pins and their order, the abstract, the bump
+alignment, the clock tree and the place of every 1.0 cell are those of 1.0,
+save the removed cells and the clock sinks that the ECO's frozen table lists.
+``make release`` from a clean checkout of commit ``1c3e2ed`` with an empty
+build folder (run ``rel5``) built the 1.0 layout and the ECO, ran both
+sign-off configurations, ``pme`` and ``pme_eco1``, under the release bars, and
+ran every own check on both routed layouts. Both
+configurations gave SIGNOFF PASS, lock and record included, and every own
+check passed but one: the ECO hand-off's check of its timing models against
+the block's own timing, where the hold arc of ``s_axis_tvalid`` differs by
+more than the own limit of 10 ps (open items below). The run took 78 minutes
+with twelve sign-off jobs (run record of the release runs). An earlier
+release run of the same commit, ``rel4``, was cut off by a machine shutdown
+before the ECO's sign-off ended and gives no result.
+
+The change
+----------
+
+Software writes a cap on the match records of one body to ``MATCH_LIMIT``
+(0x0014). A body takes the value of the cycle in which its first beat is
+accepted, sends at most that many match records, and its end-of-body record
+carries the DROPPED flag (bit 15 of the status half-word) when matches were
+cut. ``MATCHES_DROPPED`` (0x0038) counts the records that were not sent. A
+limit of 0, the reset value, gives the 1.0 behaviour; the only difference that
+a 1.0 driver can see is that the two addresses no longer answer DECERR. The
+change was reviewed before layout (design review, E-1 to E-7).
+
+The ECO added 121 flip-flops, 3 clock gates and 11 clock leaf buffers, copied
+1,314 cone cells from the synthesis of the patched RTL, removed 346 cells of
+the replaced cones, added about 800 repair cells, and routed 3,285 nets again
+(run record of the ECO). The scan chains hold 749 or 750 flip-flops each,
+against 742.
+
+Figures of 1.1 against 1.0
+--------------------------
+
+The ECO's figures are those of the release run, which rebuilt the layout of
+sign-off run ``eco1-s1`` and repeated its figures; 1.0's are those of run
+``rel3``, which the release run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.0
+     - 1.1
+   * - Setup at SS, func and shift
+     - no violation
+     - +28.7 ps
+     - +15.0 ps
+   * - Hold at SS and FF
+     - no violation
+     - +12.6 ps
+     - +11.0 ps
+   * - Static drop, worst rail
+     - 2.4%
+     - 0.90%
+     - 0.91%
+   * - Power on the peak workload
+     - recorded
+     - 61.9 mW
+     - 62.1 mW
+   * - Synthesized cells
+     - at most 100,000
+     - 51,232
+     - 51,898
+   * - Utilization
+     - 53%
+     - 52.2%
+     - 52.5%
+   * - Scan rate, longest unmarked copy
+     - at least 99%, at most 70 cycles
+     - 99.39%, 44
+     - 99.39%, 44
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 90%
+     - 97.7%, 96.6%
+     - 97.7%, 96.8%
+   * - Scan chains
+     - 16, within one flop
+     - 742 flops each
+     - 749 or 750
+   * - Register skew, SS and FF (own limit)
+     - 60 ps
+     - 39.9 ps, 29.7 ps
+     - 55.4 ps, 39.7 ps
+   * - Cells added, removed, resized (own bound)
+     - at most 3,000 added
+     -
+     - 2,234, 346, 0
+   * - Nets rerouted (own bound)
+     - at most 4,500
+     -
+     - 4,148
+
+What was run
+------------
+
+The release run built the 1.0 layout from the sources, then the ECO on it,
+and ran the whole sign-off of ``pme`` and of ``pme_eco1`` with the release
+bars: for the ECO, the patched bench on the patched RTL and on both of its
+netlists, coverage and the mutants of the patched design, equivalence with
+the patched synthesis, the RTL check against the patched RTL, the frozen
+table, and every layout, timing, drop, DRC and LVS check under the same
+limits. It then ran each own check on both routed layouts: the equivalence
+job against the RTL of each, the scan shift through all 16 chains at their
+lengths, the BIST against injected faults, the four-state check, the Vt mix,
+the floorplan and scan targets, the clock report at SS and FF, and the
+hand-off views with their checks, the timing models of both modes included.
+The ECO's hand-off stopped at its first failed arc check (SS, functional
+model); the other three arc checks were run in the same build folder after
+the release. Before the release, sign-off run ``eco1-s1`` judged the same
+ECO layout with ``--record``, and ``make ci`` (``.ci/run`` with an empty home
+folder) passed on commit ``1c3e2ed`` in 19 minutes with the ECO's model tests
+and its design, bench, coverage and mutant checks beside those of 1.0.
+
+What was not run
+----------------
+
+- The design rule deck checks 120 of the die's 600 windows in a run, for the
+  ECO as for 1.0. The other windows of the ECO's layout were not checked.
+- No silicon, no dynamic drop, no ATPG; scan shift and BIST fault simulations
+  run at zero delay.
+- Bodies of 2\ :sup:`32` bytes or more are outside the specification and were
+  not run.
+- The release's ECO DEF and GDS were not compared file by file with those of
+  sign-off run ``eco1-s1``, whose build folder was lost in the machine
+  shutdown; the record check compared its figures, and the ECO stage gave the
+  same summary.
+- The match-limit cases of the testbench run the stalled output at limit 3
+  only, not past the output queue; the 256-entry list cut and the settings'
+  reset window are specified but not run.
+
+Open items
+----------
+
+- The ECO's timing models ask more hold at ``s_axis_tvalid`` than the
+  block needs: 11.5 ps in the functional model at SS, 17.2 ps and 10.8 ps in
+  the shift models at SS and FF, against the own limit of 10 ps (7.5 ps in
+  the functional model at FF). Every other arc lies within 7 ps of the
+  block's own timing, and the scan ports' within 1 ps. The models err on the
+  safe side: a top timed from them adds hold delay that the block does not
+  need. The ECO hangs the aligner's new logic on the port's own net, through
+  a repair buffer 44 um from the pin, beside the 1.0 port buffer; a cone
+  script that maps input ports to the port buffer's output gave 77.5 ps of
+  register skew against the own limit of 60 ps and was not released (hand-off
+  report record of the ECO).
+- The control mutant that survives in 1.0 survives in the ECO too. It
+  changes the design only at byte 2\ :sup:`32` - 1 of a body, which only a
+  body outside the specification reaches.
+- The match limit's bench cases leave the stalled output past the output
+  queue, the 256-entry list cut, the settings' reset window and the wrap of
+  ``MATCHES_DROPPED`` unrun (design review, E-2, E-5, E-6).
+- The ECO's register skew (55.4 ps at SS) is 4.6 ps inside the own limit.
+- The open items of release 1.0 below stand for 1.1 as well, except the
+  timing models, which now cover shift mode and are checked arc by arc.
+
 Release 1.0
 ===========
 

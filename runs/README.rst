@@ -450,3 +450,40 @@ within 2%.
      - 0.84%, 0.90%
      - 0
      - `signoff_full6.rst`
+   * - eco1-t1
+     - eco1a (first ECO layout)
+     - FAIL on setup (-13.4 ps, token queue), clock slew at TT (72 ps) and
+       the slew of three pins; all else passed, mutants and DRC included
+     - -13.4
+     - +12.3
+     - see record
+     - 0
+     - `eco1.rst`
+   * - eco1-s1
+     - eco1, ``signoff/pme_eco1.toml --record`` at ``901bf78``
+     - PASS, 29 checks, frozen table included
+     - +15.0
+     - +11.0
+     - 0.91% worst rail
+     - 0
+     - `eco1.rst`
+   * - rel4
+     - base and eco1, rebuilt in a clean clone of ``1c3e2ed``
+     - cut off by a machine shutdown during the ECO's sign-off; 1.0 had
+       passed sign-off (release bars) and every own check
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - `release.rst`
+   * - rel5
+     - base and eco1, rebuilt in a clean clone of ``1c3e2ed``
+     - PASS on ``pme`` and ``pme_eco1`` under the release bars, lock and
+       record included; every own check passed but the ECO hand-off's arc
+       check (hold of ``s_axis_tvalid``, 11.5 ps over the model limit at SS)
+       (``make release``)
+     - +28.7 (1.0), +15.0 (ECO)
+     - +12.6 (1.0), +11.0 (ECO)
+     - 0.90%, 0.91% worst rail
+     - 0
+     - `release.rst`, `handoff_reports_eco1.rst`

@@ -78,3 +78,24 @@ freeze) and the case now gives 69.
 
 The next whole sign-off run gives the new counts. It was not run for this
 record alone, because the mutants take 38 minutes of a whole run.
+
+Release 1.1
+-----------
+
+The same mutant survives in the ECO's draw (number 106, sign-off run
+``eco1-s1``), with the same note::
+
+   survivor 106 (control): ...pme_scanner.sv:814: u_scanner.result_current stuck at 0
+   as the condition of 'if (result_current) begin', in the logic of u_scanner.head_length
+
+Sign-off plants it in the head length alone, so it changes the design only
+where the 32-bit sum of the position and the head length wraps, at byte
+2\ :sup:`32` - 1 of a body. The interface specification (Records) now states
+what offsets and the inflated length do past 2\ :sup:`32` bytes: the fields
+would read modulo 2\ :sup:`32`, but the engine's byte-position compares do
+not wrap, so such a body is not supported. A body that reaches the mutant's
+byte is therefore outside the specification, and the reference model's tests
+of the patched sources (``tests/model/test_offsets.py``) check the record
+fields near 2\ :sup:`32` without building such a body. The design and the
+draw were not changed, and the mutant stays listed with this reason. The
+counts are 30 of 30 and 19 of 20 in both releases.

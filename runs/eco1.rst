@@ -7,7 +7,7 @@ limit) as a functional ECO on the routed database of release 1.0 (layout
 ``make eco`` applies the patch to a copy of the sources, synthesizes it, finds
 the changed cones, edits the routed database and routes the changes
 (specification, Release 1.1: match limit ECO). The figures below are from the
-ECO layout that sign-off run ``eco1-s1`` judged, at commit ``1c8ff2a``.
+ECO layout that sign-off run ``eco1-s1`` judged, built at commit ``901bf78``.
 
 The patch
 ---------
@@ -107,6 +107,47 @@ applied the edits. Each step reported what it did:
    * - Totals
      - 2,234 cells added, 346 removed, 0 resized, 3,285 nets rerouted
 
+The scan chains after the ECO (stitch records of layouts ``base`` and
+``eco1``). The 16 configuration-clock flops of ``MATCH_LIMIT`` join chain
+0's configuration section ahead of its lockup latch, so chain 0 passes its
+last 9 flops to chain 1, and chain 1 one flop to chain 2. Every other chain
+takes new flops of the core clock up to its quota and keeps its first and
+last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 1.0 flops
+     - ECO flops
+     - New flops
+     - From the chain before
+   * - 0
+     - 742
+     - 749
+     - 16 (configuration clock)
+     - 0
+   * - 1
+     - 742
+     - 750
+     - 0
+     - 9
+   * - 2
+     - 742
+     - 749
+     - 6
+     - 1
+   * - 3, 5, 7, 8, 10, 12, 14, 15
+     - 742
+     - 750
+     - 8 each
+     - 0
+   * - 4, 6, 9, 11, 13
+     - 742
+     - 749
+     - 7 each
+     - 0
+
 .. image:: eco1_cells.png
 
 ``runs/eco1_cells.png`` (``make eco-picture``) shows where the new cells went:
@@ -171,7 +212,7 @@ Sign-off
 --------
 
 Sign-off run ``eco1-s1`` (``signoff run signoff/pme_eco1.toml --record``, at
-commit ``1c8ff2a``, 50 minutes with 8 jobs) judged this layout: SIGNOFF PASS,
+commit ``901bf78``, 50 minutes with 8 jobs) judged this layout: SIGNOFF PASS,
 29 checks passed, ``runs/signoff.csv`` written with the ECO's figures.
 
 .. code-block:: text
@@ -283,6 +324,15 @@ What failed on the way
 - The own benches had no model of the larger clock gates (ICGx2 and up),
   so the scan shift, the BIST and the equivalence job's bench cases failed to
   build on the ECO's netlist until the models were added.
+- The hand-off's arc check of the ECO found the functional models' hold arc
+  of ``s_axis_tvalid`` 11.5 ps above the flat timing at SS (293.8 against
+  282.3 ps, limit 10 ps; the shift models alike). The cone script maps an
+  input port of the new synthesis to the port's own net, so the aligner's new
+  capture enable hangs on ``s_axis_tvalid`` beside the port buffer that the
+  1.0 flow placed at the pin. A version that maps an input port to its port
+  buffer's output was tried and gave a layout
+  whose register skew came out at 77.5 ps, over the own limit of 60 ps, so
+  the released ECO keeps the first mapping and the miss is listed.
 - The new clock gates and leaves were first hung on the nearest leaf, which
   gave 67 to 129 ps of register skew against the own limit of 60 ps. The
   gates now split their flops over leaf buffers of their own, and after the

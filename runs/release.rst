@@ -74,3 +74,75 @@ Its DEF is the same, byte for byte, as that of run ``full6``, and its figures
 equal full6's record (setup +28.7 ps, hold +12.6 ps, power 61.93 mW, 51,232
 cells), which the record check compared. The hand-off report record holds the
 excerpts of its reports. Release 1.0 is this run. Run ``rel2`` is superseded.
+
+Release runs of 1.1
+-------------------
+
+``make release`` of release 1.1 builds the 1.0 layout, the ECO on it, both
+sign-off configurations with ``--release`` and every own check on both
+routed layouts, one steps table for all.
+
+The first run, ``rel4``, from a fresh clone of commit ``1c3e2ed`` with an
+empty build folder and twelve sign-off jobs, was cut off when the machine was
+shut down during the ECO's sign-off, and its build folder was lost with it.
+Up to then, synthesis, the layout, the ECO stage (2,234 cells added, 346
+removed, none resized, 3,285 nets rerouted), the sign-off of ``pme`` (SIGNOFF
+PASS, 29 checks, lock and record included) and every own check of 1.0 had
+passed. Its ECO sign-off and the ECO's own checks did not finish, so rel4
+gives no result for 1.1.
+
+The second run, ``rel5``, was started again from a fresh clone of the same
+commit with an empty build folder and twelve sign-off jobs. It took
+78 minutes::
+
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   handoff: hold       366 arcs, largest difference   -11.5 ps at s_axis_tvalid fall, 1 over the limit
+   handoff: FAIL 1 hold arcs differ from the flat timing by more than 10 ps
+
+   step             result  seconds
+   synthesis        PASS         26
+   layout           PASS        355
+   eco              PASS        318
+   signoff          PASS       1688
+   equivalence      PASS         53
+   scan-shift       PASS         11
+   bist-fault       PASS         19
+   xcheck           PASS          2
+   vt-mix           PASS          1
+   layout-check     PASS         28
+   layout-clock     PASS         39
+   handoff          PASS        170
+   eco-signoff      PASS       1647
+   eco-equivalence  PASS         57
+   eco-scan-shift   PASS         11
+   eco-bist-fault   PASS         18
+   eco-xcheck       PASS          2
+   eco-vt-mix       PASS          1
+   eco-layout-check PASS         34
+   eco-layout-clock PASS         36
+   eco-handoff      FAIL        160
+   release: FAIL
+
+Both sign-off configurations passed under the release bars, the lock and
+record checks included: the ECO's figures equal the record of sign-off run
+``eco1-s1`` (setup +15.0 ps, hold +11.0 ps, power 62.05 mW, 51,898 cells),
+and its frozen table and own goals passed (2,234 cells added, 346 removed,
+none resized or moved, 4,148 nets rerouted). The ECO stage reported the same
+summary as in eco1-s1's layout. 1.0's routed database has the same sha256
+as the copy of rel3's build that the earlier hand-off excerpts were written
+from, and its figures equal full6's record.
+
+Every own check passed on both routed layouts but one: the ECO's hand-off
+wrote every view and report and passed its view check, and its arc check at
+SS failed on the hold arc of ``s_axis_tvalid``, whose model asks 11.5 ps
+more hold than the block's own timing (limit 10 ps). make stopped there, so
+the release gives FAIL for that step. The three arc checks that it did not
+reach were run in the same build folder after the release (``make -k
+handoff`` with the ECO's variables): FF of the functional model passed, and
+both shift models failed on the same arc (17.2 ps at SS, 10.8 ps at FF). The
+hand-off report record of the ECO holds the excerpts and the cause; the item
+is listed as open.
+
+Release 1.1 is this run, with that miss listed. CI (``.ci/run`` with an
+empty home folder) passed on the same commit in 19 minutes.

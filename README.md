@@ -11,19 +11,60 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
 
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: release 1.0, signed off.** `make release` from a clean checkout of
-commit `46eadfc` with an empty build folder (run `rel3`) gives SIGNOFF PASS
-at this level under the release bars, and every own check on the routed
-layout passes. `make signoff` from an empty build folder (run `full7`, commit
-`dc097f7`) passed the same way, every own check included, and wrote
-`runs/signoff.csv` again with the figures of run `full6`, whose only miss was
-the hand-off's arc check before its lookup was fixed (commit `248e7ee`). The
-RTL was frozen at commit `f875055` and changed four times since, each for a
-listed reason (specification, RTL freeze). The outline is the frozen core of
-288.36 x 192.24 um. `doc/release_notes.rst` describes the release, open items
-are listed under "Open" below, and `signoff/pending` is empty.
+**Status: release 1.1 (1.0 with the match limit ECO).** `make release` from a clean checkout of commit `1c3e2ed` with an
+empty build folder (run `rel5`) gave SIGNOFF PASS on both configurations,
+`pme` (1.0) and `pme_eco1` (the ECO), under the release bars, lock and record
+included, and every own check passed on both routed layouts but one: in the
+ECO's hand-off, the timing models' hold arc of `s_axis_tvalid` asks 10.8 to
+17.2 ps more hold than the block's own timing in three of the four models,
+against the own limit of 10 ps (listed under Open). The figures below come
+from that run.
+
+Release 1.1 adds a per-body cap on match records (`MATCH_LIMIT`, the DROPPED
+flag and `MATCHES_DROPPED`, interface specification, Match limit) as a
+functional ECO on the routed 1.0 database: the patch `eco/match_limit.patch`
+on a copy of the sources, the cone script and ECO stage in `eco/`, and the
+sign-off configuration `signoff/pme_eco1.toml` with a frozen table on the
+routed 1.0 DEF. `runs/eco1.rst` records the ECO, and `doc/release_notes.rst`
+has a section for each release.
+
+Release 1.0 stays as built: `make release` from a clean checkout of commit
+`46eadfc` with an empty build folder (run `rel3`) gave SIGNOFF PASS at level
+`pme` under the release bars with every own check, and `make` still builds
+that database, since its RTL, constraints and layout scripts are unchanged.
+The RTL was frozen at commit `f875055` and changed four times before 1.0,
+each for a listed reason (specification, RTL freeze). The outline is the
+frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,
+and `signoff/pending` is empty.
 
 ## Targets and results
+
+### Release 1.1 (ECO `eco1`)
+
+Figures are from the release run `rel5` (commit `1c3e2ed`, SIGNOFF PASS on `pme` and `pme_eco1` under the release bars), which rebuilt the
+layout that sign-off run `eco1-s1` judged and recorded in `runs/signoff.csv`.
+`runs/eco1.rst` records the ECO and `runs/release.rst` the release run.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup at SS, 0.909 ns, func and shift | no violation | +15.0 ps | met |
+| Hold at SS and FF, func and shift | no violation | +11.0 ps | met |
+| Static IR drop at the workload's power | 2.4% per rail | 0.91% worst rail | met |
+| Power on the peak workload | | 62.1 mW | recorded |
+| Cells (synthesized netlist of the patched RTL) | at most 100,000 | 51,898 | met |
+| Scan rate, longest unmarked copy | at least 99%, at most 70 cycles | 99.39%, 44 | met |
+| Testbench runs on RTL and both netlists (patched bench) | all pass | 12 of 12 | met |
+| Line and branch coverage | 90% | 97.7% and 96.8% | met |
+| Mutants of the patched design | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
+| Frozen: ports, pins, pin order, outline, 1.0 placement, clock tree | unchanged but the listed cells | pass | met |
+| Cells added (own bound, set before the run) | at most 3,000 | 2,234, none resized or moved | met |
+| Nets rerouted (own bound, set before the run) | at most 4,500 | 4,148 | met |
+| Equivalence of the routed ECO netlist with the patched RTL (own job) | proved | proved | met |
+| Scan shift through all 16 chains | pass | 749 or 750 flops a chain | met |
+| Clock skew at the registers, SS and FF | own limit 60 ps | 55.4 ps and 39.7 ps | met |
+| Hand-off views and their checks | pass | every view written, view check passed; arc check passed at FF (func), failed at SS (func, 11.5 ps) and in both shift models (17.2 and 10.8 ps) on the hold arc of `s_axis_tvalid`, limit 10 ps | not met, listed |
+
+### Release 1.0
 
 Figures are from the whole sign-off run `full6` (`make signoff`, from an empty
 build folder, at commit `663358b`), which wrote `runs/signoff.csv`. The
@@ -74,10 +115,14 @@ repaired after global routing (`runs/hold_buffers.rst`).
   the installed deck does. Run `full6` and two more draws on the same layout
   (`--seed 2` and `--seed 3`) passed, so three draws of 120 windows were
   checked, and the rest of the die was not.
-- One control mutant survives (number 106 in this draw, `runs/control_mutants.rst`).
-  Sign-off plants it in the head length register alone, which then differs
-  from the design only at byte 2^32 - 1 of a body. No bench run reaches that
-  byte, and the mutant is not equivalent, so no proof can replace it.
+- One control mutant survives (number 106 in this draw, in 1.0 and in the
+  ECO alike, `runs/control_mutants.rst`). Sign-off plants it in the head
+  length register alone, which then differs from the design only at byte
+  2^32 - 1 of a body. A body that reaches that byte is 2^32 bytes long or
+  more, which the interface specification (Records) now puts outside what the
+  engine supports, and the reference model's own tests cover the offsets and
+  length near 2^32. No bench run reaches the byte and the mutant is not
+  equivalent, so it stays listed.
 - The own equivalence job's proof gives no verdict on a single-gate fault deep
   in the decoder. The two bench cases that the job simulates first catch that
   fault, but the proof alone does not.
@@ -93,6 +138,28 @@ repaired after global routing (`runs/hold_buffers.rst`).
   mends after the tree, where the memories' clock wires are priced as signal
   wires, and 396 from the repair after global routing. Why the latter were
   needed was not traced.
+- The ECO's timing models ask more hold at `s_axis_tvalid` than the
+  block needs: 11.5 ps (func, SS), 17.2 ps (shift, SS) and 10.8 ps (shift,
+  FF) over the block's own timing, against the own limit of 10 ps, and 7.5 ps
+  at FF in the functional model. Every other arc lies within 7 ps, and the
+  128 of the scan ports within 1 ps. The models err on the safe side there. The ECO
+  hangs the aligner's new logic on the port's own net, through a repair
+  buffer 44 um from the pin, beside the 1.0 port buffer. Mapping input ports
+  to the port buffer's output instead gave 77.5 ps of register skew against
+  the own limit of 60 ps, so it was not released (`runs/handoff_reports_eco1.rst`,
+  `runs/eco1.rst`).
+- The match limit's bench cases run the stalled output at limit 3 only, not
+  past the 18-record output queue; the 256-entry list cut, the settings'
+  reset window and the wrap of `MATCHES_DROPPED` are specified but not run
+  (design review, E-2, E-5, E-6).
+- The ECO's register skew is 55.4 ps at SS against the own limit of 60 ps,
+  with the aligner's new leaf the latest. The clock hookup of new flops moves
+  by up to 20 ps between layouts that differ only in placement
+  (`runs/eco1.rst`).
+- The ECO's cone script finds changed points by random patterns and by the new
+  registers that a cone reads; it can miss a point that differs in a rare
+  state, and relies on the proof of each round to find it. The proof is an own
+  check; sign-off's equivalence judges the result.
 
 ## Documents
 
@@ -101,11 +168,12 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
 - `doc/handoff.rst`: the hand-off views and reports, and the IR note
-- `doc/release_notes.rst`: release 1.0
+- `doc/release_notes.rst`: releases 1.1 and 1.0
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
-- `runs/README.rst`: layout and sign-off runs
+- `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
+  limit ECO
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -131,8 +199,9 @@ content, so only the stages whose inputs changed are run again.
 | `make early` | Sign-off's early constraint checks |
 | `make handoff` | GDS, abstract LEF, Liberty per corner for functional and shift mode, netlists, SPEF, SDC and scan chains, the timing, power and drop reports, and a check of each view |
 | `make routed-picture`, `make ir-maps` | The layout picture and the drop maps in `doc/` |
+| `make eco`, `make eco-model`, `make eco-bench-signoff`, `make eco-picture` | The match limit ECO on the routed 1.0 layout (patch, synthesis, cones, ECO stage, final report and GDS), the patched model's tests, sign-off's source checks of the patched design, and the picture of the new cells |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Builds from the sources to GDS, runs the whole sign-off on that layout, then the own checks on the routed netlist and DEF and the hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make signoff` | Builds 1.0 and the ECO from the sources to GDS, runs the whole sign-off on each (`pme`, `pme_eco1`), then the own checks on each routed netlist and DEF and each hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
 | `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
 The test command is `make ci`. CI runs it through `.ci/run`.

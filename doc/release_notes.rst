@@ -151,7 +151,9 @@ Open items
   block's own timing, and the scan ports' within 1 ps. The models err on the
   safe side: a top timed from them adds hold delay that the block does not
   need. The ECO hangs the aligner's new logic on the port's own net, through
-  a repair buffer 44 um from the pin, beside the 1.0 port buffer; a cone
+  a repair buffer 44 um from the pin, beside the 1.0 port buffer, and the
+  worst flat hold path runs through that branch (why the model gives it
+  less delay was not traced); a cone
   script that maps input ports to the port buffer's output gave 77.5 ps of
   register skew against the own limit of 60 ps and was not released (hand-off
   report record of the ECO).

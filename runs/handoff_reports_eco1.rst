@@ -392,8 +392,13 @@ at its pin, and in 1.0 ``s_axis_tvalid`` drives only its port buffer
 (``input206``, 2.9 um from the pin). The cone script maps an input port of
 the new synthesis to the port's own net, so the aligner's new logic hangs on
 that net as well, through a repair buffer (``rebuffer12331``) 44 um from the
-pin. The model writer and the flat timing then treat this branched port net
-differently. A cone script that maps an input port to its port buffer's
+pin. In the flat timing at SS (hand-off SPEF, model constraints), the worst
+hold path from the port runs through that branch: ``rebuffer12331``, then
+four cells of the new logic to ``u_input_aligner.body_begin_match_limit[11]``,
+155.3 ps of data against 424.7 ps of capture clock and 12.9 ps of library
+hold, which gives the 282.3 ps in the table. The paths through ``input206``
+have more slack. Why the model writer gives this branch 11.5 ps less data
+delay was not traced. A cone script that maps an input port to its port buffer's
 output was tried on a layout of its own; its register skew came out at
 77.5 ps, over the own limit of 60 ps, so the released ECO keeps the first
 mapping and the miss is listed (run record of the ECO, What failed on the

@@ -144,7 +144,9 @@ repaired after global routing (`runs/hold_buffers.rst`).
   at FF in the functional model. Every other arc lies within 7 ps, and the
   128 of the scan ports within 1 ps. The models err on the safe side there. The ECO
   hangs the aligner's new logic on the port's own net, through a repair
-  buffer 44 um from the pin, beside the 1.0 port buffer. Mapping input ports
+  buffer 44 um from the pin, beside the 1.0 port buffer, and the worst flat
+  hold path runs through that branch; why the model gives it less delay was
+  not traced. Mapping input ports
   to the port buffer's output instead gave 77.5 ps of register skew against
   the own limit of 60 ps, so it was not released (`runs/handoff_reports_eco1.rst`,
   `runs/eco1.rst`).

@@ -31,7 +31,8 @@ has a section for each release.
 Release 1.0 stays as built: `make release` from a clean checkout of commit
 `46eadfc` with an empty build folder (run `rel3`) gave SIGNOFF PASS at level
 `pme` under the release bars with every own check, and `make` still builds
-that database, since its RTL, constraints and layout scripts are unchanged.
+that database, since its RTL, constraints and layout scripts are unchanged:
+release run `rel5` rebuilt it with the sha256 of rel3's routed database.
 The RTL was frozen at commit `f875055` and changed four times before 1.0,
 each for a listed reason (specification, RTL freeze). The outline is the
 frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,

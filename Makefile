@@ -31,7 +31,7 @@ $(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 endef
 
 .PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
-  signoff release final-checks FORCE
+  signoff release final-checks grade-final-checks FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
@@ -117,7 +117,10 @@ bench-signoff:
 xcheck:
 	$(xcheck_run)
 
-# CI: sources, the flow through placement, equivalence, constraints and floorplan
+# CI: sources, the flow through placement, equivalence, constraints and floorplan,
+# and the grade's flow through placement with its early check. CI builds no
+# routed layout, so the grade takes its pins from the placed 1.0 DEF, which
+# holds the same pins as the routed 1.1 DEF (the ECO keeps every pin).
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
@@ -154,6 +157,12 @@ ci:
 	python3 tests/check_vt_mix.py $(PLACED_NETLIST)
 	$(MAKE) early EARLY_DB=$(PLACED_DEF)
 	$(MAKE) layout-check
+	$(MAKE) grade-synth
+	$(MAKE) grade-place GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) grade-def GRADE_PIN_DEF=$(PLACED_DEF)
+	python3 tests/check_vt_mix.py $(GRADE_RESULTS)/3_place.v
+	$(MAKE) grade-early GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) grade-check GRADE_PIN_DEF=$(PLACED_DEF)
 	@echo "ci: PASS"
 
 # sign-off
@@ -195,21 +204,23 @@ bist_passed = grep -Eq '^bist fault: macros flagged $(BIST_MACROS) of $(BIST_MAC
 handoff_passed = [ "$$(tail -q -n 1 $(subst $(HANDOFF_DIR)/,$(1)/,$(HANDOFF_CHECKS)) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
 
 # Own checks of one design. Arguments: step prefix, routed netlist, layout
-# variant, RTL files, synthesis stages, hand-off folder, sign-off run folder.
+# variant, RTL files, synthesis stages, hand-off folder, sign-off run folder,
+# and the make variables of a design with settings of its own.
 define own_checks
 $(call run_step,$(1)equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(2) EQ_DIR=$(STEPS_DIR)/$(1)equiv RTL_FILES="$(4)" SYNTH_DIR=$(dir $(5)),grep -qx 'equivalence: PASS' $$log)
 $(call run_step,$(1)scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(2) SCAN_DIR=$(STEPS_DIR)/$(1)scan_shift,$(scan_passed))
 $(call run_step,$(1)bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(2) BIST_DIR=$(STEPS_DIR)/$(1)bist_fault,$(bist_passed))
 $(call run_step,$(1)xcheck,$(xcheck_run) $(4),grep -qx 'xcheck: PASS' $$log)
 $(call run_step,$(1)vt-mix,python3 tests/check_vt_mix.py $(2),grep -q '^check_vt_mix: PASS' $$log)
-$(call run_step,$(1)layout-check,$(STEP_MAKE) layout-check LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final,tail -n 1 $$log | grep -qx PASS)
-$(call run_step,$(1)layout-clock,$(STEP_MAKE) layout-clock LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final,[ "$$(grep -cx PASS $$log)" = 2 ])
-$(call run_step,$(1)handoff,$(STEP_MAKE) handoff LAYOUT_VARIANT=$(3) HANDOFF_DIR=$(6) HANDOFF_SIGNOFF=$(7),$(call handoff_passed,$(6)))
+$(call run_step,$(1)layout-check,$(STEP_MAKE) layout-check LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final $(8),tail -n 1 $$log | grep -qx PASS)
+$(call run_step,$(1)layout-clock,$(STEP_MAKE) layout-clock LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final $(8),[ "$$(grep -cx PASS $$log)" = 2 ])
+$(call run_step,$(1)handoff,$(STEP_MAKE) handoff LAYOUT_VARIANT=$(3) HANDOFF_DIR=$(6) HANDOFF_SIGNOFF=$(7) $(8),$(call handoff_passed,$(6)))
 endef
 
-# own checks of 1.0 and of the ECO
+# own checks of 1.0, of the ECO and of the grade
 base_checks = $(call own_checks,,$(FINAL_NETLIST),$(LAYOUT_VARIANT),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD)/handoff,$(BUILD)/signoff/pme)
 eco_checks = $(call own_checks,eco-,$(ECO_RESULTS)/6_final.v,$(ECO_NAME),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,$(BUILD)/handoff_$(ECO_NAME),$(BUILD)/signoff/pme_$(ECO_NAME))
+grade_checks = $(call own_checks,grade-,$(GRADE_RESULTS)/6_final.v,$(GRADE_NAME),$(ECO_RTL_FILES),$(GRADE_SYNTH_DIR)/stages,$(BUILD)/handoff_$(GRADE_NAME),$(BUILD)/signoff/pme_$(GRADE_NAME),$(GRADE_VARS))
 
 # make release is the same with the release bars, from a clean checkout and an
 # empty build folder; FORCE_RELEASE=1 starts it anyway
@@ -219,8 +230,8 @@ release: SIGNOFF_MODE := --release
 # make signoff wrote, so it records nothing itself.
 release: SIGNOFF_ARGS := -j $(SIGNOFF_JOBS)
 
-# Both designs are built before either is judged, and the ECO's sign-off and
-# checks follow those of 1.0.
+# All three designs are built before any is judged, and the ECO's sign-off and
+# checks follow those of 1.0, the grade's those of the ECO.
 signoff release:
 	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
 	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \
@@ -233,10 +244,20 @@ signoff release:
 	$(call run_step,synthesis,$(STEP_MAKE) synth,true,stop)
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
+	$(call run_step,grade,$(STEP_MAKE) grade-layout,test -s $(GRADE_RESULTS)/6_final.gds,stop)
 	$(call run_step,signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(base_checks)
 	$(call run_step,eco-signoff,signoff run $(ECO_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(eco_checks)
+	$(call run_step,grade-signoff,signoff run $(GRADE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(grade_checks)
+	$(call print_steps,$@)
+
+# own checks of the grade alone, on its routed layout and its sign-off run
+grade-final-checks: STEPS_DIR = $(BUILD)/steps/$(GRADE_NAME)
+grade-final-checks:
+	$(start_steps)
+	$(grade_checks)
 	$(call print_steps,$@)
 
 # own checks alone, on a layout already built
@@ -244,8 +265,10 @@ final-checks:
 	$(start_steps)
 	$(base_checks)
 	$(eco_checks)
+	$(grade_checks)
 	$(call print_steps,$@)
 
 include flow/handoff.mk
 include flow/pictures.mk
 include eco/eco.mk
+include grade/grade.mk

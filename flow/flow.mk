@@ -87,10 +87,12 @@ layout-picture: layout-def
 	convert $(LAYOUT_REPORTS)/$(LAYOUT_STAGE).png -colors 16 $(LAYOUT_PICTURE)
 	@echo "layout-picture: $(LAYOUT_PICTURE), $$(stat -c %s $(LAYOUT_PICTURE)) bytes"
 
-# Hold the placed layout to the floorplan and scan targets
+# Hold the placed layout to the floorplan and scan targets, and its pins to
+# those of LAYOUT_PINS_FROM where a layout takes another's slot
+LAYOUT_PINS_FROM ?=
 layout-check: layout-def
 	python3 tests/check_floorplan.py --def $(LAYOUT_RESULTS)/$(LAYOUT_STAGE).def \
-	  --config $(LAYOUT_CONFIG)
+	  --config $(LAYOUT_CONFIG) $(if $(LAYOUT_PINS_FROM),--pins-from $(LAYOUT_PINS_FROM))
 
 # Print the supply feed points for sign-off
 layout-sources:

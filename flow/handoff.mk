@@ -28,11 +28,17 @@ HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
 HANDOFF_REPORT_FILES := $(HANDOFF_REPORTS)/source.txt $(HANDOFF_TIMING) \
   $(addprefix $(HANDOFF_REPORTS)/,clocks_ss.rpt clocks_ff.rpt power.rpt ir.rpt)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt arcs_shift_ss.rpt arcs_shift_ff.rpt)
+# Constraints of each mode; a design with constraints of its own sets SDC_FUNC
+HANDOFF_SDC_func = $(SDC_FUNC)
+HANDOFF_SDC_shift = constraints/pme_shift.sdc
+# An abstract that this one must equal, for a layout that takes another's slot
+HANDOFF_ABSTRACT_FROM ?=
+HANDOFF_CHECKS += $(if $(HANDOFF_ABSTRACT_FROM),$(HANDOFF_REPORTS)/abstract_check.rpt)
 
 # The stamps stay in the hand-off folder, so that the hand-offs of two layouts
 # in one build folder do not rewrite each other's views.
 $(eval $(call content_stamp,handoff,$(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SCRIPT),$(HANDOFF_DB),$(HANDOFF_STAMPS)))
-$(eval $(call content_stamp,handoff_timing,$(HANDOFF_TIMING_SCRIPT) $(addprefix constraints/pme_,$(addsuffix .sdc,$(HANDOFF_MODES))) /opt/signoff/sdc.tcl,$(HANDOFF_MODES),$(HANDOFF_STAMPS)))
+$(eval $(call content_stamp,handoff_timing,$(HANDOFF_TIMING_SCRIPT) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode))) /opt/signoff/sdc.tcl,$(HANDOFF_MODES),$(HANDOFF_STAMPS)))
 $(eval $(call content_stamp,handoff_clocks,$(HANDOFF_CLOCK_SCRIPT) $(SDC_FUNC),clocks,$(HANDOFF_STAMPS)))
 $(eval $(call content_stamp,handoff_check,$(HANDOFF_DEF),$(HANDOFF_DEF) $(HANDOFF_ARC_LIMIT),$(HANDOFF_STAMPS)))
 $(eval $(call content_stamp,handoff_signoff,$(HANDOFF_SIGNOFF_SCRIPT) $(HANDOFF_DEF) $(addprefix $(HANDOFF_SIGNOFF)/,\
@@ -49,7 +55,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_REPORT_FILES) $(HANDOFF_CHECKS)
 
 # Key the settings and constraints by content
-$(eval $(call content_stamp,handoff_sources,$(LAYOUT_CONFIG) $(SDC_FUNC) constraints/pme_shift.sdc /opt/signoff/sdc.tcl,\
+$(eval $(call content_stamp,handoff_sources,$(LAYOUT_CONFIG) $(SDC_FUNC) $(HANDOFF_SDC_shift) /opt/signoff/sdc.tcl,\
   $(LAYOUT_VARIANT),$(HANDOFF_STAMPS)))
 
 # Take the corner library lists from the platform
@@ -70,11 +76,11 @@ $(call HANDOFF_MODEL_SDC,func): $(HANDOFF_STAMPS)/handoff_sources.sha
 # it like any other input. test_mode stays held, since it is static for a test.
 $(call HANDOFF_MODEL_SDC,shift): $(HANDOFF_STAMPS)/handoff_sources.sha
 	@mkdir -p $(@D)
-	{ echo "# Written by flow/handoff.mk from constraints/pme_shift.sdc without set_driving_cell, and with"; \
+	{ echo "# Written by flow/handoff.mk from $(HANDOFF_SDC_shift) without set_driving_cell, and with"; \
 	  echo "# scan_en free for the shift timing model"; \
 	  sed -e '/^[[:space:]]*set_driving_cell/d' \
 	    -e 's/^set_case_analysis 1 \[get_ports {test_mode scan_en}\]$$/set_case_analysis 1 [get_ports test_mode]/' \
-	    constraints/pme_shift.sdc; } > $@
+	    $(HANDOFF_SDC_shift); } > $@
 	@if grep -n '^[[:space:]]*set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
 	@if [ "$$(grep -c '^set_case_analysis' $@)" != 1 ] || ! grep -qx 'set_case_analysis 1 \[get_ports test_mode\]' $@; then \
 	  echo "handoff: $@ does not hold test_mode alone"; exit 1; fi
@@ -129,7 +135,7 @@ $(HANDOFF_REPORTS)/timing_%.rpt $(HANDOFF_REPORTS)/ports_%.rpt: $(HANDOFF_STAMPS
   $(HANDOFF_INPUTS) $(HANDOFF_DIR)/pme_ss.spef $(HANDOFF_DIR)/pme_ff.spef
 	@mkdir -p $(@D)
 	PME_MODE=$(word 1,$(subst _, ,$*)) PME_CORNER=$(word 2,$(subst _, ,$*)) \
-	  PME_SDC=constraints/pme_$(word 1,$(subst _, ,$*)).sdc PME_SPEF=$(HANDOFF_DIR)/pme_$(word 2,$(subst _, ,$*)).spef \
+	  PME_SDC=$(HANDOFF_SDC_$(word 1,$(subst _, ,$*))) PME_SPEF=$(HANDOFF_DIR)/pme_$(word 2,$(subst _, ,$*)).spef \
 	  PME_REPORT=$(HANDOFF_REPORTS)/timing_$*.rpt PME_PORTS=$(HANDOFF_REPORTS)/ports_$*.rpt \
 	  PME_WORK=$(HANDOFF_DIR)/work PME_DB=$(HANDOFF_DB) PME_VARS=$(HANDOFF_VARS) PME_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR_EXE) -exit $(HANDOFF_TIMING_SCRIPT) 2>&1 | tee $(HANDOFF_DIR)/work/timing_$*.log | grep -E '^handoff:|Error|ERROR'
@@ -176,6 +182,14 @@ $(addprefix $(HANDOFF_REPORTS)/arcs_,ss.rpt ff.rpt shift_ss.rpt shift_ff.rpt): $
 	  PME_SPEF=$(HANDOFF_DIR)/pme_$(lastword $(subst _, ,$*)).spef PME_REPORT=$(HANDOFF_DIR)/work/arcs_$*.rpt \
 	  PME_ARC_LIMIT=$(HANDOFF_ARC_LIMIT) $(call handoff_run,arcs_$*)
 	cp $(HANDOFF_DIR)/work/arcs_$*.rpt $@
+
+# Compare the abstract with the one whose slot this layout takes
+$(HANDOFF_REPORTS)/abstract_check.rpt: $(HANDOFF_DIR)/pme.lef $(HANDOFF_ABSTRACT_FROM) tests/check_abstract.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 tests/check_abstract.py --lef $(HANDOFF_DIR)/pme.lef --reference $(HANDOFF_ABSTRACT_FROM) \
+	  --report $(HANDOFF_DIR)/work/abstract_check.rpt
+	cp $(HANDOFF_DIR)/work/abstract_check.rpt $@
 
 # Write the excerpts of the run record from the reports
 # A failed check is recorded as failed from its report in the work folder.

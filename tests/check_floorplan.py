@@ -385,6 +385,20 @@ def read_def(path, lef_vias, widths, keepout_size):
     return design
 
 
+def pin_shapes(path):
+    """Each pin's layer, rectangle, placement and orientation, in the order of the PINS section, in microns."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    shapes = {}
+    for s in statements(text, "PINS"):
+        name = s.split()[1]
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", s)
+        places = re.findall(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", s)
+        shapes[name] = (tuple((layer, *(int(v) / units for v in box)) for layer, *box in layers),
+                        tuple((int(x) / units, int(y) / units, orient) for _, x, y, orient in places))
+    return shapes
+
+
 def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
@@ -404,6 +418,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="allowed distance from the target utilization, in points")
+    parser.add_argument("--pins-from", help="a DEF whose pins, shapes and order this layout must keep")
     args = parser.parse_args()
 
     # Read settings, libraries and layout
@@ -535,6 +550,24 @@ def main():
         if not ok:
             wrong.append((name, layer, place))
     report("pin sides", not wrong, f"{len(design['pins'])} ports, {len(wrong)} misplaced {wrong[:3]}")
+
+    # Compare every pin with the layout whose abstract this one keeps
+    if args.pins_from:
+        try:
+            reference = pin_shapes(args.pins_from)
+        except OSError as error:
+            reference = None
+            report("pins kept", False, f"no readable reference DEF: {error}")
+        if reference is not None:
+            ours = pin_shapes(args.def_file)
+            moved = sorted(name for name in set(ours) & set(reference) if ours[name] != reference[name])
+            missing = sorted(set(reference) - set(ours))
+            extra = sorted(set(ours) - set(reference))
+            order = list(ours) == list(reference)
+            report("pins kept", bool(reference) and not moved and not missing and not extra and order,
+                   f"{len(ours)} pins against {len(reference)} in {args.pins_from}: {len(moved)} moved "
+                   f"{moved[:3]}, {len(missing)} missing, {len(extra)} extra, order "
+                   f"{'the same' if order else 'differs'}")
 
     # Check macro orientation and order
     wrong = []

@@ -351,3 +351,87 @@ Each is now stated as the RTL behaves, and none needed an RTL change.
        cycle.
      - ``test=registers`` (``CLEAR_COUNTERS`` during drops, checked against
        the bounds seen at the ports)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for the 1.2 GHz grade of release 1.1 was reviewed against the
+requirements and the released design before work on the grade began. The
+review found five serious faults in the first form of the plan, and the plan
+was changed for each before the grade was built. The last column names the
+check or the run of the grade that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - serious
+     - The configuration clock is ``clk`` gated to every second core
+       pulse. At 1.2 GHz it runs at 600 MHz, not 550 MHz. A chip that kept
+       the AXI4-Lite master on a 550 MHz clock, as the 1.0 integration
+       notes say, would drive ``cfg_phase`` on edges that are not every
+       second core edge, and the paths between ``clk`` and ``cfg_clk``,
+       which are timed as synchronous with no synchronizer, would no
+       longer be.
+     - The grade's constraints define ``cfg_clk`` with edges 1, 2 and 5 of
+       ``clk`` (1.666 ns), and the interface specification and integration
+       notes state that the AXI4-Lite master runs at 600 MHz, divided from
+       ``clk`` and in phase with it.
+     - Sign-off of the grade, timing of ``cfg_clk`` at 1.666 ns in
+       ``func``; interface specification, Clocks; integration notes,
+       Release 1.2
+   * - G-2
+     - serious
+     - The three reset bounds of the 1.0 constraints are written out for
+       its period: 909 ps from the resets, 1,269 ps to ``s_axis_tready``
+       and ``m_axis_tvalid`` and 1,729 ps to the AXI4-Lite ready and valid
+       outputs. Kept at 0.833 ns, a reset may take 76 ps more than a
+       cycle to reach its synchronizers, and the forced-low outputs more
+       than a cycle on top of their port budgets.
+     - The grade's constraints compute every figure that follows the
+       period from the period: 833, 1,193 and 1,653 ps. No figure of the
+       1.0 period is left in them.
+     - Sign-off of the grade (the bounds as read, in the timing reports of
+       ``func``); the constraints' source
+   * - G-3
+     - serious
+     - The integration notes give the chip the 3% drop budget less the
+       block's 1.0 drop, 1.87% from the package to the landings. The grade
+       draws more current at 1.2 GHz, so its own drop is larger, and a
+       chip held to the 1.0 share would exceed 3% in all.
+     - The grade's drop at 1.25 times its own power is derived from its
+       sign-off run, the chip's share is 3% less that figure, and the
+       integration notes say that the chip's drop must be checked again
+       with 16 engines of the grade.
+     - Sign-off of the grade (drop); hand-off report ``ir.rpt`` of the
+       grade; integration notes, Release 1.2
+   * - G-4
+     - serious
+     - The 1.0 pin step only constrains each group of pins to an edge
+       region and lets I/O placement choose the slots from where the cells
+       land. A new netlist or a moved macro then moves the pins, and the
+       grade would not drop into the slot of release 1.1.
+     - Every signal pin is placed where the routed 1.1 DEF has it, read
+       from that DEF at build time and fixed before I/O placement. The
+       grade's sign-off configuration keeps ports, pins, pin order and
+       outline against that DEF, the floorplan check compares the pins
+       with it, and the hand-off compares the abstract with that of
+       release 1.1.
+     - Sign-off of the grade (frozen); floorplan check of the grade's
+       routed DEF (pins kept); hand-off abstract check
+   * - G-5
+     - serious
+     - The 1.1 hand-off's arc check missed its own limit (11.5, 17.2 and
+       10.8 ps against 10 ps in run ``rel5``), and the miss stood only in
+       the README and the release notes. The statement of work (Verification
+       and sign-off) puts each miss of an own check in ``signoff/pending``
+       with its figure, under a key without a colon.
+     - ``signoff/pending`` has the row ``pme_eco1-handoff-arcs``, and a
+       miss of the grade's own checks gets a row in the same way.
+     - ``signoff/pending``; sign-off's lock check of the pending list

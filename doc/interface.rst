@@ -25,7 +25,8 @@ valid outputs low while their domain is in reset.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.1 GHz (0.909 ns). In scan shift, 200 MHz.
+     - Core clock, 1.1 GHz (0.909 ns); 1.2 GHz (0.833 ns) in the 1.2 GHz
+       grade (release 1.2). In scan shift, 200 MHz.
    * - ``rst_n``
      - in
      - 1
@@ -34,8 +35,9 @@ valid outputs low while their domain is in reset.
    * - ``cfg_phase``
      - in
      - 1
-     - High in each core cycle that begins at a rising edge of the 550 MHz
-       configuration clock. Toggles whenever ``s_axil_aresetn`` is high.
+     - High in each core cycle that begins at a rising edge of the
+       configuration clock, 550 MHz (600 MHz in the 1.2 GHz grade). Toggles
+       whenever ``s_axil_aresetn`` is high.
    * - ``test_mode``
      - in
      - 1
@@ -118,6 +120,13 @@ every second rising edge of ``clk``, on the same edges as the chip's 550 MHz
 clock, and its high phase lasts half a core cycle. The phase register and the
 gate have no reset, so ``cfg_clk`` keeps running while the core is in reset.
 Paths between the two clocks are synchronous and need no synchronizer.
+
+The 1.2 GHz grade (release 1.2) has the same ports, registers and timing in
+cycles. Its core clock runs at 1.2 GHz (0.833 ns), so ``cfg_clk`` runs at
+600 MHz (1.666 ns), and the AXI4-Lite master runs on the chip's 600 MHz clock,
+divided from ``clk`` and in phase with it. ``cfg_phase`` is high in each core
+cycle that begins at a rising edge of that 600 MHz clock. The port budgets
+outside the block are the same in nanoseconds as in releases 1.0 and 1.1.
 
 Stream input
 ------------

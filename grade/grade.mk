@@ -33,12 +33,13 @@ GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(GRADE_NAME) $(GRADE
   grade-check grade-clock grade-hold grade-paths grade-early grade-bench-signoff grade-picture
 
 # Design description: the 1.1 sources at the grade's period
-$(eval $(call content_stamp,grade_design_$(GRADE_NAME),grade/design.py $(ECO_DESIGN),$(GRADE_PERIOD_NS)))
+$(eval $(call content_stamp,grade_design_$(GRADE_NAME),grade/design.py $(ECO_DESIGN),$(GRADE_PERIOD_NS) $(GRADE_SDC)))
 $(BUILD)/stamps/grade_design_$(GRADE_NAME).sha: $(ECO_DESIGN)
 
 $(GRADE_DESIGN): $(BUILD)/stamps/grade_design_$(GRADE_NAME).sha
 	@mkdir -p $(@D)
-	python3 grade/design.py --design $(ECO_DESIGN) --period-ns $(GRADE_PERIOD_NS) --out $@
+	python3 grade/design.py --design $(ECO_DESIGN) --period-ns $(GRADE_PERIOD_NS) \
+	  --flow-config flow/config_$(GRADE_NAME).mk --sdc $(GRADE_SDC) --out $@
 
 grade-design: $(GRADE_DESIGN)
 

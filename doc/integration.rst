@@ -178,6 +178,43 @@ flag (bit 15 of the status half-word), and ``MATCHES_DROPPED`` counts the
 records that were not sent. Set the cap so that the aggregator's queue can
 take a full body from every engine behind it.
 
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is the 1.2 GHz grade of release 1.1. It has the function,
+registers and tables of release 1.1 and the same abstract: the outline, every
+pin with its layer, rectangle and order, the bumps and their landings, the
+keep-out and its blockages. Its abstract LEF equals that of release 1.1 line
+for line, so it drops into the same slot at the top, with the same origin
+and orientation.
+
+Drive ``clk`` at 1.2 GHz. The AXI4-Lite master runs on the chip's 600 MHz
+clock, divided from ``clk`` and in phase with it, and ``cfg_phase`` is high
+in each core cycle that begins at a rising edge of that 600 MHz clock, so
+``cfg_clk`` (every second core pulse) rises on its edges. The port budgets
+outside the block are those of 1.0 in nanoseconds: 360 ps for the stream
+input, 450 ps for the match output and 820 ps each way for AXI4-Lite. The
+grade's clock tree has 369 to 414 ps of insertion delay from ``clk`` to its
+registers at SS and 199 to 224 ps at FF (sign-off run ``g1200-s1``); take the
+figures from the grade's own clock reports when balancing the chip's tree.
+The timing models of the grade are written at its periods: ``func`` at
+0.833 ns with ``cfg_clk`` at 1.666 ns, and ``shift`` at 5 ns as before. Each
+scan chain holds 749 or 750 flip-flops.
+
+The grade draws more current than release 1.1, mainly because its clock is
+faster. At 1.25 times the peak workload's power the block takes 1.15% on VDD
+and 1.20% on VSS, measured from ideal supplies at the landings (sign-off run
+``g1200-s1``), so the chip's drop from the package to each landing must stay
+within 3% less 1.20%, or 1.80%, against 1.87% with release 1.0. The chip's
+own drop must be checked again with 16 engines of the grade, since each
+draws more current than an engine of release 1.0 or 1.1. Sign-off charges
+each 256x256 memory its Liberty power and the specification's adder of
+4.0 mW, which at 1.2 GHz is about 0.28 mW less than the specification's
+7 mW scaled to the clock (specification, Release 1.2). That leaves about
+1.7 mW out of sign-off's drop, which would raise the block's drop by at most
+4% of its value, 0.05 points at 1.25 times the power; a chip share of 1.75%
+covers it.
+
 Open items
 ----------
 

@@ -706,6 +706,123 @@ the changed nets with sign-off's derates, the changed nets are routed again,
 repaired once more on the extracted wires if a margin is missed, and the fill
 is placed again. The run record of the ECO gives its figures.
 
+Release 1.2: 1.2 GHz grade
+--------------------------
+
+Release 1.2 is a faster grade of release 1.1 for a chip whose core clock runs
+at 1.2 GHz. It has the function of release 1.1 (the 1.0 sources with the
+match limit patch) and its abstract: the outline, every pin with its layer,
+rectangle and order, the bump array and its landing on M9, the keep-out with
+its blockages on M1 to M7, and the macros facing their logic from the same
+places. It is a new implementation of those sources at its own period, not an
+ECO: its own synthesis, floorplan to routing, sign-off configuration
+(``pme_g1200``) and hand-off. The RTL, testbench, cases and model are those
+of release 1.1 and are not changed for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - 1.2 GHz grade
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 0.833 ns (1.2 GHz)
+   * - ``cfg_clk``, every second ``clk`` pulse
+     - 1.818 ns (550 MHz)
+     - 1.666 ns (600 MHz)
+   * - ``clk`` in shift
+     - 5.0 ns
+     - 5.0 ns
+
+The AXI4-Lite master runs on the chip's 600 MHz clock, divided from ``clk``
+and in phase with it, and ``cfg_phase`` marks the core cycles that begin at
+its rising edges. The uncertainty (27 ps setup, 8 ps hold), the derates (5%,
+and 10% on the memories) and the port budgets outside the block (stream
+input 360 ps, match output 450 ps, AXI4-Lite 820 ps each way) are those of
+1.0 in nanoseconds. Every figure of the constraints that follows the period
+is computed from it: the resets reach their synchronizers within one period
+(833 ps), the core reset forces the stream ready and valid outputs low within
+a period on top of the stream budget (1,193 ps), and the configuration reset
+forces the AXI4-Lite ready and valid outputs low within a period on top of
+their budget (1,653 ps).
+
+Timing budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loops of the 1.0 budgets (Timing budgets) at 0.833 ns, with the memory's
+access and setup taken at their derated 240 and 55 ps. Each loses the 76 ps
+by which the period shrinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Path
+     - 1.0 at 0.909 ns
+     - Grade at 0.833 ns
+   * - Automaton step
+     - 587 ps
+     - 833 less 27 of uncertainty, 240 of access and 55 of setup leaves
+       511 ps for the bank select, the 24-way class mux and the wire
+   * - Huffman code length
+     - about 720 ps of logic
+     - about 648 ps of logic after clock-to-output, setup and the 5% derate
+       (76 ps less, or 72 ps of logic before the derate)
+   * - Range check
+     - 590 ps after the access
+     - 514 ps after the access for the 128-bit AND and the seven-level OR
+   * - Stream input
+     - 522 ps
+     - 833 less 360 and 27 leaves 446 ps to the first register
+   * - Match output
+     - 432 ps
+     - 833 less 450 and 27 leaves 356 ps from the clock to the pin
+   * - AXI4-Lite
+     - 971 ps each side
+     - 1,666 less 820 and 27 leaves 819 ps on each side
+
+Every register is a scan flip-flop, whose scan multiplexer costs about 18 ps
+on each path. Of the loops, the automaton step and the range check run from
+a memory's output and carry its 10% derate, and the stream input and match
+output have the least logic and the least time. Threshold voltage is planned
+by these classes: SLVT on the memory loops, the decoder's code length loop
+and the port paths where sizing alone does not meet them, LVT where it does,
+and RVT elsewhere, within the specification's 32% of SLVT.
+
+Clock skew of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock report holds the registers of both clocks within 60 ps of each
+other in 1.0, and each memory within 60 ps of the register mean: 6.6% of the
+0.909 ns period, since paths between ``clk`` and ``cfg_clk`` and those into
+and out of the memories are fully timed and lose what the spread takes. The
+grade keeps that share of its period, 6.6% of 833 ps, which gives 55 ps for
+both. The tightest loop of the grade (the automaton step, 511 ps) then keeps
+at least 456 ps between two registers at the ends of that spread, and the
+port budgets, which count from the mean arrival, lose at most half of it.
+
+Power and drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives the memories' power at 1.1 GHz: 7 mW for each
+256x256 macro and 2.5 mW for each 256x64 macro. Memory power follows the
+clock, so at 1.2 GHz these become 7 x 1.2 / 1.1 = 7.64 mW and
+2.5 x 1.2 / 1.1 = 2.73 mW. The Liberty view charges each macro 2 x 1.345 pJ a
+cycle and 0.13 mW of leakage, 3.36 mW at 1.2 GHz, and sign-off adds the
+locked 4.0 mW to each 256x256 macro, 7.36 mW in all. That is 0.28 mW under
+the scaled figure for each of the six 256x256 macros, 1.7 mW in all, which
+sign-off's power and drop leave out. The 256x64 macros' Liberty power already
+exceeds 2.73 mW. The locked adder stays as it is.
+
+The drop is proportional to the current (Peak workload), so the drop at 1.25
+times the grade's power is 1.25 times the drop that sign-off finds at the
+workload's own power, which is judged against 2.4%. The power left out
+raises the current of a 256x256 macro by 0.28 / 7.36 = 3.8%, so it raises no
+node's drop by more than 3.8% of its value, since the rest of the current is
+unchanged. The run record of the grade gives both figures, and the
+integration notes give the chip's share that follows.
+
 Sign-off names
 --------------
 

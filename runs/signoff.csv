@@ -31,3 +31,19 @@ pme_eco1,setup_slack_ns,0.015028
 pme_eco1,synth_cells,51898
 pme_eco1,timed_endpoints,51747
 pme_eco1,wire_length_um,632388
+pme_g1200,bench_cycles,44602
+pme_g1200,bench_scan_rate_pct,99.39
+pme_g1200,bench_unmarked_copy_cycles,44
+pme_g1200,cell_area_um2,9375.13
+pme_g1200,core_area_um2,55434.3
+pme_g1200,die_area_um2,57529.2
+pme_g1200,excepted_endpoints,63
+pme_g1200,exceptions,8
+pme_g1200,hold_slack_ns,0.000466
+pme_g1200,max_delays_ns,6.679
+pme_g1200,period_ns,0.833
+pme_g1200,power_mw,65.759
+pme_g1200,setup_slack_ns,0.006337
+pme_g1200,synth_cells,51819
+pme_g1200,timed_endpoints,51747
+pme_g1200,wire_length_um,610961

@@ -23,6 +23,17 @@ is the match limit ECO: ``make signoff`` and ``make release`` write its views
 with exactly this command, so the views of release 1.1 are those in
 ``build/handoff_eco1/``, and ``build/handoff/`` holds those of 1.0.
 
+Release 1.2, the 1.2 GHz grade of release 1.1, has its own layout settings and
+constraints, so its hand-off also names them, and those of its checks that
+hold it to the 1.1 slot. ``make signoff`` and ``make release`` write its views
+into ``build/handoff_g1200/`` from ``build/signoff/pme_g1200``. Its timing
+models are written at the grade's periods, ``func`` at 0.833 ns with
+``cfg_clk`` at 1.666 ns and ``shift`` at 5 ns, its clock report holds the
+grade's own skew limit of 55 ps, and its checks add one: the abstract must
+equal that of release 1.1 (``build/handoff_eco1/pme.lef``) line for line
+(``reports/abstract_check.rpt``). The grade's variables are those of
+``GRADE_VARS`` in ``grade/grade.mk``.
+
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in
 ``stamps/`` of the hand-off folder, so only the views and reports whose inputs
@@ -325,6 +336,10 @@ and the 99th percentile of that rise is under 1 mV.
 The chip's own drop from the package to the landings adds to these figures.
 At 1.25 times the workload's power the block takes 1.05% (VDD) and 1.13%
 (VSS) of the 3% budget, which leaves 1.87% for the chip's part.
+In the 1.2 GHz grade the block takes 1.15% (VDD) and 1.20% (VSS) at 1.25
+times its own workload power (sign-off run ``g1200-s1``), which leaves 1.80%
+for the chip's part; its worst nodes are the same two memories (integration
+notes, Release 1.2).
 
 Checks
 ------

@@ -1,3 +1,179 @@
+Release 1.2
+===========
+
+Release 1.2 of Corbina-PME is the 1.2 GHz grade of release 1.1: the same
+function, registers and tables, and the same abstract, so that it drops into
+the slot of release 1.1 at a chip whose core clock runs at 1.2 GHz, with the
+flow manager and the match aggregator on that clock and the AXI4-Lite master
+on the 600 MHz clock divided from it, in phase with ``clk``. ``make release``
+from a clean checkout of commit ``7b6cf08`` with an empty build folder (run
+``rel6``) built 1.0, the 1.1 ECO and the grade, ran the three sign-off
+configurations ``pme``, ``pme_eco1`` and ``pme_g1200`` under the release bars,
+and ran every own check on the three routed layouts. All three gave SIGNOFF
+PASS, lock and record included, and every own check passed but the one
+listed for 1.1 (open items below). The run record of the release runs gives
+the run's steps and times.
+
+What changed in the implementation, and why
+-------------------------------------------
+
+The grade is not an ECO. It synthesizes the 1.1 sources (the 1.0 RTL with
+``eco/match_limit.patch``, as the ECO applies it) against constraints of its
+own and lays them out anew. No RTL, bench, case or model changed.
+
+- Constraints (``constraints/pme_g1200_func.sdc``): ``clk`` at 0.833 ns and
+  ``cfg_clk`` at 1.666 ns, the port budgets outside the block unchanged in
+  nanoseconds, and every figure that follows the period computed from it:
+  the reset bounds are 833, 1,193 and 1,653 ps (design review, G-2). Shift
+  mode is unchanged at 5 ns.
+- Pins (``grade/pins.tcl``): every signal pin is placed where the routed 1.1
+  DEF has it, read from that DEF at build time and fixed before I/O
+  placement, because the 1.0 pin step lets I/O placement choose the slots
+  from where the cells land (design review, G-4). The floorplan check
+  compares the grade's pins with the 1.1 DEF, the sign-off configuration's
+  frozen table keeps ports, pins, pin order and outline against it, and the
+  hand-off compares the abstract with that of 1.1.
+- Layout settings (``flow/config_g1200.mk``): those of 1.0 with the grade's
+  netlist, constraints and pin script. The macros, grid, bumps, keep-out,
+  tree settings, margins and utilization are 1.0's. The first layout at
+  0.833 ns on these settings met setup and hold in both modes after routing,
+  in sign-off and without an ECO, so no fix by threshold voltage, sizing,
+  placement or clock arrival had to be chosen beyond what the flow's repair
+  does (run record of the grade). The floorplan and the clock structure did
+  not change.
+- Sign-off configuration (``signoff/pme_g1200.toml``): the same locked limits,
+  the grade's synthesis as the synthesis result, the frozen table on the
+  routed 1.1 DEF, and the grade's own goal of a ``clk`` period of at most
+  0.833 ns, since the locked period is the longest allowed.
+- Own checks: the clock report holds the grade to 55 ps of register skew and
+  of memory offset, the 1.0 limit's share of the period (specification,
+  Clock skew of the grade); the hand-off writes the timing models at the
+  grade's periods and checks that its abstract equals 1.1's.
+- ``make signoff``, ``make release`` and ``make final-checks`` build and judge
+  the grade after 1.0 and the ECO, and CI runs the grade's flow through
+  placement with its early check and floorplan check.
+
+Figures of 1.2 against 1.1
+--------------------------
+
+From the release run, which repeated the figures of sign-off runs
+``g1200-s1`` (1.2) and ``eco1-s1`` (1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - 1.1
+     - 1.2
+   * - ``clk`` and ``cfg_clk`` periods
+     - ``clk`` at most 0.909 ns (locked), 0.833 ns (goal of the grade)
+     - 0.909, 1.818 ns
+     - 0.833, 1.666 ns
+   * - Setup at SS, func and shift
+     - no violation
+     - +15.0 ps
+     - +6.3 ps
+   * - Hold at SS and FF, func and shift
+     - no violation
+     - +11.0 ps
+     - +0.47 ps (shift at SS)
+   * - Static drop, worst rail
+     - 2.4%
+     - 0.91%
+     - 0.96% (1.20% at 1.25 times the power)
+   * - Power on the peak workload
+     - recorded
+     - 62.1 mW
+     - 65.8 mW
+   * - Synthesized cells
+     - at most 100,000
+     - 51,898
+     - 51,819
+   * - Utilization
+     - 53%
+     - 52.5%
+     - 52.5%
+   * - SLVT share of the routed logic cells
+     - at most 32%
+     - 11.3%
+     - 13.0%
+   * - Scan rate, longest unmarked copy
+     - at least 99%, at most 70 cycles
+     - 99.39%, 44
+     - 99.39%, 44
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 90%
+     - 97.7%, 96.8%
+     - 97.7%, 96.8%
+   * - Scan chains
+     - 16, within one flop
+     - 749 or 750
+     - 749 or 750
+   * - Register skew, SS and FF (own limit)
+     - 60 ps (1.1), 55 ps (1.2)
+     - 55.4 ps, 39.7 ps
+     - 45.7 ps, 24.7 ps
+   * - Hold buffers (not needed in routed timing)
+     - recorded
+     -
+     - 2,226 (453)
+   * - Abstract
+     - equal to 1.1's
+     -
+     - equal, line for line
+
+What was run
+------------
+
+The release run built 1.0 from the sources, the ECO on it and the grade from
+the 1.1 sources, with the grade's pins read from the ECO's routed DEF, and ran
+the whole sign-off of each configuration with the release bars. For the
+grade: the bench on the 1.1 RTL and on both of its netlists at the grade's
+period, coverage and the mutants, equivalence with its synthesis, the RTL
+check against the 1.1 RTL, the frozen table against the 1.1 DEF, the period
+goal, and every layout, timing, drop, DRC and LVS check under the locked
+limits. It then ran each own check on each routed layout: for the grade the
+equivalence job against the 1.1 RTL, the scan shift through its 16 chains,
+the BIST against injected faults, the four-state check, the Vt mix, the
+floorplan and scan targets with the pins against the 1.1 DEF, the clock
+report at SS and FF against 55 ps, and the hand-off with its view, arc and
+abstract checks. Before the release, sign-off run ``g1200-s1`` judged the
+same grade layout with ``--record``, and CI (``.ci/run`` with an empty home
+folder) passed with the grade's steps.
+
+What was not run
+----------------
+
+- The design rule deck checks 120 of the die's 600 windows in a run, for the
+  grade as for 1.0 and 1.1.
+- No silicon, no dynamic drop, no ATPG; scan shift and BIST fault simulations
+  run at zero delay, and the shift clock of the grade is that of 1.0.
+- The chip's drop with 16 engines of the grade was not run; it is the chip's
+  to check.
+- Only one layout of the grade was made. With 0.833 ns met on the first
+  attempt, no second attempt and no ECO stage were run, and no shorter
+  period was tried.
+
+Open items
+----------
+
+- Small margins: +6.3 ps of setup and +0.47 ps of hold. The mark bitmap's
+  ``mark_ready`` path is all SLVT; the RTL change that would widen it (the
+  frontier plus one kept in a register) is named in the grade's run record
+  and left for a later job.
+- Sign-off's memory power at 1.2 GHz leaves about 0.28 mW per 256x256 macro
+  out (1.7 mW in all), which would raise the drop by at most 3.8% of its
+  value; a chip share of 1.75% covers it.
+- 453 of the grade's 2,226 hold buffers are not needed in the routed timing.
+- The open items of release 1.1 stand for 1.2, except those of the ECO's own
+  layout. The 1.1 hand-off's arc check miss stays listed for 1.1, in
+  ``signoff/pending`` as well (``pme_eco1-handoff-arcs``).
+
 Release 1.1
 ===========
 

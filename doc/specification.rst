@@ -269,6 +269,9 @@ Timing budgets
    * - AXI4-Lite
      - 1818 less 820 and 27 leaves 971 ps on each side.
 
+The same loops at the 1.2 GHz grade's 0.833 ns are budgeted under Release 1.2
+(Timing budgets of the grade).
+
 Floorplan
 ---------
 

@@ -30,7 +30,7 @@ GRADE_VARS = LAYOUT_CONFIG=$(GRADE_LAYOUT_CONFIG) SDC_FUNC=$(GRADE_SDC) LAYOUT_P
 GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(GRADE_NAME) $(GRADE_VARS)
 
 .PHONY: grade-design grade-synth grade-floorplan grade-place grade-cts grade-grt grade-layout grade-def \
-  grade-check grade-clock grade-hold grade-paths grade-early grade-bench-signoff grade-picture
+  grade-check grade-clock grade-hold grade-paths grade-early grade-bench-signoff grade-picture grade-handoff
 
 # Design description: the 1.1 sources at the grade's period
 $(eval $(call content_stamp,grade_design_$(GRADE_NAME),grade/design.py $(ECO_DESIGN),$(GRADE_PERIOD_NS) $(GRADE_SDC)))
@@ -99,6 +99,10 @@ grade-early: grade-def
 # Sign-off groups of the grade that need only the sources
 grade-bench-signoff: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pme_$(GRADE_NAME)_bench
+
+# Hand-off views, reports and checks of the routed grade, after its sign-off run
+grade-handoff:
+	$(GRADE_LAYOUT) handoff HANDOFF_DIR=$(BUILD)/handoff_$(GRADE_NAME) HANDOFF_SIGNOFF=$(BUILD)/signoff/pme_$(GRADE_NAME)
 
 # Placed or routed picture of a stage
 grade-picture:

@@ -332,6 +332,17 @@ cells and macros.
      - 0
      - not counted
      - `eco1.rst`
+   * - g1200 (a1)
+     - 1.2 GHz grade, synthesis of the 1.1 sources at 0.833 ns (51,819 cells)
+     - routed
+     - +0.5 (flow's own, extracted)
+     - 0.0
+     - met
+     - 0 (7 gcell edges over the adjusted capacity with free tracks)
+     - 0
+     - 29,128
+     - `g1200.rst`; the 1.0 settings with the grade's constraints and the
+       pins fixed from the routed 1.1 DEF
 
 Sign-off runs
 -------------
@@ -487,3 +498,31 @@ within 2%.
      - 0.90%, 0.91% worst rail
      - 0
      - `release.rst`, `handoff_reports_eco1.rst`
+   * - g1200-a1
+     - g1200 (a1), ``signoff/pme_g1200.toml -j 8`` into its own folder
+     - FAIL on ``record`` alone (no row of the grade in ``signoff.csv`` yet);
+       the other 29 checks passed
+     - +6.3
+     - +0.47 (shift at SS; +10.6 func at FF)
+     - 0.92%, 0.96%
+     - 0
+     - `g1200.rst`
+   * - g1200-s1
+     - g1200 (a1), ``signoff/pme_g1200.toml --record`` at ``b2500ca``
+     - PASS, 29 checks, frozen table against the 1.1 DEF and the period goal
+       included
+     - +6.3
+     - +0.47 (shift at SS; +10.6 func at FF)
+     - 0.92%, 0.96%
+     - 0
+     - `g1200.rst`
+   * - rel6
+     - base, eco1 and g1200, rebuilt in a clean clone of ``7b6cf08``
+     - PASS on ``pme``, ``pme_eco1`` and ``pme_g1200`` under the release bars,
+       lock and record included; every own check passed but the ECO
+       hand-off's arc check, listed since 1.1 (``make release``)
+     - +28.7 (1.0), +15.0 (ECO), +6.3 (grade)
+     - +12.6 (1.0), +11.0 (ECO), +0.47 (grade)
+     - 0.90%, 0.91%, 0.96% worst rail
+     - 0
+     - `release.rst`, `handoff_reports_g1200.rst`

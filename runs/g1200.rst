@@ -5,7 +5,10 @@ The grade implements the 1.1 sources (the 1.0 RTL with the match limit patch)
 anew at 0.833 ns. It keeps the 1.1 abstract: the outline, every pin where the
 routed 1.1 DEF has it, the bumps, the keep-out and the macros' places. Its
 settings are those of 1.0 with three changes: the grade's netlist, its
-constraints and the fixed pins (``flow/config_g1200.mk``). Synthesis is the
+constraints and the fixed pins (``flow/config_g1200.mk``). That file is a
+whole copy of ``flow/config.mk`` with those changes, because the layout's
+stage keys read the sections of one settings file, and ``flow/config.mk``
+stays as 1.0 built it. Synthesis is the
 1.0 script on the 1.1 sources against the grade's constraints
 (``grade/grade.mk``), and the sign-off configuration is ``pme_g1200``.
 

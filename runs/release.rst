@@ -146,3 +146,88 @@ is listed as open.
 
 Release 1.1 is this run, with that miss listed. CI (``.ci/run`` with an
 empty home folder) passed on the same commit in 19 minutes.
+
+Release 1.2: run rel6
+---------------------
+
+``make release`` of release 1.2 builds the 1.0 layout, the ECO on it and the
+1.2 GHz grade from the 1.1 sources, with the grade's pins read from the
+ECO's routed DEF, then runs the three sign-off configurations with
+``--release`` and every own check on the three routed layouts, one steps
+table for all. Run ``rel6`` started from a fresh clone of commit ``7b6cf08``
+with an empty build folder and twelve sign-off jobs. It took 137 minutes::
+
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_g1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   handoff: hold       366 arcs, largest difference   -11.5 ps at s_axis_tvalid fall, 1 over the limit
+   handoff: FAIL 1 hold arcs differ from the flat timing by more than 10 ps
+
+   step             result  seconds
+   synthesis        PASS         27
+   layout           PASS        409
+   eco              PASS        304
+   grade            PASS        509
+   signoff          PASS       1792
+   equivalence      PASS         61
+   scan-shift       PASS         13
+   bist-fault       PASS         19
+   xcheck           PASS          1
+   vt-mix           PASS          1
+   layout-check     PASS         41
+   layout-clock     PASS         25
+   handoff          PASS        230
+   eco-signoff      PASS       2055
+   eco-equivalence  PASS         69
+   eco-scan-shift   PASS         24
+   eco-bist-fault   PASS         20
+   eco-xcheck       PASS          2
+   eco-vt-mix       PASS          1
+   eco-layout-check PASS         28
+   eco-layout-clock PASS         32
+   eco-handoff      FAIL        219
+   grade-signoff    PASS       1946
+   grade-equivalence PASS        50
+   grade-scan-shift PASS         15
+   grade-bist-fault PASS         12
+   grade-xcheck     PASS          2
+   grade-vt-mix     PASS          2
+   grade-layout-check PASS       35
+   grade-layout-clock PASS       45
+   grade-handoff    PASS        251
+   release: FAIL
+
+All three configurations passed under the release bars, lock and record
+included. The routed databases of 1.0 and of the ECO have the sha256 of
+run ``rel5``'s (``029f6459e8d29915`` and ``88698cbaf3f2b6ad``), and the
+grade's has that of the layout that sign-off run ``g1200-s1`` judged
+(``75146cabb30b42fe``), so the three layouts were rebuilt exactly and their
+figures equal the records: the grade's setup +6.3 ps, hold +0.47 ps, power
+65.76 mW, drop 0.96% on the worst rail, 51,819 cells, frozen table and period
+goal passed.
+
+Every own check passed on the three layouts but the ECO's hand-off, whose arc
+check failed again on the hold arc of ``s_axis_tvalid`` (11.5 ps over the
+block's own timing at SS, limit 10 ps), the miss that release 1.1 lists and
+``signoff/pending`` now holds (``pme_eco1-handoff-arcs``); make stops that
+step at its first failed arc check, as in ``rel5``. The grade's own checks
+all passed: equivalence against the 1.1 RTL, the scan shift of 16 chains of
+749 or 750 flops, the BIST against injected faults, the four-state check, the
+Vt mix (13.0% SLVT), the floorplan check with all 315 pins at the places of
+the routed 1.1 DEF, the clock report at SS and FF against 55 ps (45.7 and
+24.7 ps), and the hand-off with its view check, four arc checks (largest
+hold difference 6.9 ps, in the shift model at SS) and the abstract check
+(equal to 1.1's). ``runs/handoff_reports_g1200.rst`` holds the excerpts.
+
+Scripts that 1.0 uses and that changed for the grade, none of which the 1.0
+database reads: the Makefile's own-check macro takes the grade's variables as
+an eighth argument, the floorplan check gained ``--pins-from`` (passed by
+``make layout-check`` only when ``LAYOUT_PINS_FROM`` is set), and the
+hand-off takes each mode's constraints from a variable instead of the fixed
+file names, since the grade's functional constraints have a name of their
+own. 1.0's layout settings, constraints and layout scripts did not change,
+and the sha256 above shows that its database came out the same.
+
+Release 1.2 is this run, with the 1.1 miss listed. CI (``.ci/run`` with an
+empty home folder) passed on commit ``b2500ca`` in 32 minutes and on
+``7b6cf08`` in 31 minutes, each beside sign-off runs on the same machine.

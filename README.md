@@ -7,18 +7,34 @@ inflated byte with a 512-state automaton over 24 byte classes, skips the bodies
 of long LZ77 copies whose source holds no partial match, and returns a record
 for each match (pattern ID, byte offset, flow tag) on a second 64-bit
 AXI4-Stream. Tables load over AXI4-Lite. The block `pme` is delivered flat in
-ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros.
+ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros, and as a 1.2 GHz
+grade with the same function and abstract.
 
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: release 1.1 (1.0 with the match limit ECO).** `make release` from a clean checkout of commit `1c3e2ed` with an
-empty build folder (run `rel5`) gave SIGNOFF PASS on both configurations,
-`pme` (1.0) and `pme_eco1` (the ECO), under the release bars, lock and record
-included, and every own check passed on both routed layouts but one: in the
-ECO's hand-off, the timing models' hold arc of `s_axis_tvalid` asks 10.8 to
-17.2 ps more hold than the block's own timing in three of the four models,
-against the own limit of 10 ps (listed under Open). The figures below come
-from that run.
+**Status: release 1.2 (the 1.2 GHz grade of release 1.1).** `make release`
+from a clean checkout of commit `7b6cf08` with an empty build folder (run
+`rel6`) built 1.0, the 1.1 ECO and the grade, and gave SIGNOFF PASS on all
+three configurations, `pme` (1.0), `pme_eco1` (1.1) and `pme_g1200` (1.2),
+under the release bars, lock and record included. Every own check passed on
+all three routed layouts but the one already listed for 1.1: in the ECO's
+hand-off, the timing models' hold arc of `s_axis_tvalid` asks 10.8 to
+17.2 ps more hold than the block's own timing, against the own limit of
+10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). The figures below
+come from that run.
+
+Release 1.2 is the 1.1 sources (the 1.0 RTL with `eco/match_limit.patch`)
+implemented anew at 0.833 ns, with the AXI4-Lite master on the chip's
+600 MHz clock. It keeps the 1.1 abstract: outline, every pin with its layer,
+rectangle and order (read from the routed 1.1 DEF and fixed before I/O
+placement), bumps, keep-out and macro places, and its abstract LEF equals
+1.1's line for line. Its files are the constraints
+`constraints/pme_g1200_func.sdc`, the layout settings `flow/config_g1200.mk`,
+the make rules and pin script in `grade/`, and the sign-off configuration
+`signoff/pme_g1200.toml` with a frozen table on the 1.1 DEF and its own goal
+of a period of at most 0.833 ns. The first layout, on the 1.0 settings, met
+setup and hold in both modes after routing; `runs/g1200.rst` records it. No
+RTL, bench, case or model changed for the grade.
 
 Release 1.1 adds a per-body cap on match records (`MATCH_LIMIT`, the DROPPED
 flag and `MATCHES_DROPPED`, interface specification, Match limit) as a
@@ -32,13 +48,50 @@ Release 1.0 stays as built: `make release` from a clean checkout of commit
 `46eadfc` with an empty build folder (run `rel3`) gave SIGNOFF PASS at level
 `pme` under the release bars with every own check, and `make` still builds
 that database, since its RTL, constraints and layout scripts are unchanged:
-release run `rel5` rebuilt it with the sha256 of rel3's routed database.
+release runs `rel5` and `rel6` rebuilt it with the sha256 of rel3's routed
+database, and `rel6` rebuilt the ECO's with the sha256 of `rel5`'s.
 The RTL was frozen at commit `f875055` and changed four times before 1.0,
 each for a listed reason (specification, RTL freeze). The outline is the
 frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,
-and `signoff/pending` is empty.
+and `signoff/pending` holds the one own-check miss of 1.1.
 
 ## Targets and results
+
+### Release 1.2 (1.2 GHz grade `g1200`)
+
+Figures of 1.2 are from the release run `rel6` (commit `7b6cf08`), which
+rebuilt the layout that sign-off run `g1200-s1` judged and recorded in
+`runs/signoff.csv`; those of 1.1 and 1.0 are from the same run, which repeated
+`rel5`'s. `runs/g1200.rst` records the grade's layout, and `runs/release.rst`
+the release run.
+
+![Routed layout of the 1.2 GHz grade](runs/g1200_a1_layout.png)
+
+| Target | Limit or goal | 1.0 | 1.1 | 1.2 | State of 1.2 |
+|---|---|---|---|---|---|
+| `clk` period (sign-off's `period_ns`) | locked limit 0.909 ns; own goal of the grade at most 0.833 ns | 0.909 ns | 0.909 ns | 0.833 ns | met |
+| `cfg_clk` period | twice `clk` | 1.818 ns | 1.818 ns | 1.666 ns (600 MHz) | met |
+| Setup at SS, func and shift | no violation | +28.7 ps | +15.0 ps | +6.3 ps | met |
+| Hold at SS and FF, func and shift | no violation | +12.6 ps | +11.0 ps | +0.47 ps (shift, SS) | met |
+| Static IR drop at the workload's power, worst rail | 2.4% | 0.90% | 0.91% | 0.96% | met |
+| Drop at 1.25 times the power, and the chip's share of 3% | recorded | 1.13%, 1.87% | | 1.20%, 1.80% | recorded |
+| Power on the peak workload | recorded | 61.9 mW | 62.1 mW | 65.8 mW | recorded |
+| Cells (synthesized netlist) | at most 100,000 | 51,232 | 51,898 | 51,819 | met |
+| Utilization, without fill and decap | 53% | 52.2% | 52.5% | 52.5% | met |
+| SLVT share of logic cells, routed netlist | at most 32% | 9.9% | 11.3% | 13.0% | met |
+| Scan rate, longest unmarked copy | at least 99%, at most 70 cycles | 99.39%, 44 | 99.39%, 44 | 99.39%, 44 | met |
+| Line and branch coverage | 90% | 97.7%, 96.6% | 97.7%, 96.8% | 97.7%, 96.8% | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | met |
+| Equivalence, RTL check, crossings, structure, routing, LVS, grid, DRC | pass | pass | pass | pass | met |
+| Frozen against the routed 1.1 DEF: ports, pins, pin order, outline | unchanged | | | pass | met |
+| Pins against the 1.1 DEF (floorplan check) and abstract against 1.1's (hand-off) | equal | | | 315 of 315 pins, abstract equal | met |
+| Equivalence of the routed netlist with the RTL (own job) | proved | proved | proved | proved | met |
+| Scan shift through all 16 chains | pass | 742 flops a chain | 749 or 750 | 749 or 750 | met |
+| BIST against injected faults | each macro flagged | 10 of 10 | 10 of 10 | 10 of 10 | met |
+| Register clock skew, SS and FF | own limit 60 ps (1.0, 1.1), 55 ps (1.2) | 39.9, 29.7 ps | 55.4, 39.7 ps | 45.7, 24.7 ps | met |
+| Memory clocks against the register mean, SS and FF | the same limits | -46.1 to +20.3, -18.5 to +26.7 ps | | -27.9 to +2.5, -13.2 to +6.7 ps | met |
+| Hold buffers (not needed in routed timing) | recorded | 2,164 (688) | | 2,226 (453) | recorded |
+| Hand-off views and their checks | pass | pass | arc check missed, listed | pass | met |
 
 ### Release 1.1 (ECO `eco1`)
 
@@ -112,6 +165,26 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
+- The grade's margins are small: +6.3 ps of setup at SS and +0.47 ps of hold
+  (shift at SS, the AXI4-Lite input `s_axil_awaddr[5]`). The two setup
+  classes nearest to failing are the decoder's path from the Huffman macro
+  into its token queue, which loses 45 ps to the macro's later clock, and the
+  mark bitmap's `mark_ready`, whose 25 cells are all SLVT already. The RTL
+  change that the second calls for (keep the frontier plus one in a register)
+  is named in `runs/g1200.rst` and left for a later job.
+- At 1.2 GHz, sign-off's memory power (Liberty plus the locked 4.0 mW) lies
+  about 0.28 mW under the specification's figure scaled to the clock for
+  each 256x256 macro, 1.7 mW in all, which its drop leaves out; that raises
+  the block's drop by at most 3.8% of its value (specification, Release 1.2).
+  The chip's own drop must be checked again with 16 engines of the grade.
+- The grade keeps 453 hold buffers that the routed timing does not need, and
+  the memory inputs carry 1,029 of its 2,226 (`runs/g1200.rst`).
+- The endpoint classes at the grade's global route in `runs/g1200.rst` come
+  from the placement's wire estimate, since the class script does not load
+  the global route.
+- Every open item of 1.1 below stands for the grade too, except those of the
+  ECO's own layout (its model arc and register skew).
+
 - The design rule check samples 120 of the die's 600 windows in each run, as
   the installed deck does. Run `full6` and two more draws on the same layout
   (`--seed 2` and `--seed 3`) passed, so three draws of 120 windows were
@@ -171,12 +244,12 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
 - `doc/handoff.rst`: the hand-off views and reports, and the IR note
-- `doc/release_notes.rst`: releases 1.1 and 1.0
+- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
 - `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
-  limit ECO
+  limit ECO; `runs/g1200.rst`: the 1.2 GHz grade
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -203,8 +276,11 @@ content, so only the stages whose inputs changed are run again.
 | `make handoff` | GDS, abstract LEF, Liberty per corner for functional and shift mode, netlists, SPEF, SDC and scan chains, the timing, power and drop reports, and a check of each view |
 | `make routed-picture`, `make ir-maps` | The layout picture and the drop maps in `doc/` |
 | `make eco`, `make eco-model`, `make eco-bench-signoff`, `make eco-picture` | The match limit ECO on the routed 1.0 layout (patch, synthesis, cones, ECO stage, final report and GDS), the patched model's tests, sign-off's source checks of the patched design, and the picture of the new cells |
+| `make grade-synth`, `make grade-layout`, `make grade-place`, `make grade-grt` | The 1.2 GHz grade: synthesis of the 1.1 sources at 0.833 ns, and its layout to GDS or to a stage, with the pins of the routed 1.1 DEF |
+| `make grade-check`, `make grade-clock`, `make grade-hold`, `make grade-paths`, `make grade-early` | The floorplan check (pins against the 1.1 DEF), clock report, hold buffers, endpoints by unit and sign-off's early checks on the grade (`LAYOUT_STAGE` picks the stage) |
+| `make grade-bench-signoff`, `make grade-handoff`, `make grade-final-checks` | Sign-off's source checks of the grade, its hand-off views with the abstract check against 1.1 (after its sign-off run), and its own checks on the routed grade |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Builds 1.0 and the ECO from the sources to GDS, runs the whole sign-off on each (`pme`, `pme_eco1`), then the own checks on each routed netlist and DEF and each hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make signoff` | Builds 1.0, the ECO and the grade from the sources to GDS, runs the whole sign-off on each (`pme`, `pme_eco1`, `pme_g1200`), then the own checks on each routed netlist and DEF and each hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
 | `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
 The test command is `make ci`. CI runs it through `.ci/run`.

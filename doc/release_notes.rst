@@ -144,7 +144,8 @@ floorplan and scan targets with the pins against the 1.1 DEF, the clock
 report at SS and FF against 55 ps, and the hand-off with its view, arc and
 abstract checks. Before the release, sign-off run ``g1200-s1`` judged the
 same grade layout with ``--record``, and CI (``.ci/run`` with an empty home
-folder) passed with the grade's steps.
+folder) passed with the grade's steps on the release commit, in 29 minutes
+alone on the machine, past its aim of 20 (README, Open).
 
 What was not run
 ----------------

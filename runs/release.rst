@@ -230,4 +230,7 @@ and the sha256 above shows that its database came out the same.
 
 Release 1.2 is this run, with the 1.1 miss listed. CI (``.ci/run`` with an
 empty home folder) passed on commit ``b2500ca`` in 32 minutes and on
-``7b6cf08`` in 31 minutes, each beside sign-off runs on the same machine.
+``7b6cf08`` in 31 minutes, each beside sign-off runs on the same machine, and
+on ``7b6cf08`` again in 29 minutes alone on the machine after the release:
+21 minutes for the steps of 1.0 and the ECO and 9 for the grade's synthesis,
+placement, early check and floorplan check.

@@ -92,6 +92,7 @@ the release run.
 | Memory clocks against the register mean, SS and FF | the same limits | -46.1 to +20.3, -18.5 to +26.7 ps | | -27.9 to +2.5, -13.2 to +6.7 ps | met |
 | Hold buffers (not needed in routed timing) | recorded | 2,164 (688) | | 2,226 (453) | recorded |
 | Hand-off views and their checks | pass | pass | arc check missed, listed | pass | met |
+| CI (`make ci`, alone on the machine) | about 20 minutes | | | 29 minutes with the grade's steps, pass | over the aim, listed |
 
 ### Release 1.1 (ECO `eco1`)
 
@@ -182,6 +183,12 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The endpoint classes at the grade's global route in `runs/g1200.rst` come
   from the placement's wire estimate, since the class script does not load
   the global route.
+- CI takes 29 minutes, past its aim of 20 (`.ci/run` on commit `7b6cf08`
+  with an empty home folder, alone on the machine). 1.0's and the ECO's steps
+  take 21 of them as before, and the grade's 9: synthesis under a minute,
+  placement 3, its placed DEF and sign-off's early check about 5, and the
+  floorplan check 1. The grade's early check is the part that CI was asked to
+  add, so it stays, and the figure is listed.
 - Every open item of 1.1 below stands for the grade too, except those of the
   ECO's own layout (its model arc and register skew).
 

@@ -802,8 +802,9 @@ other in 1.0, and each memory within 60 ps of the register mean: 6.6% of the
 and out of the memories are fully timed and lose what the spread takes. The
 grade keeps that share of its period, 6.6% of 833 ps, which gives 55 ps for
 both. The tightest loop of the grade (the automaton step, 511 ps) then keeps
-at least 456 ps between two registers at the ends of that spread, and the
-port budgets, which count from the mean arrival, lose at most half of it.
+at least 456 ps for its logic and wire when its macro and its register lie at
+the two ends of that spread, and the port budgets, which count from the mean
+arrival, lose no more than that spread.
 
 Power and drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -435,3 +435,63 @@ check or the run of the grade that covers each fix.
      - ``signoff/pending`` has the row ``pme_eco1-handoff-arcs``, and a
        miss of the grade's own checks gets a row in the same way.
      - ``signoff/pending``; sign-off's lock check of the pending list
+
+Review of release 1.3
+---------------------
+
+The request for release 1.3, the 1.2 GHz grade with spare cells, was
+reviewed against the requirements and the released scripts before the spare
+field was planned. The review found four serious faults in the first form of
+the request, and each was fixed in the plan before the base was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - serious
+     - Spare scan flip-flops are on no chain, their scan enable is not
+       ``scan_en`` and their clock pin is on a tie cell. The scan shift
+       check, the floorplan check's full scan item and the clock report
+       would each fail the base on those flops, and a change that loosened
+       them would also pass a real flop that was left off a chain.
+     - The three checks set apart a flop only when its name has the spare
+       prefix and its clock, data, scan input and scan enable are all on
+       its group's tie net, print how many they set apart, and fail every
+       other flop as before. Their results on 1.0, 1.1 and 1.2 are
+       unchanged.
+     - The three checks on the routed base; each run once on a spare-named
+       flop that is not tied, which fails
+   * - S-2
+     - serious
+     - Groups kept out of the copy channel and the loop channel, which are
+       open only to the north, would leave a cell at a channel's south end
+       84 to 168 um of wire from any group, far beyond what a fix can
+       afford at 0.833 ns.
+     - Each channel has channel groups on its centre line at the grid's
+       pitch, and the reach is measured as a wire runs around the macros,
+       per region.
+     - Own spare check on the placed and routed DEF (reach by region)
+   * - S-3
+     - serious
+     - The trial's ``[frozen]`` table with an ``except`` list for the spares
+       would let ``base_layers`` pass a spare that a change had moved or
+       resized, the one fault that makes a change need new base layers.
+     - The trial keeps ``base_layers`` with no ``except`` list, since
+       connecting a spare changes neither its place nor its master.
+     - Sign-off of the metal-only trial (frozen)
+   * - S-4
+     - serious
+     - CI took 29 minutes with the grade's placement, against a 20-minute
+       aim and a stop at 40 minutes. A fourth placement in series would
+       have ended CI runs on a time-out.
+     - The base's placement, early check and floorplan check take the place
+       of the grade's in CI, since they share its netlist, constraints,
+       floorplan and pins, and the spare check is added. ``make signoff``
+       still builds the grade.
+     - CI time in the README, against the aim and the stop

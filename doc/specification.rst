@@ -827,6 +827,205 @@ node's drop by more than 3.8% of its value, since the rest of the current is
 unchanged. The run record of the grade gives both figures, and the
 integration notes give the chip's share that follows.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the 1.2 GHz grade of release 1.2 laid out again with a field
+of spare cells, so that a small functional fix after tape-out can be made in
+the metal and via layers alone. Function, constraints, targets and abstract
+are those of the grade. The spares are not in the RTL or in the synthesized
+netlist. They are added to the layout after global placement, tied off, and
+have no function until a change connects them. The sign-off configuration is
+``pme_g1200s``.
+
+Mix
+~~~
+
+A small fix in this design is most often a changed condition in a control
+path (an inverted or added term of an enable or a select), a changed compare
+or count bit, or a register added to delay or hold a signal. Each group
+holds the cells for those forms, at the drive that the layout's own cells
+use on such paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (instance suffix)
+     - Cell
+     - Full group
+     - Channel group
+   * - Inverter (``inv``)
+     - ``INVx2``
+     - 2
+     - 1
+   * - Buffer (``buf``)
+     - ``BUFx2``
+     - 2
+     - 1
+   * - Two-input NAND (``nand``)
+     - ``NAND2x1``
+     - 2
+     - 1
+   * - Two-input NOR (``nor``)
+     - ``NOR2x1``
+     - 2
+     - 1
+   * - AND-OR (``ao``)
+     - ``AO21x1``
+     - 1
+     - 1
+   * - OR-AND (``oa``)
+     - ``OA21x2``
+     - 1
+     - 1
+   * - XOR for compare and count logic (``xor``)
+     - ``XOR2x1``
+     - 1
+     - 1
+   * - XNOR (``xnor``)
+     - ``XNOR2x1``
+     - 1
+     - 1
+   * - Select, with an inverter on the select (``sel``)
+     - ``AO22x1``
+     - 1
+     - 1
+   * - Scan flip-flop, as on the chains (``sdf``)
+     - ``SDFHx1``
+     - 2
+     - 1
+   * - Tie-low and tie-high (``tielo``, ``tiehi``)
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+
+A full group has 17 cells and a channel group 12, and each holds every
+kind. The kit has no two-input multiplexer, so the select is the AND-OR
+with two pairs. Cells of the kit's smallest drives (``xp``) are left out,
+as the flow leaves them out of synthesis and repair.
+
+Every spare is LVT. A change cannot swap a spare's threshold voltage in the
+metal layers, so the flavor is chosen for the paths that a fix will join.
+The grade's limiting paths are on SLVT, but those paths have no slack for a
+fix at all. The paths with room for a spare run on RVT and LVT, and an LVT
+inverter at SS is 5 ps faster than an RVT one at the same load (23 against
+29 ps) while its leakage is a small part of that of SLVT. LVT spares also
+leave the SLVT share as it is and add to the count of logic cells that the
+32% is taken of.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+A fix that takes a spare adds the spare's own delay and the wire from the
+logic cell to the spare and back. The field is sized so that such a fix
+fits into a path with a tenth of the grade's period (83 ps) of slack. An
+LVT gate of the group costs about 25 ps at SS with its load, which leaves
+58 ps for the wire. On M2 to M4 the wire has 0.034 kohm and 0.176 fF per
+um on average (the kit's layer values), the first leg is driven by an x1
+logic cell (5.1 ps/fF at SS) and the second by the x2 spare (2.5 ps/fF).
+For a distance d in um from the logic cell to the group, the two legs cost
+1.34 d + 0.006 d\ :sup:`2` ps, which reaches 58 ps at 37 um. The reach is
+therefore 35 um: no logic cell may be farther than 35 um of wire from a
+complete group. The distance is measured as a wire runs on M2 to M4, in
+Manhattan steps around the macros and the keep-out, which obstruct those
+layers, not as the straight line.
+
+The groups sit on a square grid of 32 um pitch over the core, which gives
+at most 32 um in open rows (16 um in x and in y to the nearest grid
+point). A grid point that falls on a macro, its halo, its pin strip or the
+keep-out moves to the nearest free spot within half a pitch, and is
+dropped if there is none. The copy channel (x 85.41 to 130.41 um, up to
+y 170.74 um) and the loop channel (x 197.01 to 217.01 um, up to y 86.16 um)
+are open only to the north, so a cell at the south end of one lies 84 to
+168 um of wire from any row outside it. Each channel therefore gets channel
+groups on its centre line at the same 32 um pitch, five in the copy channel
+and three in the loop channel. The own spare check measures the reach of
+the placed and routed layout for each region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 53 (45 full groups from the grid, 8 channel groups)
+   * - Spare cells
+     - 861, of which 98 scan flip-flops and 106 tie cells
+   * - Spare area
+     - 105.9 um\ :sup:`2`
+   * - Share of the logic
+     - 1.4% of the grade's 61,516 routed logic cells, 1.1% of their area
+   * - Utilization
+     - 52.5% without the spares, 52.7% with them
+   * - Reach, planned
+     - at most 35 um; about 31 um for this pattern on the grade's routed
+       layout
+
+A field of 1% to 2% of the logic cells is usual, and this one lies in that
+range by count. Its share of the area is lower, because the spares are
+small drives and the grade's cells include many large flops and buffers.
+
+Placement
+~~~~~~~~~
+
+Each group fills two adjacent rows around its spot, on legal sites, and
+keeps 3 um from every macro and 6 um from a macro's pin edge, so that the
+macros' pin strips stay free for the wires that reach the pins. The groups
+are inserted by the layout's hook after the last global placement
+(``POST_GLOBAL_PLACE_TCL``), after the scan stitch of the first global
+placement, and after it no step strips buffers or places the design again.
+The chain records of the stitch drive the stitch along the clock leaves
+after the tree, so no spare joins a chain. Each spare is fixed, so that
+legalization, repair and the tree's placement go around it. Every spare is
+named ``spare_g<group>_<kind><index>``, and the tie cells
+``spare_g<group>_tielo`` and ``spare_g<group>_tiehi``; the checks, the
+spare list and a later change find the spares by that prefix.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a group's spares is on the group's tie net
+``spare_g<group>_lo``, which the group's tie-low cell drives. The tie-high
+cell's output stays open until a change needs a constant one. Every spare
+output is open. The flip-flops have their clock, data, scan input and scan
+enable on the tie net, so they are on no clock net and in no scan chain, and
+the 16 chains keep 749 or 750 flip-flops each, as in the grade.
+
+The spare gates and the tie nets are do-not-touch, so that repair neither
+sizes nor buffers them. The flip-flops are not, because the tree builder
+stops at a do-not-touch flip-flop. They are kept untouched in another way:
+they are fixed, the tree builder never reaches a clock pin on a tie net,
+and with an open output they start no path that repair could work on. The
+own spare check compares the master and the place of every spare between
+the placed and the routed layout.
+
+Use
+~~~
+
+A later change that takes a spare into use by metal alone may change the
+wires and vias of M1 to M9 and nothing else. No cell is added, removed,
+moved or resized, filler and tap cells included. To use a spare:
+
+1. Clear the do-not-touch flag of the spare and of its tie net, since the
+   database takes no new connection on a do-not-touch cell or net, and set
+   it again after the change.
+2. Take each input that the fix needs off the tie net and onto its new
+   net. An input that the fix does not use stays on the tie net, or goes to
+   the group's tie-high cell where the gate needs a one there.
+3. Connect the output to the net it drives, and route the changed nets
+   incrementally, with no fill step and no repair other than rewiring.
+4. For a flip-flop, take its clock from the nearest leaf net of the tree in
+   its domain (a net driven by a clock buffer whose loads are flip-flop
+   clock pins), its scan enable from the nearest ``scan_en`` leaf, and put
+   it on a chain between two neighbouring flip-flops of that chain, so that
+   the full scan target still holds.
+
+Sign-off judges the change with its ``[frozen]`` table started from the
+routed base, keeping ``base_layers`` (the same cells in the same places,
+fill included), ports, pins, pin order and outline, with no ``except`` list,
+together with equivalence with the RTL, timing, DRC and LVS. The own checks
+then run as on the base.
+
 Sign-off names
 --------------
 

@@ -109,6 +109,20 @@ foreach entry $::macro_clock_pins {
       set master $strong
     }
   }
+
+  # Raise a twin of a weak buffer to the floor drive, where one is set
+  # A twin of a two-fold leaf buffer took 120 ps to drive a memory's clock pin.
+  if {[info exists ::env(PME_MACRO_TWIN_FLOOR)] && $::env(PME_MACRO_TWIN_FLOOR) ne ""} {
+    regexp {^BUFx([0-9]+)} $::env(PME_MACRO_TWIN_FLOOR) -> floor
+    if {[regexp {^BUFx([0-9]+)} [$master getName] -> drive] && $drive < $floor} {
+      set stronger [[ord::get_db] findMaster \
+        [regsub {^BUFx[0-9]+f?_} [$master getName] $::env(PME_MACRO_TWIN_FLOOR)_]]
+      if {$stronger eq "NULL"} {
+        error "Clock tree: no $::env(PME_MACRO_TWIN_FLOOR) twin for [$master getName]"
+      }
+      set master $stronger
+    }
+  }
   set tap [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
   set net [odb::dbNet_create $block "clock_macro_$index"]

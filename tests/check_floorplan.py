@@ -701,10 +701,24 @@ def main():
            f"{min(lengths)} to {max(lengths)} flops" + (f"; {'; '.join(problems[:3])}" if problems else ""))
 
     # Every scan flop is on a chain and only the synchronizers stay plain
+    # An unused spare flop has its clock, data, scan input and enable on the
+    # tie net of its group, and is set apart.
     scan_flops = {n for n, m in master_of.items() if m.startswith("SDFH")}
+    spares = set()
+    for name in scan_flops:
+        group = re.match(r"spare_g\d{3}_", name)
+        if not group:
+            continue
+        tie_net, tie_cell = group.group(0) + "lo", group.group(0) + "tielo"
+        if (all(net_of.get((name, pin)) == tie_net for pin in ("CLK", "D", "SE", "SI"))
+                and (tie_cell, "L") in pins_of_net.get(tie_net, [])
+                and master_of.get(tie_cell, "").startswith("TIELO")):
+            spares.add(name)
+    scan_flops -= spares
     plain = sorted(n for n, m in master_of.items() if re.match(r"(DFF|DHL)", m))
     report("full scan", scan_flops == chained and len(plain) == 4 and all(SYNC_STAGE.match(n) for n in plain),
-           f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain)} plain flops")
+           f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(plain)} plain flops"
+           + (f", {len(spares)} unused spare flops set apart" if spares else ""))
 
     print("PASS" if not failures else f"FAIL ({', '.join(failures)})", flush=True)
     return 0 if not failures else 1

@@ -140,10 +140,30 @@ proc behind_gate {net} {
   return undriven
 }
 
+# Tell an unused spare flop by its clock pin on the tie net of its group
+proc unused_spare {inst iterm} {
+  if {![regexp {^(spare_g[0-9]{3})_} [$inst getName] -> group] || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {[$net getName] ne "${group}_lo"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    set cell [$driver getInst]
+    if {[$driver isOutputSignal] && [$cell getName] eq "${group}_tielo" &&
+        [regexp {^TIELO} [[$cell getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 array set by_clock {}
 set all {}
 set macros {}
 set unclocked {}
+set spares 0
 set gate_cache [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -159,6 +179,10 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     lappend unclocked [$inst getName]
+    continue
+  }
+  if {$group eq "registers" && [unused_spare $inst $iterm]} {
+    incr spares
     continue
   }
   if {$group eq "registers"} {
@@ -215,6 +239,9 @@ proc spread {values} {
 }
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 say "clock: $corner corner, wires from $wire_source"
+if {$spares > 0} {
+  say "clock: $spares unused spare flops set apart"
+}
 say [format "%-8s %-9s %7s %9s %9s %9s %9s" clock group sinks "min ps" "mean ps" "max ps" "spread"]
 foreach clock $clocks {
   foreach group {ungated gated gates macros} {

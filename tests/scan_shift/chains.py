@@ -137,6 +137,21 @@ def enable_source(instances, drivers, net):
     return None
 
 
+def unused_spares(instances, loads):
+    """Return the spare flops whose clock, data, scan input and enable are all on their group's tie net."""
+    spares = set()
+    for name, (cell, connections) in instances.items():
+        group = re.match(r"spare_g\d{3}_", name)
+        if kind(cell) != "flop" or not group:
+            continue
+        tie_net = group.group(0) + "lo"
+        tie_cell = group.group(0) + "tielo"
+        tied = all(connections.get(pin) == tie_net for pin in ("CLK", "D", "SE", "SI"))
+        if tied and (tie_cell, "L") in loads.get(tie_net, []) and instances[tie_cell][0].startswith("TIELO"):
+            spares.add(name)
+    return spares
+
+
 def read_record(path):
     """Return the stitch record's flops and lockup latches by chain, in shift order."""
     record = collections.defaultdict(list)
@@ -212,12 +227,17 @@ def main():
             errors.append(f"chain {chain}: differs from the stitch record at stage {changed}")
             print(f"chains: {errors[-1]}")
 
+    # Set the unused spare flops apart
+    spares = unused_spares(instances, loads)
+    if spares:
+        print(f"chains: {len(spares)} unused spare flops set apart")
+
     # Check that scan_en selects the scan input of every flop
     drivers = drivers_of(instances)
     sources = {}
     cut = []
     for name, (cell, connections) in instances.items():
-        if kind(cell) == "flop":
+        if kind(cell) == "flop" and name not in spares:
             net = connections.get("SE")
             if net not in sources:
                 sources[net] = enable_source(instances, drivers, net)
@@ -228,8 +248,8 @@ def main():
         print(f"chains: {errors[-1]}")
 
     # Check that every scan flop is on a chain
-    if traced != flop_total:
-        errors.append(f"{flop_total - traced} scan flops are on no traced chain")
+    if traced != flop_total - len(spares):
+        errors.append(f"{flop_total - len(spares) - traced} scan flops are on no traced chain")
         print(f"chains: {errors[-1]}")
 
     if args.plusargs:

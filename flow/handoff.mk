@@ -34,6 +34,13 @@ HANDOFF_SDC_shift = constraints/pme_shift.sdc
 # An abstract that this one must equal, for a layout that takes another's slot
 HANDOFF_ABSTRACT_FROM ?=
 HANDOFF_CHECKS += $(if $(HANDOFF_ABSTRACT_FROM),$(HANDOFF_REPORTS)/abstract_check.rpt)
+# A spare list and its check, for a layout with spare cells
+HANDOFF_SPARES ?=
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_SPARE_LIST := $(HANDOFF_DIR)/pme_spares.csv
+HANDOFF_VIEWS += $(HANDOFF_SPARE_LIST)
+HANDOFF_CHECKS += $(HANDOFF_REPORTS)/spare_check.rpt
+endif
 
 # The stamps stay in the hand-off folder, so that the hand-offs of two layouts
 # in one build folder do not rewrite each other's views.
@@ -190,6 +197,21 @@ $(HANDOFF_REPORTS)/abstract_check.rpt: $(HANDOFF_DIR)/pme.lef $(HANDOFF_ABSTRACT
 	python3 tests/check_abstract.py --lef $(HANDOFF_DIR)/pme.lef --reference $(HANDOFF_ABSTRACT_FROM) \
 	  --report $(HANDOFF_DIR)/work/abstract_check.rpt
 	cp $(HANDOFF_DIR)/work/abstract_check.rpt $@
+
+ifneq ($(HANDOFF_SPARES),)
+# Write the spare list from the routed DEF
+$(HANDOFF_SPARE_LIST): $(HANDOFF_STAMPS)/handoff_check.sha
+	@mkdir -p $(@D)
+	python3 tests/check_spares.py --routed $(HANDOFF_DEF) --write-list $@
+
+# Compare the spare list with the DEF, both ways
+$(HANDOFF_REPORTS)/spare_check.rpt: $(HANDOFF_SPARE_LIST) $(HANDOFF_STAMPS)/handoff_check.sha tests/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_DIR)/work
+	@rm -f $@
+	python3 tests/check_spares.py --routed $(HANDOFF_DEF) --check-list $(HANDOFF_SPARE_LIST) \
+	  --report $(HANDOFF_DIR)/work/spare_check.rpt
+	cp $(HANDOFF_DIR)/work/spare_check.rpt $@
+endif
 
 # Write the excerpts of the run record from the reports
 # A failed check is recorded as failed from its report in the work folder.

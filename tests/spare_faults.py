@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Faulty copies of a DEF with spare cells"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_spares
+
+
+class Layout:
+    """The lines of a DEF, with the place of its component and net sections"""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            self.lines = handle.read().split("\n")
+        self.index()
+
+    def index(self):
+        self.sections = {}
+        section = None
+        for number, line in enumerate(self.lines):
+            text = line.strip()
+            if re.match(r"(COMPONENTS|NETS) \d+ ;", text):
+                section = text.split()[0]
+                self.sections[section] = [number, None]
+            elif section and text == f"END {section}":
+                self.sections[section][1] = number
+                section = None
+
+    def span(self, section):
+        start, end = self.sections[section]
+        return range(start + 1, end)
+
+    def statement(self, section, name):
+        """Line numbers of the statement that starts with '- NAME '"""
+        for number in self.span(section):
+            if self.lines[number].strip().startswith(f"- {name} "):
+                last = number
+                while not self.lines[last].rstrip().endswith(";"):
+                    last += 1
+                return list(range(number, last + 1))
+        raise KeyError(f"no {section.lower()[:-1]} {name}")
+
+    def drop(self, section, names):
+        doomed = set()
+        for name in names:
+            doomed.update(self.statement(section, name))
+        header = self.sections[section][0]
+        count = int(self.lines[header].split()[1]) - len(names)
+        self.lines[header] = re.sub(r"\d+", str(count), self.lines[header], count=1)
+        self.lines = [line for number, line in enumerate(self.lines) if number not in doomed]
+        self.index()
+
+    def disconnect(self, component, pin):
+        token = f" ( {component} {pin} )"
+        for number in self.span("NETS"):
+            if token in self.lines[number]:
+                self.lines[number] = self.lines[number].replace(token, "", 1)
+                return
+        raise KeyError(f"{component}/{pin} is on no net")
+
+    def connect(self, net, component, pin):
+        number = self.statement("NETS", net)[0]
+        head = f"- {net} "
+        line = self.lines[number]
+        at = line.index(head) + len(head)
+        self.lines[number] = f"{line[:at]}( {component} {pin} ) {line[at:]}"
+
+    def move(self, component, x, y):
+        number = self.statement("COMPONENTS", component)[0]
+        self.lines[number] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", self.lines[number], count=1)
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="a DEF that passes the spare check")
+    parser.add_argument("--out", required=True, help="folder for the faulty copies")
+    parser.add_argument("--removed", default="spare_g012_xor0", help="spare to delete")
+    parser.add_argument("--floating", default="spare_g020_nand0/B", help="spare input to take off its tie net")
+    parser.add_argument("--reach-group", default="000", help="group to delete whole")
+    parser.add_argument("--moved", default="spare_g030_inv0", help="spare to move by four sites")
+    parser.add_argument("--clocked", default="spare_g040_sdf0", help="spare flip-flop to clock from clk")
+    parser.add_argument("--chained", default="spare_g045_sdf0", help="spare flip-flop to put on scan chain 0")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    design = check_spares.read_def(args.def_file)
+    sizes, classes, directions = check_spares.read_lefs(check_spares.CELL_LEFS + check_spares.MACRO_LEFS)
+    units = design["units"]
+    written = []
+
+    def save(name, layout, what):
+        path = os.path.join(args.out, f"{name}.def")
+        layout.write(path)
+        written.append(name)
+        print(f"spare faults: {path}: {what}", flush=True)
+
+    # Delete one spare
+    layout = Layout(args.def_file)
+    master = design["components"][args.removed][0]
+    for pin in sorted(directions.get(master, {})):
+        try:
+            layout.disconnect(args.removed, pin)
+        except KeyError:
+            pass
+    layout.drop("COMPONENTS", [args.removed])
+    save("removed", layout, f"{args.removed} deleted")
+
+    # Take one input off its tie net
+    layout = Layout(args.def_file)
+    component, pin = args.floating.split("/")
+    layout.disconnect(component, pin)
+    save("floating", layout, f"{args.floating} on no net")
+
+    # Delete a whole group with its tie net
+    layout = Layout(args.def_file)
+    members = [name for name in design["components"] if name.startswith(f"spare_g{args.reach_group}_")]
+    if not members:
+        raise SystemExit(f"spare faults: no group {args.reach_group} in {args.def_file}")
+    layout.drop("NETS", [f"spare_g{args.reach_group}_lo"])
+    layout.drop("COMPONENTS", members)
+    save("reach", layout, f"group {args.reach_group} deleted, {len(members)} cells and spare_g{args.reach_group}_lo")
+
+    # Move one spare by four sites, for the routed side of a pair
+    layout = Layout(args.def_file)
+    _, _, x, y, _ = design["components"][args.moved]
+    shift = round(4 * 0.054 * units)
+    layout.move(args.moved, x + shift, y)
+    save("moved", layout, f"{args.moved} moved by {shift / units:.3f} um in x")
+
+    # Clock a spare flip-flop from the block's clock
+    layout = Layout(args.def_file)
+    layout.disconnect(args.clocked, "CLK")
+    layout.connect("clk", args.clocked, "CLK")
+    save("clocked", layout, f"{args.clocked}/CLK moved from its tie net to clk")
+
+    # Put a spare flip-flop's scan input on the first chain
+    layout = Layout(args.def_file)
+    chain_net = next(net for net, pins in design["nets"].items() if ("PIN", "scan_in[0]") in pins)
+    layout.disconnect(args.chained, "SI")
+    layout.connect(chain_net, args.chained, "SI")
+    save("chained", layout, f"{args.chained}/SI moved from its tie net to {chain_net}")
+
+    # Move the spare nearest to a macro to 1 um from it
+    facts = check_spares.layout_facts(design, sizes, classes)
+    spares, _ = check_spares.spares_of(design)
+    clearance, name, macro = min((check_spares.gap(check_spares.box_of(design, sizes, spare), box), spare, macro)
+                                 for spare in spares for macro, box in facts["macros"].items())
+    box = check_spares.box_of(design, sizes, name)
+    rect = facts["macros"][macro]
+    _, _, x, y, _ = design["components"][name]
+    site = round(0.054 * units)
+    row = round(0.27 * units)
+    target = round(1.0 * units)
+    if box[0] >= rect[2]:
+        x = rect[2] + target - (rect[2] + target) % site
+    elif box[2] <= rect[0]:
+        x = rect[0] - target - (box[2] - box[0])
+        x -= x % site
+    elif box[1] >= rect[3]:
+        y = rect[3] + target - (rect[3] + target) % row
+    else:
+        y = rect[1] - target - (box[3] - box[1])
+        y -= y % row
+    layout = Layout(args.def_file)
+    layout.move(name, x, y)
+    save("halo", layout, f"{name} moved from {clearance / units:.2f} um to about 1 um from {macro}")
+
+    print(f"spare faults: wrote {len(written)} copies of {args.def_file} into {args.out}: {' '.join(written)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -31,7 +31,7 @@ $(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 endef
 
 .PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
-  signoff release final-checks grade-final-checks FORCE
+  signoff release final-checks grade-final-checks spare-final-checks FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
@@ -118,9 +118,12 @@ xcheck:
 	$(xcheck_run)
 
 # CI: sources, the flow through placement, equivalence, constraints and floorplan,
-# and the grade's flow through placement with its early check. CI builds no
-# routed layout, so the grade takes its pins from the placed 1.0 DEF, which
-# holds the same pins as the routed 1.1 DEF (the ECO keeps every pin).
+# and the flow of the base with spares through placement with its early,
+# floorplan and spare checks. The base shares the grade's netlist, constraints,
+# floorplan and pins, so it takes the grade's place in CI, which stops at 40
+# minutes. CI builds no routed layout, so the base takes its pins from the
+# placed 1.0 DEF, which holds the same pins as the routed 1.1 DEF (the ECO
+# keeps every pin).
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
 
@@ -158,11 +161,12 @@ ci:
 	$(MAKE) early EARLY_DB=$(PLACED_DEF)
 	$(MAKE) layout-check
 	$(MAKE) grade-synth
-	$(MAKE) grade-place GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) grade-def GRADE_PIN_DEF=$(PLACED_DEF)
-	python3 tests/check_vt_mix.py $(GRADE_RESULTS)/3_place.v
-	$(MAKE) grade-early GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) grade-check GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-place GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-def GRADE_PIN_DEF=$(PLACED_DEF)
+	python3 tests/check_vt_mix.py $(SPARE_RESULTS)/3_place.v
+	$(MAKE) spare-early GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-check GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-field-check GRADE_PIN_DEF=$(PLACED_DEF)
 	@echo "ci: PASS"
 
 # sign-off
@@ -173,7 +177,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?= --record -j $(SIGNOFF_JOBS)
 FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 STEPS_DIR ?= $(BUILD)/steps/$(LAYOUT_VARIANT)
-STEPS_TABLE = $(STEPS_DIR)/steps.txt
+STEPS_LANE ?=
+STEPS_TABLE = $(STEPS_DIR)/steps$(STEPS_LANE).txt
+STEPS_STOP = $(STEPS_DIR)/stopped$(STEPS_LANE)
 SCAN_CHAINS := 16
 BIST_MACROS := 10
 
@@ -183,14 +189,15 @@ STEP_MAKE = $(MAKE) --no-print-directory
 # Arguments: step, command, test of the step's log ($$log) after a zero exit, and
 # "stop" for a build step that the later steps need.
 run_step = @log=$(abspath $(STEPS_DIR))/$(1).log; start=$$(date +%s); result=FAIL; \
-  if [ -e $(STEPS_DIR)/stopped ]; then log="not run, the build failed"; \
+  if [ -e $(STEPS_STOP) ]; then log="not run, the build failed"; \
   else echo "steps: $(1), log in $$log"; if ( set -x; $(2) ) 2>&1 | tee $$log && $(3); then result=PASS; fi; fi; \
-  $(if $(4),[ $$result = PASS ] || touch $(STEPS_DIR)/stopped;) \
+  $(if $(4),[ $$result = PASS ] || touch $(STEPS_STOP);) \
   printf '%-14s %-6s %8d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) "$$log" >> $(STEPS_TABLE); \
   echo "steps: $(1) $$result"
 
 start_steps = @rm -rf $(STEPS_DIR); mkdir -p $(STEPS_DIR); \
   printf '%-14s %-6s %8s  %s\n' step result seconds log > $(STEPS_TABLE)
+start_lane = @mkdir -p $(STEPS_DIR); rm -f $(STEPS_STOP); : > $(STEPS_TABLE)
 
 # Arguments: target name
 print_steps = @echo; echo "$(1): steps of layout $(LAYOUT_VARIANT), kept in $(STEPS_TABLE)"; cat $(STEPS_TABLE); \
@@ -201,11 +208,13 @@ signoff_passed = tail -n 1 $$log | grep -Eq '^SIGNOFF PASS( |$$)'
 scan_passed = [ "$$(grep -c '^scan shift: chain .* PASS' $$log)" = $(SCAN_CHAINS) ] && grep -qx 'scan shift: PASS' $$log
 bist_passed = grep -Eq '^bist fault: macros flagged $(BIST_MACROS) of $(BIST_MACROS) by register start, \
   $(BIST_MACROS) of $(BIST_MACROS) by pin start, [1-9][0-9]* clean runs passed' $$log && grep -qx 'bist fault: PASS' $$log
-handoff_passed = [ "$$(tail -q -n 1 $(subst $(HANDOFF_DIR)/,$(1)/,$(HANDOFF_CHECKS)) | grep -cx PASS)" = $(words $(HANDOFF_CHECKS)) ]
+handoff_passed = [ "$$(tail -q -n 1 $(subst $(HANDOFF_DIR)/,$(1)/,$(HANDOFF_CHECKS)) $(addprefix $(1)/reports/,$(2)) | grep -cx PASS)" = \
+  $(words $(HANDOFF_CHECKS) $(2)) ]
 
 # Own checks of one design. Arguments: step prefix, routed netlist, layout
 # variant, RTL files, synthesis stages, hand-off folder, sign-off run folder,
-# and the make variables of a design with settings of its own.
+# the make variables of a design with settings of its own, and the hand-off's
+# reports of checks that such settings add.
 define own_checks
 $(call run_step,$(1)equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(2) EQ_DIR=$(STEPS_DIR)/$(1)equiv RTL_FILES="$(4)" SYNTH_DIR=$(dir $(5)),grep -qx 'equivalence: PASS' $$log)
 $(call run_step,$(1)scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(2) SCAN_DIR=$(STEPS_DIR)/$(1)scan_shift,$(scan_passed))
@@ -214,13 +223,17 @@ $(call run_step,$(1)xcheck,$(xcheck_run) $(4),grep -qx 'xcheck: PASS' $$log)
 $(call run_step,$(1)vt-mix,python3 tests/check_vt_mix.py $(2),grep -q '^check_vt_mix: PASS' $$log)
 $(call run_step,$(1)layout-check,$(STEP_MAKE) layout-check LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final $(8),tail -n 1 $$log | grep -qx PASS)
 $(call run_step,$(1)layout-clock,$(STEP_MAKE) layout-clock LAYOUT_VARIANT=$(3) LAYOUT_STAGE=6_final $(8),[ "$$(grep -cx PASS $$log)" = 2 ])
-$(call run_step,$(1)handoff,$(STEP_MAKE) handoff LAYOUT_VARIANT=$(3) HANDOFF_DIR=$(6) HANDOFF_SIGNOFF=$(7) $(8),$(call handoff_passed,$(6)))
+$(call run_step,$(1)handoff,$(STEP_MAKE) handoff LAYOUT_VARIANT=$(3) HANDOFF_DIR=$(6) HANDOFF_SIGNOFF=$(7) $(8),$(call handoff_passed,$(6),$(9)))
 endef
 
-# own checks of 1.0, of the ECO and of the grade
+# own checks of 1.0, of the ECO, of the grade and of the base with spares
 base_checks = $(call own_checks,,$(FINAL_NETLIST),$(LAYOUT_VARIANT),$(RTL_FILES),$(SYNTH_DIR)/stages,$(BUILD)/handoff,$(BUILD)/signoff/pme)
 eco_checks = $(call own_checks,eco-,$(ECO_RESULTS)/6_final.v,$(ECO_NAME),$(ECO_RTL_FILES),$(ECO_SYNTH_DIR)/stages,$(BUILD)/handoff_$(ECO_NAME),$(BUILD)/signoff/pme_$(ECO_NAME))
-grade_checks = $(call own_checks,grade-,$(GRADE_RESULTS)/6_final.v,$(GRADE_NAME),$(ECO_RTL_FILES),$(GRADE_SYNTH_DIR)/stages,$(BUILD)/handoff_$(GRADE_NAME),$(BUILD)/signoff/pme_$(GRADE_NAME),$(GRADE_VARS))
+grade_checks = $(call own_checks,grade-,$(GRADE_RESULTS)/6_final.v,$(GRADE_NAME),$(ECO_RTL_FILES),$(GRADE_SYNTH_DIR)/stages,$(BUILD)/handoff_$(GRADE_NAME),$(BUILD)/signoff/pme_$(GRADE_NAME),$(GRADE_VARS),abstract_check.rpt)
+define spare_checks
+$(call own_checks,spare-,$(SPARE_RESULTS)/6_final.v,$(SPARE_NAME),$(ECO_RTL_FILES),$(GRADE_SYNTH_DIR)/stages,$(BUILD)/handoff_$(SPARE_NAME),$(BUILD)/signoff/pme_$(SPARE_NAME),$(SPARE_VARS) HANDOFF_SPARES=1,abstract_check.rpt spare_check.rpt)
+$(call run_step,spare-field,$(STEP_MAKE) spare-field-check SPARE_ROUTED=1,tail -n 1 $$log | grep -qx PASS)
+endef
 
 # make release is the same with the release bars, from a clean checkout and an
 # empty build folder; FORCE_RELEASE=1 starts it anyway
@@ -228,10 +241,17 @@ release: SIGNOFF_MODE := --release
 
 # A release compares its figures with runs/signoff.csv, which an earlier
 # make signoff wrote, so it records nothing itself.
-release: SIGNOFF_ARGS := -j $(SIGNOFF_JOBS)
+release: SIGNOFF_ARGS = -j $(RELEASE_LANE_JOBS)
 
-# All three designs are built before any is judged, and the ECO's sign-off and
-# checks follow those of 1.0, the grade's those of the ECO.
+# 1.0 and the ECO are built first, since the grade and the base take their
+# pins from the routed ECO. Then two lanes run side by side: the sign-off and
+# checks of 1.0 and of the ECO, and the layouts of the grade and of the base
+# (built together) with their sign-off and checks. Each lane keeps its own
+# steps table and stops only its own steps when one of its builds fails.
+RELEASE_LANE_JOBS ?= 7
+RELEASE_LANE_VARS = SIGNOFF_MODE="$(SIGNOFF_MODE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+signoff: SIGNOFF_ARGS = --record -j $(RELEASE_LANE_JOBS)
 signoff release:
 	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
 	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \
@@ -244,14 +264,31 @@ signoff release:
 	$(call run_step,synthesis,$(STEP_MAKE) synth,true,stop)
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
-	$(call run_step,grade,$(STEP_MAKE) grade-layout,test -s $(GRADE_RESULTS)/6_final.gds,stop)
+	@if [ -e $(STEPS_STOP) ]; then echo "$@: the build failed, no lane runs"; \
+	else $(STEP_MAKE) -j2 release-lane-base release-lane-grade $(RELEASE_LANE_VARS) || true; fi
+	@for lane in base grade; do \
+	  if [ -e $(STEPS_DIR)/steps-$$lane.txt ]; then cat $(STEPS_DIR)/steps-$$lane.txt >> $(STEPS_TABLE); \
+	  else printf '%-14s %-6s %8d  %s\n' lane-$$lane FAIL 0 "not run" >> $(STEPS_TABLE); fi; \
+	done
+	$(call print_steps,$@)
+
+.PHONY: release-lane-base release-lane-grade
+release-lane-base: STEPS_LANE = -base
+release-lane-base:
+	$(start_lane)
 	$(call run_step,signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(base_checks)
 	$(call run_step,eco-signoff,signoff run $(ECO_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(eco_checks)
+
+release-lane-grade: STEPS_LANE = -grade
+release-lane-grade:
+	$(start_lane)
+	$(call run_step,grade-spare,$(STEP_MAKE) -j2 grade-layout spare-layout,test -s $(GRADE_RESULTS)/6_final.gds && test -s $(SPARE_RESULTS)/6_final.gds,stop)
 	$(call run_step,grade-signoff,signoff run $(GRADE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(grade_checks)
-	$(call print_steps,$@)
+	$(call run_step,spare-signoff,signoff run $(SPARE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(spare_checks)
 
 # own checks of the grade alone, on its routed layout and its sign-off run
 grade-final-checks: STEPS_DIR = $(BUILD)/steps/$(GRADE_NAME)
@@ -260,15 +297,24 @@ grade-final-checks:
 	$(grade_checks)
 	$(call print_steps,$@)
 
+# own checks of the base with spares alone
+spare-final-checks: STEPS_DIR = $(BUILD)/steps/$(SPARE_NAME)
+spare-final-checks:
+	$(start_steps)
+	$(spare_checks)
+	$(call print_steps,$@)
+
 # own checks alone, on a layout already built
 final-checks:
 	$(start_steps)
 	$(base_checks)
 	$(eco_checks)
 	$(grade_checks)
+	$(spare_checks)
 	$(call print_steps,$@)
 
 include flow/handoff.mk
 include flow/pictures.mk
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk

@@ -32,6 +32,7 @@ parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
 parser.add_argument("--out", required=True, help="PNG to write")
 parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
 parser.add_argument("--title", default="", help="caption drawn under the die")
+parser.add_argument("--spares", action="store_true", help="mark the spare cell groups")
 args = parser.parse_args()
 started = time.time()
 
@@ -50,6 +51,7 @@ routing = canvas.layer("routing", frame="#c3cad4")
 logic = canvas.layer("logic cells", fill="#5b9a3c")
 keepout = canvas.layer("keep-out", fill="#c0392b", frame="#c0392b", width=2, dither=5)
 macro_fill = canvas.layer("macros", fill="#f0a04b", frame="#8a4b08", width=2)
+spare_marks = canvas.layer("spare groups", fill="#1f4fbf", frame="#1f4fbf", width=2)
 die = canvas.layer("die", frame="#303030", width=1)
 
 # Give each label layer the colour beneath it as frame, because the view marks
@@ -60,9 +62,14 @@ labels = canvas.layer("labels", fill="#202020", frame="#ffffff")
 # Draw the die, cells and macros
 x0, y0, x1, y1 = plan["die"]
 canvas.box(die, x0, y0, x1, y1)
-counts = {"macro": 0, "logic": 0, "fill": 0}
+counts = {"macro": 0, "logic": 0, "fill": 0, "spare": 0}
+groups = {}
 for name, cell, kind, box in plan["components"]:
-    if kind.startswith("BLOCK"):
+    group = re.match(r"spare_g(\d+)_", name)
+    if args.spares and group:
+        groups.setdefault(group.group(1), []).append(box)
+        counts["spare"] += 1
+    elif kind.startswith("BLOCK"):
         canvas.box(macro_fill, *box)
         centre_x = (box[0] + box[2]) / 2
         centre_y = (box[1] + box[3]) / 2
@@ -76,7 +83,13 @@ for name, cell, kind, box in plan["components"]:
         canvas.box(logic, *box)
         counts["logic"] += 1
 print(f"routed_picture: {counts['macro']} macros, {counts['logic']} logic cells, "
-      f"{counts['fill']} fill and tap cells")
+      f"{counts['fill']} fill and tap cells, {counts['spare']} spare cells in {len(groups)} groups")
+
+# Mark each spare group with a square of 5 um, since its cells are too small to see
+for boxes in groups.values():
+    centre_x = sum(box[0] + box[2] for box in boxes) / (2 * len(boxes))
+    centre_y = sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))
+    canvas.box(spare_marks, centre_x - 2.5, centre_y - 2.5, centre_x + 2.5, centre_y + 2.5)
 
 # Draw the signal wires, the keep-out and its label
 for layer_name in sorted(wires):
@@ -94,6 +107,8 @@ if args.title:
     canvas.text(labels, args.title, x0, caption_y, 4.0, halign=0)
 key = ((macro_fill, "macros"), (logic, "logic"), (fill_cells, "fill, taps"),
        (routing, "wires"), (keepout, "keep-out"))
+if groups:
+    key = key[:2] + ((spare_marks, "spare groups"),) + key[2:]
 key_size = 3.2
 key_x = x1 - sum(6.0 + 0.95 * key_size * len(name) + 5.0 for layer, name in key) + 5.0
 for layer, name in key:

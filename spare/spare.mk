@@ -79,3 +79,75 @@ SPARE_ROUTED ?=
 spare-field-check: spare-def
 	python3 tests/check_spares.py --placed $(SPARE_RESULTS)/3_place.def \
 	  $(if $(SPARE_ROUTED),--routed $(SPARE_RESULTS)/6_final.def)
+
+# Faulty copies of the placed base, each of which the spare check must fail for its own reason
+SPARE_FAULT_DEF ?= $(SPARE_RESULTS)/3_place.def
+SPARE_FAULT_DIR ?= $(BUILD)/spare_faults
+# A layout with no spares at all: the placed 1.0 DEF
+SPARE_FAULT_NONE ?= $(LAYOUT_RESULTS)/3_place.def
+SPARE_FAULT_CASES := none removed floating reach moved clocked chained halo listed
+
+# The items that each case must fail, as the check names them
+spare_fault_none := placed groups, placed reach, placed tie inputs, placed open outputs, placed scan chains, \
+  placed clock pins, placed keep-out and halo
+spare_fault_removed := placed groups
+spare_fault_floating := placed tie inputs
+spare_fault_reach := placed reach
+spare_fault_moved := place and master
+spare_fault_clocked := placed tie inputs, placed clock pins
+spare_fault_chained := placed tie inputs, placed scan chains
+spare_fault_halo := placed keep-out and halo
+spare_fault_listed := spare list
+
+# Arguments: case. The moved copy stands in for the routed DEF, and is held to the list of the good one.
+spare_fault_args = $(if $(filter none,$(1)),--placed $(SPARE_FAULT_NONE),\
+  $(if $(filter moved,$(1)),--placed $(SPARE_FAULT_DEF) --routed $(SPARE_FAULT_DIR)/moved.def,\
+  $(if $(filter listed,$(1)),--routed $(SPARE_FAULT_DIR)/moved.def --check-list $(SPARE_FAULT_DIR)/spares.csv,\
+  --placed $(SPARE_FAULT_DIR)/$(1).def)))
+define spare_fault_run
+python3 tests/check_spares.py $(call spare_fault_args,$(1)) > $(SPARE_FAULT_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+  failed=$$(sed -n 's/^spares: [0-9]* items failed: //p' $(SPARE_FAULT_DIR)/$(1).log); \
+  if [ $$status = 1 ] && [ "$$(tail -n 1 $(SPARE_FAULT_DIR)/$(1).log)" = FAIL ] && \
+    [ "$$failed" = "$(strip $(spare_fault_$(1)))" ]; then echo "spare faults: $(1) fails on $$failed"; \
+  else echo "spare faults: $(1) must fail on $(strip $(spare_fault_$(1))), not on '$$failed' (exit $$status)"; \
+    bad=$$((bad + 1)); fi
+endef
+
+.PHONY: spare-faults
+spare-faults: spare-def layout-def
+	@mkdir -p $(SPARE_FAULT_DIR)
+	python3 tests/spare_faults.py --def $(SPARE_FAULT_DEF) --out $(SPARE_FAULT_DIR)
+	python3 tests/check_spares.py --placed $(SPARE_FAULT_DEF) --write-list $(SPARE_FAULT_DIR)/spares.csv \
+	  > $(SPARE_FAULT_DIR)/spares.log
+	@bad=0; $(foreach case,$(SPARE_FAULT_CASES),$(call spare_fault_run,$(case));) \
+	  if [ $$bad = 0 ]; then echo "spare faults: PASS"; else echo "spare faults: FAIL, $$bad of $(words $(SPARE_FAULT_CASES)) cases"; exit 1; fi
+
+# Own checks on a copy of a stage whose first spare flop has its clock moved
+# onto scan_en; the scan shift, floorplan and clock checks must each fail on it
+SPARE_UNTIED_STAGE ?= 6_final
+SPARE_UNTIED_DIR = $(abspath $(BUILD))/$(SPARE_NAME)_untied
+
+.PHONY: spare-untied spare-untied-checks
+spare-untied:
+	$(SPARE_LAYOUT) spare-untied-checks
+
+spare-untied-checks:
+	rm -rf $(SPARE_UNTIED_DIR)
+	python3 tests/spare_untied.py --out $(SPARE_UNTIED_DIR) \
+	  $(LAYOUT_RESULTS)/$(SPARE_UNTIED_STAGE).v $(LAYOUT_RESULTS)/$(SPARE_UNTIED_STAGE).def
+	PME_DB=$(LAYOUT_RESULTS)/$(SPARE_UNTIED_STAGE).odb PME_OUT_DB=$(SPARE_UNTIED_DIR)/$(SPARE_UNTIED_STAGE).odb \
+	  $(PNR_EXE) -exit tests/spare_untied.tcl
+	! SCAN_RECORD=$(LAYOUT_RESULTS)/scan_chains.txt TEST_SIM=$(TEST_SIM) tests/scan_shift/run.sh \
+	  $(SPARE_UNTIED_DIR)/$(SPARE_UNTIED_STAGE).v $(SPARE_UNTIED_DIR)/scan_shift > $(SPARE_UNTIED_DIR)/scan_shift.log
+	grep -x 'chains: 1 scan flops are on no traced chain' $(SPARE_UNTIED_DIR)/scan_shift.log
+	! python3 tests/check_floorplan.py --def $(SPARE_UNTIED_DIR)/$(SPARE_UNTIED_STAGE).def --config $(LAYOUT_CONFIG) \
+	  $(if $(LAYOUT_PINS_FROM),--pins-from $(LAYOUT_PINS_FROM)) > $(SPARE_UNTIED_DIR)/floorplan.log
+	grep -x 'FAIL (full scan)' $(SPARE_UNTIED_DIR)/floorplan.log
+	rm -f $(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.*
+	$(LAYOUT_MAKE) vars > /dev/null
+	! PME_VARS=$(LAYOUT_WORK)/objects/asap7/pme/$(LAYOUT_VARIANT)/vars.tcl PME_CORNER=slow \
+	  PME_DB=$(SPARE_UNTIED_DIR)/$(SPARE_UNTIED_STAGE).odb PME_SDC=$(SDC_FUNC) \
+	  PME_REPORT=$(SPARE_UNTIED_DIR)/clock_slow.rpt PME_SPEF=$(wildcard $(LAYOUT_RESULTS)/$(SPARE_UNTIED_STAGE).spef) \
+	  $(PNR_EXE) -exit tests/clock_report.tcl > $(SPARE_UNTIED_DIR)/clock.log
+	grep -x 'FAIL 1 sinks without a clock, such as spare_g000_sdf0' $(SPARE_UNTIED_DIR)/clock_slow.rpt
+	@echo "spare-untied: PASS, each check fails on the untied spare flop"

@@ -34,6 +34,13 @@ equal that of release 1.1 (``build/handoff_eco1/pme.lef``) line for line
 (``reports/abstract_check.rpt``). The grade's variables are those of
 ``GRADE_VARS`` in ``grade/grade.mk``.
 
+Release 1.3, the grade with spare cells, is handed off in the same way into
+``build/handoff_g1200s/`` from ``build/signoff/pme_g1200s``, with the grade's
+periods, skew limit and abstract check (``make spare-handoff``, variables
+``SPARE_VARS`` in ``spare/spare.mk``). It adds one view and one check: the
+spare list ``pme_spares.csv`` and its comparison with the routed DEF
+(``reports/spare_check.rpt``).
+
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in
 ``stamps/`` of the hand-off folder, so only the views and reports whose inputs
@@ -92,6 +99,12 @@ Views
    * - ``pme.sdc``
      - Functional constraints of the block as timed on the routed layout
      - SS
+   * - ``pme_spares.csv``
+     - Release 1.3 only: every spare cell with its master, group, kind,
+       place in um, orientation, the net of its inputs and its group's tie
+       cells, written from the routed DEF for the team that makes a
+       metal-only change
+     - All
 
 Timing models
 -------------
@@ -378,6 +391,9 @@ leaves every report in place. It fails unless the following hold:
 - The clock tree meets the limits of the clock report at SS and FF.
 - The sign-off run judged the same DEF, and its power and drop figures are
   present.
+- For release 1.3, the spare list holds every spare cell of the routed DEF
+  with the same master, place and orientation, the net of its inputs and its
+  tie cells, and no other row.
 
 A check or report whose input is missing or unreadable fails. The following
 are not checked:

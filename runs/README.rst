@@ -343,6 +343,28 @@ cells and macros.
      - 29,128
      - `g1200.rst`; the 1.0 settings with the grade's constraints and the
        pins fixed from the routed 1.1 DEF
+   * - g1200s (a1)
+     - 1.2 GHz grade with spare cells, the grade's synthesis (51,819 cells)
+       and 861 spares
+     - routed
+     - -43.4 (flow's own, extracted)
+     - -216.5
+     - not judged
+     - 0
+     - 0
+     - not counted
+     - `g1200s.rst`; the Huffman macro's clock twin came out as a ``BUFx2``
+       and clocked it 55.6 ps after the register mean
+   * - g1200s (a2)
+     - as a1, with a floor drive of ``BUFx4f`` for the memories' clock twins
+     - routed
+     - +2.8 (flow's own, extracted)
+     - 0.0
+     - met in sign-off
+     - 0 (1 gcell edge over the adjusted capacity with free tracks)
+     - 0
+     - not counted
+     - `g1200s.rst`
 
 Sign-off runs
 -------------
@@ -526,3 +548,21 @@ within 2%.
      - 0.90%, 0.91%, 0.96% worst rail
      - 0
      - `release.rst`, `handoff_reports_g1200.rst`
+   * - g1200s-a2-slack
+     - g1200s (a2), ``signoff/pme_g1200s.toml --only slack`` into its own
+       folder
+     - PARTIAL, slack passed
+     - +10.2
+     - +7.7 (shift at SS)
+     - not run
+     - not run
+     - `g1200s.rst`
+   * - g1200s-s1
+     - g1200s (a2), ``signoff/pme_g1200s.toml --record`` at ``78f9deb``
+     - PASS, 29 checks, frozen table against the 1.1 DEF and the period goal
+       included; first rows of the base in ``signoff.csv``
+     - +10.2
+     - +7.7 (shift at SS; +8.2 func at FF)
+     - 0.92%, 0.97%
+     - 0
+     - `g1200s.rst`

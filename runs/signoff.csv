@@ -47,3 +47,19 @@ pme_g1200,setup_slack_ns,0.006337
 pme_g1200,synth_cells,51819
 pme_g1200,timed_endpoints,51747
 pme_g1200,wire_length_um,610961
+pme_g1200s,bench_cycles,44602
+pme_g1200s,bench_scan_rate_pct,99.39
+pme_g1200s,bench_unmarked_copy_cycles,44
+pme_g1200s,cell_area_um2,9532.68
+pme_g1200s,core_area_um2,55434.3
+pme_g1200s,die_area_um2,57529.2
+pme_g1200s,excepted_endpoints,63
+pme_g1200s,exceptions,8
+pme_g1200s,hold_slack_ns,0.007654
+pme_g1200s,max_delays_ns,6.679
+pme_g1200s,period_ns,0.833
+pme_g1200s,power_mw,65.6459
+pme_g1200s,setup_slack_ns,0.010209
+pme_g1200s,synth_cells,51819
+pme_g1200s,timed_endpoints,51747
+pme_g1200s,wire_length_um,611214

@@ -215,6 +215,24 @@ each 256x256 memory its Liberty power and the specification's adder of
 4% of its value, 0.05 points at 1.25 times the power; a chip share of 1.75%
 covers it.
 
+Release 1.3: the grade with spare cells
+---------------------------------------
+
+Release 1.3 is the 1.2 GHz grade laid out again with 53 groups of spare
+cells (861 cells) for metal-only changes after tape-out. Its function,
+pins, abstract, clocks, modes, port budgets and timing models are those of
+release 1.2, and everything above on the grade holds for it. The hand-off
+adds the spare list ``pme_spares.csv``, which a later metal-only change
+starts from (hand-off views).
+
+Its clock tree has 375 to 426 ps of insertion delay from ``clk`` to its
+registers at SS and 195 to 229 ps at FF, a little later than the grade's;
+take the figures from its own clock reports. At 1.25 times the peak
+workload's power the block takes 1.16% on VDD and 1.21% on VSS (sign-off run
+``g1200s-s1``), so the chip's drop from the package to each landing must stay
+within 1.79%, or 1.74% with the memory power that sign-off leaves out
+(Release 1.2 above). The spares add 9 uW of leakage.
+
 Open items
 ----------
 

@@ -10,8 +10,10 @@ LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/asap7/pme/$(LAYOUT_VARIANT)
 LAYOUT_KEYS     = $(LAYOUT_WORK)/keys/asap7/pme/$(LAYOUT_VARIANT)
 
 # The router is named in the tools include as PNR_EXE; the picture needs the
-# open viewer, which reads DEF only.
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+# open viewer, which reads DEF only. The flow's own rules run one at a time,
+# since some of its files are made as a side effect of another rule, and a
+# make -j above would otherwise run them side by side.
+LAYOUT_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) NUM_CORES=$(LAYOUT_THREADS) \
   OPENROAD_EXE=$(PNR_EXE)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc

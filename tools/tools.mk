@@ -6,6 +6,10 @@ TOOL_THREADS ?= 4
 # router, for the layout include
 PNR_EXE := $(shell command -v laypnr)
 
+# detailed route options of a metal-only change: antennas are cured by metal
+# bridges alone, where the router's default may add a diode or repeater
+PNR_METAL_ROUTE_ARGS := -bridge_antennas
+
 # synthesis
 # Arguments: output folder, SDC, then the RTL in order.
 synthesize = gatesyn $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \

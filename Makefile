@@ -318,3 +318,4 @@ include flow/pictures.mk
 include eco/eco.mk
 include grade/grade.mk
 include spare/spare.mk
+include spare/trial.mk

@@ -365,6 +365,18 @@ cells and macros.
      - 0
      - not counted
      - `g1200s.rst`
+   * - g1200s_trial
+     - metal-only trial on a copy of g1200s (a2): two spare inverters spliced
+       into a net of the configuration slave, a spare flop on a clock leaf
+       and a scan chain
+     - routed (ECO stage)
+     - +10.2 in sign-off
+     - 0.0
+     - met in sign-off (+4.0 shift at SS)
+     - not judged
+     - 0
+     - 0 cells added, removed, resized or moved; 9 nets rerouted
+     - `g1200s_trial.rst`
 
 Sign-off runs
 -------------
@@ -566,3 +578,13 @@ within 2%.
      - 0.92%, 0.97%
      - 0
      - `g1200s.rst`
+   * - g1200s-trial
+     - g1200s_trial, ``signoff/pme_g1200s_trial.toml --only`` frozen, equiv,
+       rtl, slack, routing, drc, lvs, placement and parasitics, own folder
+     - PARTIAL, all nine passed; frozen table on the routed base keeps
+       ``base_layers``, ports, pins, pin order and outline with no except
+     - +10.2
+     - +4.0 (shift at SS)
+     - not run
+     - 0
+     - `g1200s_trial.rst`

@@ -244,11 +244,13 @@ release: SIGNOFF_MODE := --release
 release: SIGNOFF_ARGS = -j $(RELEASE_LANE_JOBS)
 
 # 1.0 and the ECO are built first, since the grade and the base take their
-# pins from the routed ECO. Then two lanes run side by side: the sign-off and
+# pins from the routed ECO, and so is the ECO's abstract, which their
+# hand-offs must equal. Then two lanes run side by side: the sign-off and
 # checks of 1.0 and of the ECO, and the layouts of the grade and of the base
 # (built together) with their sign-off and checks. Each lane keeps its own
 # steps table and stops only its own steps when one of its builds fails.
 RELEASE_LANE_JOBS ?= 7
+ECO_ABSTRACT = $(BUILD)/handoff_$(ECO_NAME)/pme.lef
 RELEASE_LANE_VARS = SIGNOFF_MODE="$(SIGNOFF_MODE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 signoff: SIGNOFF_ARGS = --record -j $(RELEASE_LANE_JOBS)
@@ -264,6 +266,7 @@ signoff release:
 	$(call run_step,synthesis,$(STEP_MAKE) synth,true,stop)
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
+	$(call run_step,eco-abstract,$(STEP_MAKE) $(ECO_ABSTRACT) LAYOUT_VARIANT=$(ECO_NAME) HANDOFF_DIR=$(BUILD)/handoff_$(ECO_NAME),test -s $(ECO_ABSTRACT),stop)
 	@if [ -e $(STEPS_STOP) ]; then echo "$@: the build failed, no lane runs"; \
 	else $(STEP_MAKE) -j2 release-lane-base release-lane-grade $(RELEASE_LANE_VARS) || true; fi
 	@for lane in base grade; do \

@@ -1,3 +1,131 @@
+Release 1.3
+===========
+
+Release 1.3 of Corbina-PME is the 1.2 GHz grade of release 1.2 laid out
+again with a field of spare cells, so that a small functional fix after
+tape-out can be made in the metal and via layers alone. Function, pins,
+abstract, clocks, constraints and timing models are those of release 1.2.
+``make release`` from a clean checkout of commit ``c79b1b3`` with an empty
+build folder (run ``rel7``, 132 minutes) built 1.0, the 1.1 ECO, the 1.2
+grade and the base with spares, ran the four sign-off configurations
+``pme``, ``pme_eco1``, ``pme_g1200`` and ``pme_g1200s`` under the release
+bars, and ran every own check on the four routed layouts. All four gave
+SIGNOFF PASS, lock and record included, and every own check passed but the
+one listed for 1.1. The routed databases of 1.0, 1.1 and 1.2 came out with
+the sha256 of run ``rel6``, and the base's with that of sign-off run
+``g1200s-s1``.
+
+What changed in the implementation, and why
+-------------------------------------------
+
+- Spare cells (``spare/spares.tcl``, specification, Release 1.3: spare
+  cells): 53 groups of LVT cells, 45 full groups of 17 cells on a 32 um grid
+  and 8 channel groups of 12 on the centre lines of the copy channel and the
+  loop channel, 861 cells and 105.9 um\ :sup:`2` in all. Each group has
+  inverters, buffers, two-input NAND and NOR, AND-OR, OR-AND, XOR, XNOR, a
+  select, scan flip-flops and a tie-low and a tie-high cell. Every input is
+  on the group's tie-low net, every output is open, and the flip-flops are
+  on no clock net and no chain. The groups are inserted after the last
+  global placement and fixed; the gates and tie nets are do-not-touch. No
+  logic cell lies farther than 29.7 um of wire from a complete group, within
+  the plan's reach of 35 um.
+- Layout settings (``flow/config_g1200s.mk``): the grade's, with the spare
+  step, and with a floor drive of ``BUFx4f`` for the memories' clock twins.
+  The first layout with spares missed timing by 43 ps because the Huffman
+  macro's twin came out as a ``BUFx2`` once the spares had moved the tree
+  (run record of the base). The tree script reads the floor only where it is
+  set, so 1.0, 1.1 and 1.2 build as before.
+- Sign-off configuration (``signoff/pme_g1200s.toml``): that of the grade,
+  on the grade's synthesis, with the frozen table on the routed 1.1 DEF and
+  the period goal of 0.833 ns.
+- Own checks: the scan shift check, the floorplan check's full scan item and
+  the clock report set unused spare flops apart by name and tied state and
+  print how many (design review, S-1). A new spare check judges the groups,
+  the reach by region, the ties, the open outputs, the keep-out and halos,
+  and every spare's place and master from placement to routing. The
+  hand-off adds the spare list and its check.
+- Make and CI: ``make signoff`` and ``make release`` build 1.0 and the ECO,
+  then run two lanes side by side, one with the sign-off and checks of 1.0
+  and the ECO, the other with the layouts of the grade and the base and
+  their sign-off and checks. CI runs the base's placement, early check,
+  floorplan check and spare check in place of the grade's (design review,
+  S-4).
+
+Figures of 1.3 against 1.2
+--------------------------
+
+From the release run, which repeated the figures of sign-off runs
+``g1200s-s1`` (1.3) and ``g1200-s1`` (1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Setup slack, worst (``func`` at SS)
+     - +6.3 ps
+     - +10.2 ps
+   * - Hold slack, worst (``shift`` at SS)
+     - +0.47 ps
+     - +7.7 ps
+   * - Power on the peak workload
+     - 65.76 mW
+     - 65.65 mW, of which 9 uW leakage of the spares
+   * - Drop, worst rail, and at 1.25 times the power
+     - 0.96%, 1.20%
+     - 0.97%, 1.21%
+   * - Chip's share of the 3% drop budget
+     - 1.80%
+     - 1.79%
+   * - Utilization
+     - 52.5%
+     - 52.8% with the spares, 52.6% without
+   * - SLVT share of logic cells
+     - 13.0%
+     - 15.9%, spares counted
+   * - Register skew, SS and FF
+     - 45.7, 24.7 ps
+     - 51.1, 34.2 ps
+   * - Hold buffers (not needed in routed timing)
+     - 2,226 (453)
+     - 2,860 (583)
+   * - Spare groups, cells, reach
+     -
+     - 53, 861, 29.7 um
+
+Metal-only trial
+----------------
+
+A scripted stage on a copy of the routed base (``make spare-trial``, not
+released) spliced the two inverters of one spare group into a net of the
+configuration slave and took a scan flip-flop of another group onto the
+nearest clock leaf and into chain 9, by rewiring and an incremental route
+alone. Its sign-off configuration (``signoff/pme_g1200s_trial.toml``) keeps
+``base_layers``, ports, pins, pin order and outline against the routed base
+with no ``except`` list. Frozen, equivalence with the synthesis and with the
+RTL, slack, routing, DRC, LVS, placement and parasitics passed: 0 cells added,
+removed, resized or moved, 9 nets rerouted against a bound of 18, and no
+neighbouring net's wiring changed. The worst hold fell from 7.7 to 4.0 ps in
+shift at SS, on a port path whose budget moved with the extra register
+(run record of the trial). The stage and its targets stay committed as the
+starting point of the first real metal-only change.
+
+Open items
+----------
+
+The open items of release 1.2 stand for release 1.3. Added with this
+release:
+
+- Each group has one cell each of the AND-OR, OR-AND, XOR, XNOR and select
+  kinds, so the reach of those kinds grows to 42 to 62 um around a group
+  once a change has used its one cell (run record of the base).
+- The base carries 2,860 hold buffers, 583 of them on paths that meet the
+  margin without them, against 2,226 and 453 in the grade; window banks 2
+  and 3 are clocked 30 to 36 ps after the register mean at SS.
+- The reach is measured around whole macro rectangles and ignores
+  congestion.
+
 Release 1.2
 ===========
 

@@ -578,6 +578,35 @@ within 2%.
      - 0.92%, 0.97%
      - 0
      - `g1200s.rst`
+   * - rel7-try1
+     - all four, in a clean clone of ``4bdc0b8``
+     - stopped: the grade's and the base's layouts raced the flow's own rules
+       under ``make -j2`` (fixed in ``37be040``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - `release.rst`
+   * - rel7-try2
+     - all four, in a clean clone of ``37be040``
+     - stopped after 82 minutes: 1.0 and the grade passed sign-off, the
+       grade's hand-off found no ECO abstract yet (fixed in ``c79b1b3``)
+     - +28.7 (1.0), +6.3 (grade)
+     - +12.6 (1.0), +0.47 (grade)
+     - not kept
+     - 0
+     - `release.rst`
+   * - rel7
+     - base, eco1, g1200 and g1200s, rebuilt in a clean clone of ``c79b1b3``
+     - PASS on ``pme``, ``pme_eco1``, ``pme_g1200`` and ``pme_g1200s`` under
+       the release bars, lock and record included; every own check passed
+       but the ECO hand-off's arc check, listed since 1.1 (``make release``,
+       132 minutes)
+     - +28.7, +15.0, +6.3, +10.2
+     - +12.6, +11.0, +0.47, +7.7
+     - 0.90%, 0.91%, 0.96%, 0.97% worst rail
+     - 0
+     - `release.rst`, `handoff_reports_g1200s.rst`
    * - g1200s-trial
      - g1200s_trial, ``signoff/pme_g1200s_trial.toml --only`` frozen, equiv,
        rtl, slack, routing, drc, lvs, placement and parasitics, own folder

@@ -5,8 +5,12 @@ The base for metal-only changes is the grade's synthesis laid out again with
 the spare field of the specification (Release 1.3: spare cells). Its settings
 are those of the grade with the spare step after global placement
 (``flow/config_g1200s.mk``, ``spare/spares.tcl``), and its sign-off
-configuration is ``pme_g1200s``. The plan's figures were derived from the
-grade's routed layout before the first layout of the base.
+configuration is ``pme_g1200s``. The settings file is a whole copy of the
+grade's with the spare and tree settings added, for the reason the grade's
+is a copy of 1.0's: the layout's stage keys read the sections of one
+settings file, and ``flow/config_g1200.mk`` stays as the grade built it. The
+plan's figures were derived from the grade's routed layout before the first
+layout of the base, and the plan was committed while that layout ran.
 
 Attempt a1: the grade's settings with the spare step
 ----------------------------------------------------
@@ -209,3 +213,17 @@ which leaves the chip 3% less 1.21%, or 1.79%, from the package to the
 landings (1.80% with the grade). DRC (120 of 600 windows, as the deck
 samples), LVS, routing, grid, frozen (ports, pins, pin order and outline
 against the routed 1.1 DEF) and the period goal passed.
+
+Own checks
+~~~~~~~~~~
+
+``make spare-final-checks`` on the layout of a2 and run ``g1200s-s1``
+passed every step: equivalence of the routed netlist with the 1.1 RTL
+(52 s), scan shift of 16 chains with 98 unused spare flops set apart, BIST
+against injected faults, the four-state check, the Vt mix (SLVT 15.9% of
+62,879 logic cells with the spares counted, against 13.0% in the grade, since
+the flow's repair swapped more cells to SLVT on the way to +2.8 ps), the
+floorplan check, the clock report, the hand-off with its abstract check
+(equal to 1.1's) and spare list check, and the spare check on both DEFs.
+``make spare-untied`` and ``make spare-faults`` failed each faulty copy for
+its own reason (``tests/README.rst``, Spare check).

@@ -234,3 +234,115 @@ empty home folder) passed on commit ``b2500ca`` in 32 minutes and on
 on ``7b6cf08`` again in 29 minutes alone on the machine after the release:
 21 minutes for the steps of 1.0 and the ECO and 9 for the grade's synthesis,
 placement, early check and floorplan check.
+
+Release 1.3: runs rel7-try1, rel7-try2 and rel7
+-----------------------------------------------
+
+``make release`` of release 1.3 builds 1.0 and the ECO on it, writes the
+ECO's abstract, and then runs two lanes side by side: the sign-off and own
+checks of 1.0 and of the ECO, and the layouts of the grade and of the base
+with spares (built together) with their sign-off and own checks. Sign-off
+runs with seven jobs in each lane.
+
+Two attempts were stopped on faults of the release script, not of the
+design, and the script was fixed after each:
+
+- ``rel7-try1`` (commit ``4bdc0b8``): the grade's and the base's layouts
+  failed at their floorplan within a minute, ``No rule to make target
+  .../2_1_floorplan.sdc``. The two layouts ran under ``make -j2``, which
+  reached the flow's own rules, and the flow makes that file as a side effect
+  of another rule. The flow's rules now run one at a time (``make -j1``
+  inside the layout stages), and the two layouts side by side in the build
+  folder then came out with the grade's recorded sha256
+  (``75146cabb30b42fe``).
+- ``rel7-try2`` (commit ``37be040``): all four layouts came out with their
+  recorded sha256 (1.0 ``029f6459e8d29915``, ECO ``88698cbaf3f2b6ad``, grade
+  ``75146cabb30b42fe``, base ``4949e07ecfa055c2``), and sign-off of 1.0 and
+  of the grade passed (48 and 52 minutes beside each other), but the grade's
+  hand-off failed at once: its abstract check needs the ECO's abstract, which
+  the other lane writes only in the ECO's hand-off, after the ECO's sign-off.
+  The release now writes the ECO's abstract right after the ECO, before the
+  lanes. The run was stopped after 82 minutes, during the sign-off of the
+  ECO and of the base.
+
+Run ``rel7`` started from a fresh clone of commit ``c79b1b3`` with an empty
+build folder and took 132 minutes, CI running beside it for 28 of them::
+
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_g1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_g1200s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   handoff: hold       366 arcs, largest difference   -11.5 ps at s_axis_tvalid fall, 1 over the limit
+   handoff: FAIL 1 hold arcs differ from the flat timing by more than 10 ps
+
+   step               result  seconds
+   synthesis          PASS         19
+   layout             PASS        283
+   eco                PASS        267
+   eco-abstract       PASS          7
+   signoff            PASS       3179
+   equivalence        PASS         95
+   scan-shift         PASS         31
+   bist-fault         PASS         44
+   xcheck             PASS          3
+   vt-mix             PASS          2
+   layout-check       PASS         46
+   layout-clock       PASS         39
+   handoff            PASS        218
+   eco-signoff        PASS       2906
+   eco-equivalence    PASS         59
+   eco-scan-shift     PASS         11
+   eco-bist-fault     PASS         18
+   eco-xcheck         PASS          1
+   eco-vt-mix         PASS          2
+   eco-layout-check   PASS         27
+   eco-layout-clock   PASS         22
+   eco-handoff        FAIL        116
+   grade-spare        PASS        802
+   grade-signoff      PASS       3266
+   grade-equivalence  PASS         60
+   grade-scan-shift   PASS         12
+   grade-bist-fault   PASS         15
+   grade-xcheck       PASS          1
+   grade-vt-mix       PASS          2
+   grade-layout-check PASS         40
+   grade-layout-clock PASS         27
+   grade-handoff      PASS        200
+   spare-signoff      PASS       2763
+   spare-equivalence  PASS         33
+   spare-scan-shift   PASS          6
+   spare-bist-fault   PASS          7
+   spare-xcheck       PASS          1
+   spare-vt-mix       PASS          1
+   spare-layout-check PASS         25
+   spare-layout-clock PASS         24
+   spare-handoff      PASS         94
+   spare-field        PASS         14
+
+The steps of each lane follow one another, and the two lanes ran side by
+side from minute 10: the 1.0 lane (sign-off 53 minutes, ECO sign-off 48)
+and the grade's lane (the two layouts together 13 minutes, sign-off of the
+grade 54 and of the base 46). Three configurations took 137 minutes in one
+line in ``rel6``, four took 132 here.
+
+All four configurations passed under the release bars, lock and record
+included. The routed databases have the sha256 of the records: 1.0
+``029f6459e8d29915`` and the ECO ``88698cbaf3f2b6ad`` as in ``rel5`` and
+``rel6``, the grade ``75146cabb30b42fe`` as in ``rel6``, and the base
+``4949e07ecfa055c2`` as judged by sign-off run ``g1200s-s1``. Every own check
+passed on the four layouts but the ECO's hand-off arc check, the 1.1 miss in
+``signoff/pending``. The base's own checks passed: equivalence against the
+1.1 RTL with the spares in the netlist, the scan shift of 16 chains with 98
+unused spare flops set apart, BIST, the four-state check, the Vt mix, the
+floorplan check, the clock report, the hand-off with its arc checks (largest
+difference 8.8 ps), abstract check and spare list check (861 rows), and the
+spare check on the placed and routed DEF.
+
+Scripts that earlier releases use and that changed for release 1.3, none of
+which changes their databases (as the sha256 above show): the tree script
+reads an optional floor drive for the memories' clock twins, which only the
+base sets; the layout stages run the flow's own rules with ``-j1``; the scan
+shift check, the floorplan check and the clock report set unused spare flops
+apart (their outputs on 1.0, 1.1 and 1.2 did not change); the hand-off adds
+the spare list only when asked; the hand-off step now counts the abstract
+check of the grade as well; and the release script runs the lanes.

@@ -7,21 +7,37 @@ inflated byte with a 512-state automaton over 24 byte classes, skips the bodies
 of long LZ77 copies whose source holds no partial match, and returns a record
 for each match (pattern ID, byte offset, flow tag) on a second 64-bit
 AXI4-Stream. Tables load over AXI4-Lite. The block `pme` is delivered flat in
-ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros, and as a 1.2 GHz
-grade with the same function and abstract.
+ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros, as a 1.2 GHz
+grade with the same function and abstract, and as that grade with a field of
+spare cells for metal-only changes.
 
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: release 1.2 (the 1.2 GHz grade of release 1.1).** `make release`
-from a clean checkout of commit `7b6cf08` with an empty build folder (run
-`rel6`) built 1.0, the 1.1 ECO and the grade, and gave SIGNOFF PASS on all
-three configurations, `pme` (1.0), `pme_eco1` (1.1) and `pme_g1200` (1.2),
-under the release bars, lock and record included. Every own check passed on
-all three routed layouts but the one already listed for 1.1: in the ECO's
-hand-off, the timing models' hold arc of `s_axis_tvalid` asks 10.8 to
-17.2 ps more hold than the block's own timing, against the own limit of
-10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). The figures below
-come from that run.
+**Status: release 1.3 (the 1.2 GHz grade with spare cells for metal-only
+changes).** `make release` from a clean checkout of commit
+`c79b1b3` with an empty build folder (run `rel7`, 132 minutes) built 1.0,
+the 1.1 ECO, the 1.2 grade and the new base, and gave SIGNOFF PASS on all four
+configurations, `pme` (1.0), `pme_eco1` (1.1), `pme_g1200` (1.2) and
+`pme_g1200s` (1.3), under the release bars, lock and record included. Every
+own check passed on all four routed layouts but the one already listed for
+1.1: in the ECO's hand-off, the timing models' hold arc of `s_axis_tvalid`
+asks 11.5 ps more hold than the block's own timing, against the own limit of
+10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). All four routed
+databases came out with the recorded sha256. The figures below come from that
+run.
+
+Release 1.3 is the grade's synthesis laid out again with 53 groups of tied-off
+spare cells (861 cells, 105.9 um2), so that a small functional fix after
+tape-out can be made in the metal and via layers alone. Its function,
+constraints, pins, abstract and timing models are those of release 1.2, and
+its hand-off adds the spare list `pme_spares.csv`. Its files are the layout
+settings `flow/config_g1200s.mk`, the spare hook and make rules in `spare/`,
+and the sign-off configuration `signoff/pme_g1200s.toml` with the grade's
+frozen table on the 1.1 DEF and period goal. The specification (Release 1.3:
+spare cells) derives the mix, the reach of 35 um and the placement;
+`runs/g1200s.rst` records the layout, and `runs/g1200s_trial.rst` a
+metal-only trial on a copy of it, which `make spare-trial` and
+`make spare-trial-signoff` rebuild and which is not released.
 
 Release 1.2 is the 1.1 sources (the 1.0 RTL with `eco/match_limit.patch`)
 implemented anew at 0.833 ns, with the AXI4-Lite master on the chip's
@@ -48,14 +64,53 @@ Release 1.0 stays as built: `make release` from a clean checkout of commit
 `46eadfc` with an empty build folder (run `rel3`) gave SIGNOFF PASS at level
 `pme` under the release bars with every own check, and `make` still builds
 that database, since its RTL, constraints and layout scripts are unchanged:
-release runs `rel5` and `rel6` rebuilt it with the sha256 of rel3's routed
-database, and `rel6` rebuilt the ECO's with the sha256 of `rel5`'s.
+release runs `rel5`, `rel6` and `rel7` rebuilt it with the sha256 of rel3's
+routed database, `rel6` and `rel7` rebuilt the ECO's with the sha256 of
+`rel5`'s, and `rel7` the grade's with that of `rel6`.
 The RTL was frozen at commit `f875055` and changed four times before 1.0,
 each for a listed reason (specification, RTL freeze). The outline is the
 frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,
 and `signoff/pending` holds the one own-check miss of 1.1.
 
 ## Targets and results
+
+### Release 1.3 (grade with spare cells `g1200s`)
+
+Figures of 1.3 are from the release run `rel7` (commit `c79b1b3`), which
+rebuilt the layout that sign-off run `g1200s-s1` judged and recorded in
+`runs/signoff.csv`; those of 1.2 are from the same run, which repeated
+`rel6`'s. `runs/g1200s.rst` records the layout and `runs/release.rst` the
+release run.
+
+![Routed layout of the base with spares, each blue square a spare group](runs/g1200s_a2_layout.png)
+
+| Target | Limit or goal | 1.2 | 1.3 | State of 1.3 |
+|---|---|---|---|---|
+| `clk` and `cfg_clk` periods, shift | 0.833 ns, 1.666 ns, 5 ns (the grade's) | as 1.3 | 0.833 ns, 1.666 ns, 5 ns | met |
+| Setup at SS, func and shift | no violation | +6.3 ps | +10.2 ps | met |
+| Hold at SS and FF, func and shift | no violation | +0.47 ps (shift, SS) | +7.7 ps (shift, SS) | met |
+| Static IR drop at the workload's power, worst rail | 2.4% | 0.96% | 0.97% | met |
+| Drop at 1.25 times the power, and the chip's share of 3% | recorded | 1.20%, 1.80% | 1.21%, 1.79% | recorded |
+| Power on the peak workload, with the spares' leakage | recorded | 65.76 mW | 65.65 mW (leakage 1.415 mW, spares 9 uW) | recorded |
+| Cells (synthesized netlist, the grade's) | at most 100,000 | 51,819 | 51,819 | met |
+| Utilization, without fill and decap | 53% | 52.5% | 52.8% with the spares | met |
+| SLVT share of logic cells, spares counted | at most 32% | 13.0% | 15.9% | met |
+| Spare groups, cells, area | plan: 53, 861, 105.9 um2 | | 53 (45 full, 8 channel), 861 (98 flip-flops), 105.9 um2, 1.39% of the logic cells and 1.12% of their area | met |
+| Reach from any logic cell to a complete group, around the macros | at most 35 um | | 29.7 um (west band and scanner area; copy channel 28.1, loop channel 21.6) | met |
+| Utilization without the spares (spare check) | | | 52.64% (52.83% with them) | recorded |
+| Spare check: kinds, ties, open outputs, no chain or clock, clear of keep-out and halos, place and master unchanged | pass | | pass | met |
+| Frozen against the routed 1.1 DEF: ports, pins, pin order, outline | unchanged | pass | pass | met |
+| Pins against the 1.1 DEF and abstract against 1.1's | equal | equal | 315 of 315 pins, abstract equal | met |
+| Equivalence (sign-off and own job), spares unconnected | proved | proved | proved | met |
+| Scan shift through all 16 chains, spares set apart | pass | 749 or 750 | 749 or 750, 98 spare flops set apart | met |
+| BIST against injected faults | each macro flagged | 10 of 10 | 10 of 10 | met |
+| Register clock skew, SS and FF | own limit 55 ps | 45.7, 24.7 ps | 51.1, 34.2 ps | met |
+| Memory clocks against the register mean, SS | 55 ps | -27.9 to +2.5 ps | -28.3 to +35.8 ps | met |
+| Hold buffers (not needed in routed timing) | recorded | 2,226 (453) | 2,860 (583) | recorded |
+| Hand-off views and checks, spare list included | pass | pass | pass | met |
+| Metal-only trial (not released): cells added, removed, resized, moved; nets rerouted | 0 each; at most 18 | | 0, 0, 0, 0; 9, no neighbour moved | met |
+| CI (`make ci`) | aim about 20 minutes, stop at 40 | 29 minutes alone | 28 minutes beside release run `rel7`, 25 beside a sign-off run; pass | over the aim, under the stop, listed |
+| `make release` with four configurations | well inside a session | 137 minutes for three | 132 minutes (run `rel7`), the grade's and the base's layouts side by side and two lanes of sign-off | met |
 
 ### Release 1.2 (1.2 GHz grade `g1200`)
 
@@ -166,6 +221,29 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
+- Release 1.3's groups have one cell each of the AND-OR, OR-AND, XOR, XNOR
+  and select kinds. Once a change has used one of them, the reach of that
+  kind around the group grows to that of the field without the group: 42 to
+  62 um for the groups at the west edge (`runs/g1200s.rst`).
+- The spare check measures the reach around whole macro rectangles, though
+  the macros block only M1 to M4, and ignores congestion.
+- Release 1.3 carries 2,860 hold buffers, 583 of them on paths that meet the
+  margin without them (2,226 and 453 in 1.2); window banks 2 and 3 are
+  clocked 30 to 36 ps after the register mean at SS, and the SLVT share rose
+  from 13.0% to 15.9%.
+- The hand-off's own timing report of release 1.3 shows -1.3 ps of hold at FF
+  on one AXI4-Lite input (`s_axil_awaddr`), and the own class script -2.2 ps,
+  where sign-off finds +8.2 ps (`runs/handoff_reports_g1200s.rst`). The grade
+  showed the same gap (-4.2 ps in the class script); why the own timing reads
+  these port paths lower was not traced.
+- The metal-only trial showed that a change which adds a register on `clk`
+  moves sign-off's port budgets, which count from the register nearest the
+  mean clock arrival, by about 3.7 ps (hold in shift fell from 7.7 to
+  4.0 ps). On a stand-in base routed in a scratch folder, equivalence left a
+  spare flop that only a chain reads undecided; on the real base it was
+  proved. The trial's sign-off ran nine checks, not the whole set, and its
+  DRC sampled 120 of 600 windows (`runs/g1200s_trial.rst`).
+
 - The grade's margins are small: +6.3 ps of setup at SS and +0.47 ps of hold
   (shift at SS, the AXI4-Lite input `s_axil_awaddr[5]`). The two setup
   classes nearest to failing are the decoder's path from the Huffman macro
@@ -183,12 +261,14 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The endpoint classes at the grade's global route in `runs/g1200.rst` come
   from the placement's wire estimate, since the class script does not load
   the global route.
-- CI takes 29 minutes, past its aim of 20 (`.ci/run` on commit `7b6cf08`
-  with an empty home folder, alone on the machine). 1.0's and the ECO's steps
-  take 21 of them as before, and the grade's 9: synthesis under a minute,
-  placement 3, its placed DEF and sign-off's early check about 5, and the
-  floorplan check 1. The grade's early check is the part that CI was asked to
-  add, so it stays, and the figure is listed.
+- CI takes 25 to 28 minutes, past its aim of 20 and inside the stop of 40
+  that `.ci/run` sets: 28 minutes on commit `c79b1b3` beside release run
+  `rel7`, and 25 on `78f9deb` beside a sign-off run and a layout (empty home
+  folder each time). No run alone on the machine was made for release 1.3;
+  the grade's CI ran 29 minutes alone on `7b6cf08`. The base's placement,
+  early, floorplan and spare checks take the place of the grade's, so a
+  fourth placement was not added in series. 1.0's and the ECO's steps take
+  about 21 minutes as before.
 - Every open item of 1.1 below stands for the grade too, except those of the
   ECO's own layout (its model arc and register skew).
 
@@ -251,12 +331,13 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
 - `doc/handoff.rst`: the hand-off views and reports, and the IR note
-- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0
+- `doc/release_notes.rst`: releases 1.3, 1.2, 1.1 and 1.0
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
 - `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
-  limit ECO; `runs/g1200.rst`: the 1.2 GHz grade
+  limit ECO; `runs/g1200.rst`: the 1.2 GHz grade; `runs/g1200s.rst`: the
+  grade with spare cells; `runs/g1200s_trial.rst`: the metal-only trial
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -286,8 +367,12 @@ content, so only the stages whose inputs changed are run again.
 | `make grade-synth`, `make grade-layout`, `make grade-place`, `make grade-grt` | The 1.2 GHz grade: synthesis of the 1.1 sources at 0.833 ns, and its layout to GDS or to a stage, with the pins of the routed 1.1 DEF |
 | `make grade-check`, `make grade-clock`, `make grade-hold`, `make grade-paths`, `make grade-early` | The floorplan check (pins against the 1.1 DEF), clock report, hold buffers, endpoints by unit and sign-off's early checks on the grade (`LAYOUT_STAGE` picks the stage) |
 | `make grade-bench-signoff`, `make grade-handoff`, `make grade-final-checks` | Sign-off's source checks of the grade, its hand-off views with the abstract check against 1.1 (after its sign-off run), and its own checks on the routed grade |
+| `make spare-layout`, `make spare-place`, `make spare-grt`, `make spare-check`, `make spare-clock`, `make spare-hold`, `make spare-paths`, `make spare-early` | The base with spares: the grade's netlist laid out with the spare step, to GDS or to a stage, and the same checks as for the grade |
+| `make spare-field-check`, `make spare-faults`, `make spare-untied` | The spare check on the placed DEF (`SPARE_ROUTED=1` adds the routed one), the spare check on faulty copies, and the scan, floorplan and clock checks on a copy with one spare flop untied; each faulty copy must fail |
+| `make spare-handoff`, `make spare-final-checks` | Hand-off views of the base with the spare list (after its sign-off run), and its own checks |
+| `make spare-trial`, `make spare-trial-signoff` | The metal-only trial on a copy of the routed base, and its sign-off in `build/signoff/pme_g1200s_trial`; neither is part of `make signoff` or `make release` |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Builds 1.0, the ECO and the grade from the sources to GDS, runs the whole sign-off on each (`pme`, `pme_eco1`, `pme_g1200`), then the own checks on each routed netlist and DEF and each hand-off, and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make signoff` | Builds 1.0 and the ECO, then in two lanes side by side the sign-off and own checks of 1.0 and the ECO, and the layouts of the grade and the base with their sign-off and own checks (`pme`, `pme_eco1`, `pme_g1200`, `pme_g1200s`), and prints a table of the steps (`make final-checks` runs the own checks alone) |
 | `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
 The test command is `make ci`. CI runs it through `.ci/run`.

@@ -339,6 +339,19 @@ when its states have long pattern lists. A list can hold 256 entries of three
 IDs, so a single inflated byte can give 768 match records, and 86 such bytes
 give more than 65535.
 
+Release 1.4 adds the sticky flag ``STATUS.LIMIT_HIT`` (bit 6). It reads 1
+when the match limit has dropped at least one match record since the last
+core reset or ``CLEAR_COUNTERS`` write, and 0 otherwise. It is set at the
+same core clock edge at which ``MATCHES_DROPPED`` adds the dropped records,
+so a record dropped in core cycle t sets it at the end of cycle t + 2, and a
+read sees it from cycle t + 3 on. It stays set when ``MATCHES_DROPPED``
+wraps to 0. The flag and ``MATCHES_DROPPED`` are cleared at the same edge by
+the same events. Once a dropped record has been counted, ``LIMIT_HIT``
+therefore reads 1 exactly when ``MATCHES_DROPPED`` has counted a record since
+the clear, that is when it is not 0 or has wrapped. With ``MATCH_LIMIT`` at
+0 no record is dropped, so the flag stays 0 and release 1.4 behaves exactly
+as release 1.3. In releases 1.0 to 1.3 bit 6 reads 0.
+
 The cases below are those in which the limit meets other requests. Each
 outcome is given for a body with N matches and limit L.
 
@@ -373,6 +386,10 @@ outcome is given for a body with N matches and limit L.
        `Registers`_ for the delay). After the clear, ``MATCHES_DROPPED``
        counts no more than the records dropped after the write was offered,
        and no fewer than those dropped after its response was received.
+       ``LIMIT_HIT`` (1.4) clears with it. After the clear it reads 1 if a
+       record was dropped after the write's response was received, and 0 if
+       none was dropped after the write was offered. If the only drops fell
+       between these points, it can read either value.
    * - Match output stalled (``m_axis_tready`` low) when the limit is
        reached
      - Records 1 to L wait as usual in the output queue, which holds 18
@@ -393,13 +410,18 @@ outcome is given for a body with N matches and limit L.
        once, and the body and all queued records are dropped with no
        end-of-body record. ``MATCHES_DROPPED`` clears. ``MATCH_LIMIT`` is
        a setting and is kept, and the first body accepted after the reset
-       takes its value.
+       takes its value. ``LIMIT_HIT`` (1.4) clears at the same edge as
+       ``MATCHES_DROPPED``, one core edge after ``STATUS.CORE_RESET`` has
+       become 1, so one read of STATUS can return both bits set. Every
+       later read during the reset returns ``LIMIT_HIT`` 0, and after the
+       reset it stays 0 until a record is dropped.
    * - Configuration reset alone in mid-body while records are being
        dropped
      - The body in flight finishes with the limit it started with, and its
        records, DROPPED and drop count are those without the reset.
        ``MATCH_LIMIT`` reads 0 afterwards, so later bodies have no limit
-       until it is written again. ``MATCHES_DROPPED`` is not cleared.
+       until it is written again. ``MATCHES_DROPPED`` is not cleared, and
+       ``LIMIT_HIT`` (1.4) is kept.
        ``CTRL.ENABLE`` clears as well, so no body starts until you set it
        again.
 
@@ -432,7 +454,8 @@ Read-only fields ignore writes, which get OKAY.
 Release 1.1 adds ``MATCH_LIMIT`` and ``MATCHES_DROPPED``, marked (1.1) in the
 table. In release 1.0 their addresses are not listed and get DECERR. This is
 the only difference that a 1.0 driver can see, and only if it accesses
-addresses that release 1.0 does not list.
+addresses that release 1.0 does not list. Release 1.4 adds
+``STATUS.LIMIT_HIT``, marked (1.4), which reads 0 in releases 1.0 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +474,9 @@ addresses that release 1.0 does not list.
      - Read only. Bit 0 BUSY: a body is in the engine. Bit 1 TABLES_VALID.
        Bit 2 MBIST_BUSY. Bit 3 MBIST_DONE: a memory test has finished since
        the last core reset. Bit 4 MBIST_FAIL. Bit 5 CORE_RESET: the core is in
-       reset.
+       reset. Bit 6 LIMIT_HIT (1.4): the match limit has dropped a record
+       since the last core reset or ``CLEAR_COUNTERS`` write (see `Match
+       limit`_). Bits 31:7 read 0. Writes are ignored.
    * - 0x0008
      - MARK_DEPTH
      - Bits 5:0 (rw, reset 1). Copied by the core at the start of each body.
@@ -630,6 +655,9 @@ Resets
      - ``MATCH_LIMIT`` returns to 0. The body in flight keeps its limit, and
        its drops, DROPPED and count are those without the reset.
        ``MATCHES_DROPPED`` is kept.
+   * - Limit hit flag (1.4)
+     - ``STATUS.LIMIT_HIT`` clears with ``MATCHES_DROPPED``.
+     - ``STATUS.LIMIT_HIT`` is kept.
    * - Tables
      - Kept, unless a memory test was running.
      - Kept. ``TABLES_VALID`` clears.

@@ -16,6 +16,22 @@ mkdir -p "$out/in"
 python3 "$root/tools/functional_netlist.py" "$golden" "$out/in/golden.v"
 python3 "$root/tools/functional_netlist.py" "$candidate" "$out/in/candidate.v"
 
+# Give cells of the candidate the golden's register names, as ECO_CHECK_RENAME
+# lists them (CELL=REGISTER ...), where a spare flop holds a new register
+for pair in ${ECO_CHECK_RENAME:-}; do
+    python3 - "$out/in/candidate.v" "${pair%%=*}" "${pair#*=}" <<'PY'
+import re, sys
+path, cell, register = sys.argv[1:]
+text = open(path).read()
+pattern = re.compile(r"(?<=\s)\\?" + re.escape(cell) + r"(?=\s+\()")
+text, count = pattern.subn(lambda m: "\\" + register + " ", text)
+if count != 1:
+    raise SystemExit(f"eco check: {cell} found {count} times in the candidate, expected once")
+open(path, "w").write(text)
+print(f"eco check: {cell} compared as {register}")
+PY
+done
+
 lib_flags=()
 for vt in L R SL; do
     for group in INVBUF SIMPLE AO OA SEQ; do

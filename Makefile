@@ -322,3 +322,4 @@ include eco/eco.mk
 include grade/grade.mk
 include spare/spare.mk
 include spare/trial.mk
+include eco2/eco2.mk

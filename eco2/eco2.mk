@@ -1,0 +1,139 @@
+# Limit-hit flag by metal alone (release 1.4)
+
+# The 1.1 sources with the limit-hit patch applied after the match limit patch,
+# on a copy in the build folder; rtl/, tb/ and the 1.1 patch stay as they are
+ECO2_NAME := eco2
+ECO2_DIR := $(BUILD)/$(ECO2_NAME)
+ECO2_SOURCES := $(ECO2_DIR)/src
+ECO2_PATCH := eco/limit_hit.patch
+ECO2_DESIGN := $(ECO2_DIR)/design.json
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/pme.v
+ECO2_CONFIG := signoff/pme_$(ECO2_NAME).toml
+ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCES)/,$(RTL_FILES))
+
+.PHONY: eco2-sources eco2-synth eco2-model eco2-bench-signoff
+
+# Copy the sources and apply both patches
+ECO2_SOURCE_FILES := $(ECO_PATCH) $(ECO2_PATCH) eco/design.py grade/design.py $(shell find $(ECO_COPIED) -type f | sort)
+$(eval $(call content_stamp,eco2_sources,$(ECO2_SOURCE_FILES),$(ECO_COPIED) $(GRADE_PERIOD_NS) $(GRADE_SDC)))
+
+$(ECO2_DESIGN): $(BUILD)/stamps/eco2_sources.sha
+	@rm -rf $(ECO2_SOURCES)
+	@mkdir -p $(ECO2_SOURCES)
+	cp -r $(ECO_COPIED) $(ECO2_SOURCES)/
+	patch -d $(ECO2_SOURCES) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO2_SOURCES) -p1 --no-backup-if-mismatch < $(ECO2_PATCH)
+	python3 eco/design.py --sources $(ECO2_SOURCES) --out $(ECO2_DIR)/design_1.4.json
+	python3 grade/design.py --design $(ECO2_DIR)/design_1.4.json --period-ns $(GRADE_PERIOD_NS) \
+	  --flow-config flow/config_$(SPARE_NAME).mk --sdc $(GRADE_SDC) --out $@
+
+eco2-sources: $(ECO2_DESIGN)
+
+# Resynthesis of the 1.4 sources with the grade's settings, the reference of the change
+$(eval $(call content_stamp,eco2_synth,$(ECO2_SOURCE_FILES) $(GRADE_SDC) /opt/signoff/sdc.tcl $(TOOLS_DIR)/synth.tcl,$(RTL_FILES)))
+$(BUILD)/stamps/eco2_synth.sha: $(ECO2_DESIGN)
+
+$(ECO2_NETLIST): $(BUILD)/stamps/eco2_synth.sha $(ECO2_DESIGN)
+	@mkdir -p $(ECO2_SYNTH_DIR)
+	@echo "eco2: synthesis of $(words $(RTL_FILES)) RTL files of release 1.4 against $(GRADE_SDC)"
+	@$(call synthesize,$(ECO2_SYNTH_DIR),$(GRADE_SDC),$(ECO2_RTL_FILES))
+	@python3 tests/check_vt_mix.py $(ECO2_NETLIST)
+
+eco2-synth: $(ECO2_NETLIST)
+
+# Reference model tests and case files of the 1.4 sources
+eco2-model: $(ECO2_DESIGN)
+	@cd $(ECO2_SOURCES) && for test in tests/model/test_*.py; do echo "eco2 model: $$test"; python3 $$test || exit 1; done
+	cd $(ECO2_SOURCES) && python3 -m model.cases --check
+
+# Sign-off groups that need only the sources
+eco2-bench-signoff: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pme_$(ECO2_NAME)_bench
+
+# The change on the routed 1.3 base
+ECO2_BASE := $(SPARE_RESULTS)
+ECO2_RESULTS := $(LAYOUT_WORK)/results/asap7/pme/$(ECO2_NAME)
+ECO2_REPORTS := $(LAYOUT_WORK)/reports/asap7/pme/$(ECO2_NAME)
+ECO2_LOGS := $(LAYOUT_WORK)/logs/asap7/pme/$(ECO2_NAME)
+ECO2_EDIT_DIR := $(ECO2_DIR)/edit
+# Own reach limit of a spare (specification, Release 1.3: spare cells) and the
+# length of the chains that take the flop, so that the 16 chains keep 749 to 750
+ECO2_REACH_UM := 35
+ECO2_CHAIN_LENGTH := 749
+ECO2_LAYOUT_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SPARE_LAYOUT_CONFIG) \
+  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(ECO2_NAME) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE)
+
+.PHONY: eco2-edit eco2-edit-check eco2-edit-fault
+
+# Pick the spares and connect them on a copy of the routed base, and write the
+# changed netlist, the used spares and the chains
+$(eval $(call content_stamp,eco2_edit,eco2/edit.tcl eco2/connect.tcl $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/scan_chains.txt,$(ECO2_REACH_UM) $(ECO2_CHAIN_LENGTH)))
+$(BUILD)/stamps/eco2_edit.sha: $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/scan_chains.txt
+
+$(ECO2_EDIT_DIR)/pme.v: $(BUILD)/stamps/eco2_edit.sha
+	@rm -rf $(ECO2_EDIT_DIR)
+	@mkdir -p $(ECO2_EDIT_DIR) $(ECO2_LOGS)
+	PME_START_DB=$(ECO2_BASE)/6_final.odb PME_START_CHAINS=$(ECO2_BASE)/scan_chains.txt \
+	  PME_END_DB=$(ECO2_EDIT_DIR)/edit.odb PME_END_NETLIST=$(ECO2_EDIT_DIR)/pme.v.new \
+	  PME_END_CHAINS=$(ECO2_EDIT_DIR)/scan_chains.txt PME_USED_LIST=$(ECO2_EDIT_DIR)/used_spares.csv \
+	  PME_EDIT_REPORT=$(ECO2_EDIT_DIR)/edit.rpt PME_REACH=$(ECO2_REACH_UM) PME_CHAIN_LENGTH=$(ECO2_CHAIN_LENGTH) \
+	  PME_ECO2_DIR=$(abspath eco2) $(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(abspath eco2/edit.tcl) RUN_LOG_NAME_STEM=6_0_edit
+	mv $@.new $@
+
+eco2-edit: $(ECO2_EDIT_DIR)/pme.v
+
+# Prove the changed base netlist equal to the resynthesis, before any wire is
+# drawn, with the spare flop compared as the register that it holds
+$(ECO2_EDIT_DIR)/check/PASS: $(ECO2_EDIT_DIR)/pme.v $(ECO2_NETLIST)
+	@rm -f $@
+	flop=$$(awk -F, '$$3 == "limit-hit register" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
+	  register=$$(grep -o 'u_axil_slave\.limit_hit_q[^ ]*' $(ECO2_NETLIST)); \
+	  test -n "$$flop" && test -n "$$register"; \
+	  ECO_CHECK_RENAME="$$flop=$$register" $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/pme.v $(ECO2_EDIT_DIR)/check
+	touch $@
+
+eco2-edit-check: $(ECO2_EDIT_DIR)/check/PASS
+
+# The same proof on a copy whose read gate has lost its STATUS select (A1 on
+# the flag, so every register read would show the flag in bit 6); it must fail
+eco2-edit-fault: $(ECO2_EDIT_DIR)/pme.v $(ECO2_NETLIST)
+	gate=$$(awk -F, '$$3 == "STATUS bit 6 read term" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
+	  flop=$$(awk -F, '$$3 == "limit-hit register" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
+	  register=$$(grep -o 'u_axil_slave\.limit_hit_q[^ ]*' $(ECO2_NETLIST)); \
+	  perl -0pe "s/($$gate \(\.A1\()[^)]*\)/\$${1}eco2_limit_hit_n)/" $(ECO2_EDIT_DIR)/pme.v > $(ECO2_EDIT_DIR)/fault.v; \
+	  ! cmp -s $(ECO2_EDIT_DIR)/pme.v $(ECO2_EDIT_DIR)/fault.v; \
+	  status=0; ECO_CHECK_RENAME="$$flop=$$register" $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/fault.v \
+	    $(ECO2_EDIT_DIR)/fault_check || status=$$?; \
+	  test $$status = 1 && echo "eco2: the proof fails on the read gate without its select, as it must"
+
+# The stage: the same connections on a copy of the routed base, the touched
+# nets routed again by metal alone, then the flow's final report and GDS merge.
+# It starts only once the changed netlist is proved.
+.PHONY: eco2-layout eco2-def
+$(eval $(call content_stamp,eco2_layout,eco2/stage.tcl eco2/connect.tcl $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef \
+  $(ECO2_BASE)/scan_chains.txt $(SPARE_LAYOUT_CONFIG) $(GRADE_SDC),$(LAYOUT_THREADS) $(ECO2_REACH_UM) $(ECO2_CHAIN_LENGTH) \
+  $(PNR_METAL_ROUTE_ARGS)))
+$(BUILD)/stamps/eco2_layout.sha: $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef $(ECO2_BASE)/scan_chains.txt
+
+$(ECO2_RESULTS)/6_final.gds: $(BUILD)/stamps/eco2_layout.sha $(ECO2_EDIT_DIR)/check/PASS
+	@rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(LAYOUT_WORK)/keys/asap7/pme/$(ECO2_NAME)
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	PME_START_DB=$(ECO2_BASE)/6_final.odb PME_END_DB=$(ECO2_RESULTS)/6_1_fill.odb \
+	  PME_START_CHAINS=$(ECO2_BASE)/scan_chains.txt PME_END_CHAINS=$(ECO2_RESULTS)/scan_chains.txt \
+	  PME_USED_LIST=$(ECO2_RESULTS)/used_spares.csv PME_EDIT_REPORT=$(ECO2_REPORTS)/eco2.rpt \
+	  PME_REACH=$(ECO2_REACH_UM) PME_CHAIN_LENGTH=$(ECO2_CHAIN_LENGTH) PME_ECO2_DIR=$(abspath eco2) \
+	  PME_SDC=$(abspath $(GRADE_SDC)) PME_SPEF=$(ECO2_BASE)/6_final.spef PME_ROUTE_ARGS="$(PNR_METAL_ROUTE_ARGS)" \
+	  $(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(abspath eco2/stage.tcl) RUN_LOG_NAME_STEM=6_0_eco2
+	test -s $(ECO2_RESULTS)/6_1_fill.odb
+	cmp $(ECO2_RESULTS)/used_spares.csv $(ECO2_EDIT_DIR)/used_spares.csv
+	cmp $(ECO2_RESULTS)/scan_chains.txt $(ECO2_EDIT_DIR)/scan_chains.txt
+	cp $(ECO2_BASE)/6_1_fill.sdc $(ECO2_BASE)/5_route.sdc $(ECO2_BASE)/power_sources.toml $(ECO2_RESULTS)/
+	$(ECO2_LAYOUT_MAKE) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(ECO2_NAME) $(SPARE_VARS) layout-def LAYOUT_STAGE=6_final
+
+eco2-layout: $(ECO2_RESULTS)/6_final.gds
+
+eco2-def:
+	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(ECO2_NAME) $(SPARE_VARS) layout-def LAYOUT_STAGE=$(or $(LAYOUT_STAGE),6_final)

@@ -44,6 +44,23 @@ grep -E '^(x|z|undriven|full_case|parallel_case|warning) ' "$out/in/findings.txt
 echo "equivalence: netlist $netlist"
 python3 "$root/tools/functional_netlist.py" "$netlist" "$out/in/net.v"
 
+# Give cells of the netlist the synthesis's register names, as EQ_RENAME lists
+# them (CELL=REGISTER ...), where a spare flop holds a register of the RTL, so
+# that the synthesis stages pair it as they pair the others
+for pair in ${EQ_RENAME:-}; do
+    python3 - "$out/in/net.v" "${pair%%=*}" "${pair#*=}" <<'PY'
+import re, sys
+path, cell, register = sys.argv[1:]
+text = open(path).read()
+pattern = re.compile(r"(?<=\s)\\?" + re.escape(cell) + r"(?=\s+\()")
+text, count = pattern.subn(lambda m: "\\" + register + " ", text)
+if count != 1:
+    raise SystemExit(f"equivalence: {cell} found {count} times in the netlist, expected once")
+open(path, "w").write(text)
+print(f"equivalence: {cell} compared as {register}")
+PY
+done
+
 # Run two testbench cases on the netlist before the proof. The formats case holds dynamic headers
 # with every code length from 1 to 15 and the malformed case every end status, so a fault deep in
 # the decoder shows there as a wrong record within seconds, where the proof ends without an answer.

@@ -395,6 +395,14 @@ leaves every report in place. It fails unless the following hold:
   with the same master, place and orientation, the net of its inputs and its
   tie cells, and no other row.
 
+A layout that changes another by metal alone, such as release 1.4 on the 1.3
+layout, must keep that layout's timing models. Set ``HANDOFF_MODELS_FROM`` to
+the hand-off folder of the layout that it changes, and ``make handoff`` also
+compares each of the five models with the model of the same name there
+(``reports/models_check.rpt``). The check fails unless both have the same
+pins, directions and pin capacitances and the same arcs, and every table has
+the same indices and stays within ``HANDOFF_ARC_LIMIT`` (10 ps) of the old one.
+
 A check or report whose input is missing or unreadable fails. The following
 are not checked:
 

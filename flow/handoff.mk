@@ -34,8 +34,15 @@ HANDOFF_SDC_shift = constraints/pme_shift.sdc
 # An abstract that this one must equal, for a layout that takes another's slot
 HANDOFF_ABSTRACT_FROM ?=
 HANDOFF_CHECKS += $(if $(HANDOFF_ABSTRACT_FROM),$(HANDOFF_REPORTS)/abstract_check.rpt)
-# A spare list and its check, for a layout with spare cells
+# A hand-off whose timing models these must match, for a metal-only change
+HANDOFF_MODELS_FROM ?=
+HANDOFF_MODELS = $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)
+HANDOFF_MODELS_OLD = $(if $(HANDOFF_MODELS_FROM),$(addprefix $(HANDOFF_MODELS_FROM)/,$(notdir $(HANDOFF_MODELS))))
+HANDOFF_CHECKS += $(if $(HANDOFF_MODELS_FROM),$(HANDOFF_REPORTS)/models_check.rpt)
+# A spare list and its check, for a layout with spare cells; a layout changed
+# by metal alone names its list of used spares, whose roles the spare list marks
 HANDOFF_SPARES ?=
+HANDOFF_SPARES_USED ?=
 ifneq ($(HANDOFF_SPARES),)
 HANDOFF_SPARE_LIST := $(HANDOFF_DIR)/pme_spares.csv
 HANDOFF_VIEWS += $(HANDOFF_SPARE_LIST)
@@ -198,18 +205,31 @@ $(HANDOFF_REPORTS)/abstract_check.rpt: $(HANDOFF_DIR)/pme.lef $(HANDOFF_ABSTRACT
 	  --report $(HANDOFF_DIR)/work/abstract_check.rpt
 	cp $(HANDOFF_DIR)/work/abstract_check.rpt $@
 
+# Compare every timing model with the same model of the layout that this one changes
+# The stamp runs the check again when the reference folder or the limit changes.
+$(eval $(call content_stamp,handoff_models,tests/compare_models.py,$(HANDOFF_MODELS_FROM) $(HANDOFF_ARC_LIMIT),$(HANDOFF_STAMPS)))
+$(HANDOFF_REPORTS)/models_check.rpt: $(HANDOFF_MODELS) $(HANDOFF_MODELS_OLD) $(HANDOFF_STAMPS)/handoff_models.sha
+	@mkdir -p $(@D) $(HANDOFF_DIR)/work
+	@rm -f $@
+	python3 tests/compare_models.py --old $(HANDOFF_MODELS_OLD) --new $(HANDOFF_MODELS) \
+	  --limit-ps $(HANDOFF_ARC_LIMIT) --report $(HANDOFF_DIR)/work/models_check.rpt
+	cp $(HANDOFF_DIR)/work/models_check.rpt $@
+
 ifneq ($(HANDOFF_SPARES),)
+HANDOFF_SPARE_USED_ARGS := $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED))
+
 # Write the spare list from the routed DEF
-$(HANDOFF_SPARE_LIST): $(HANDOFF_STAMPS)/handoff_check.sha
+$(HANDOFF_SPARE_LIST): $(HANDOFF_STAMPS)/handoff_check.sha $(HANDOFF_SPARES_USED)
 	@mkdir -p $(@D)
-	python3 tests/check_spares.py --routed $(HANDOFF_DEF) --write-list $@
+	python3 tests/check_spares.py --routed $(HANDOFF_DEF) --write-list $@ $(HANDOFF_SPARE_USED_ARGS)
 
 # Compare the spare list with the DEF, both ways
-$(HANDOFF_REPORTS)/spare_check.rpt: $(HANDOFF_SPARE_LIST) $(HANDOFF_STAMPS)/handoff_check.sha tests/check_spares.py
+$(HANDOFF_REPORTS)/spare_check.rpt: $(HANDOFF_SPARE_LIST) $(HANDOFF_STAMPS)/handoff_check.sha tests/check_spares.py \
+  $(HANDOFF_SPARES_USED)
 	@mkdir -p $(@D) $(HANDOFF_DIR)/work
 	@rm -f $@
 	python3 tests/check_spares.py --routed $(HANDOFF_DEF) --check-list $(HANDOFF_SPARE_LIST) \
-	  --report $(HANDOFF_DIR)/work/spare_check.rpt
+	  $(HANDOFF_SPARE_USED_ARGS) --report $(HANDOFF_DIR)/work/spare_check.rpt
 	cp $(HANDOFF_DIR)/work/spare_check.rpt $@
 endif
 

@@ -122,6 +122,46 @@ spare-faults: spare-def layout-def
 	@bad=0; $(foreach case,$(SPARE_FAULT_CASES),$(call spare_fault_run,$(case));) \
 	  if [ $$bad = 0 ]; then echo "spare faults: PASS"; else echo "spare faults: FAIL, $$bad of $(words $(SPARE_FAULT_CASES)) cases"; exit 1; fi
 
+# Own spare check on a layout changed by metal alone, against the routed base
+# and the change's list of used spares. The metal-only trial is the default.
+SPARE_CHANGED_DEF ?= $(LAYOUT_WORK)/results/asap7/pme/$(SPARE_NAME)_trial/6_final.def
+SPARE_USED ?= tests/cases/spare_trial_used.csv
+SPARE_BASE_DEF ?= $(SPARE_RESULTS)/6_final.def
+SPARE_USED_DIR ?= $(BUILD)/spare_used_faults
+spare_used_check = python3 tests/check_spares.py --routed $(1) --base $(SPARE_BASE_DEF) --used $(SPARE_USED)
+
+.PHONY: spare-used-check spare-used-faults
+spare-used-check:
+	$(call spare_used_check,$(SPARE_CHANGED_DEF))
+
+# Faulty copies of the changed layout: a used spare left off the list, and a
+# listed spare tied off again. The clean layout must pass.
+SPARE_USED_CASES := clean unlisted tied
+spare_used_clean :=
+spare_used_unlisted := unlisted spares
+spare_used_tied := listed spares
+spare_used_def = $(if $(filter clean,$(1)),$(SPARE_CHANGED_DEF),$(SPARE_USED_DIR)/$(1).def)
+
+# Arguments: case
+define spare_used_run
+$(call spare_used_check,$(call spare_used_def,$(1))) > $(SPARE_USED_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+  failed=$$(sed -n 's/^spares: [0-9]* items failed: //p' $(SPARE_USED_DIR)/$(1).log); \
+  if [ $$status = $(if $(spare_used_$(1)),1,0) ] && \
+    [ "$$(tail -n 1 $(SPARE_USED_DIR)/$(1).log)" = $(if $(spare_used_$(1)),FAIL,PASS) ] && \
+    [ "$$failed" = "$(strip $(spare_used_$(1)))" ]; then \
+    echo "spare used faults: $(1) $(if $(spare_used_$(1)),fails on $$failed,passes)"; \
+  else echo "spare used faults: $(1) must $(if $(spare_used_$(1)),fail on $(strip $(spare_used_$(1))),pass), \
+    not fail on '$$failed' (exit $$status)"; bad=$$((bad + 1)); fi
+endef
+
+spare-used-faults:
+	@mkdir -p $(SPARE_USED_DIR)
+	python3 tests/spare_faults.py --changed $(SPARE_CHANGED_DEF) --used $(SPARE_USED) --out $(SPARE_USED_DIR)
+	@bad=0; $(foreach case,$(SPARE_USED_CASES),$(call spare_used_run,$(case));) \
+	  grep '^spares field' $(SPARE_USED_DIR)/clean.log; \
+	  if [ $$bad = 0 ]; then echo "spare used faults: PASS"; \
+	  else echo "spare used faults: FAIL, $$bad of $(words $(SPARE_USED_CASES)) cases"; exit 1; fi
+
 # Own checks on a copy of a stage whose first spare flop has its clock moved
 # onto scan_en; the scan shift, floorplan and clock checks must each fail on it
 SPARE_UNTIED_STAGE ?= 6_final

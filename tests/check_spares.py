@@ -363,8 +363,9 @@ def center(box):
     return ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
 
 
-def judge_layout(report, stage, design, sizes, classes, directions, args):
-    """Items 1 to 5 and the figures of one DEF; returns the spares by name"""
+def judge_layout(report, stage, design, sizes, classes, directions, args, apart=frozenset()):
+    """Items 1 to 5 and the figures of one DEF; returns the spares by name.
+    The spares in apart are in use and left out of the tie, output, chain and clock items."""
     units = design["units"]
     components = design["components"]
     facts = layout_facts(design, sizes, classes)
@@ -492,6 +493,8 @@ def judge_layout(report, stage, design, sizes, classes, directions, args):
     nets = design["nets"]
     off_tie, loaded, checked_inputs, open_outputs = [], [], 0, 0
     for name, (group, kind, _) in sorted(spares.items()):
+        if name in apart:
+            continue
         master = components[name][0]
         tie_net = f"spare_g{group}_lo"
         for pin, direction in directions.get(master, {}).items():
@@ -517,32 +520,36 @@ def judge_layout(report, stage, design, sizes, classes, directions, args):
         if other:
             loaded.append(f"spare_g{group}_tielo/L drives {len(other)} pins off its group{few(other, 3)}")
     none = "no spare cells in the DEF; " if not spares else ""
+    in_use = f"; {len(apart)} spares in use left out" if apart else ""
     report.item(stage, "tie inputs", bool(spares) and not off_tie,
-                f"{none}{checked_inputs} spare inputs, {len(off_tie)} off their group's tie net{few(off_tie, 4)}")
+                f"{none}{checked_inputs} spare inputs, {len(off_tie)} off their group's tie net{few(off_tie, 4)}"
+                f"{in_use}")
     report.item(stage, "open outputs", bool(spares) and not loaded,
-                f"{none}{open_outputs} spare outputs open, {len(loaded)} loaded{few(loaded, 4)}")
+                f"{none}{open_outputs} spare outputs open, {len(loaded)} loaded{few(loaded, 4)}{in_use}")
 
     # Keep the flops off the scan chains and the clock nets
     chain = chain_nets(design, spares, directions, net_of)
     flops = [name for name, (_, kind, _) in spares.items() if kind == "sdf"]
     on_chain = [f"{name}/{pin} on {net_of[(name, pin)]}" for name in sorted(flops) for pin in ("SI", "QN")
-                if net_of.get((name, pin)) in chain]
+                if name not in apart and net_of.get((name, pin)) in chain]
+    flops_apart = sum(1 for name in flops if name in apart)
+    in_use = f"; {flops_apart} in use left out" if flops_apart else ""
     scan_inputs = sum(1 for net in chain for comp, pin in nets[net] if comp == "PIN" and pin.startswith("scan_in"))
     scan_flops = sum(1 for net in chain for comp, pin in nets[net] if pin == "SI" and comp not in spares)
     report.item(stage, "scan chains", bool(flops) and bool(chain) and not on_chain,
                 f"{none}{len(flops)} spare flip-flops; {len(chain)} chain nets from {scan_inputs} scan inputs "
                 f"with {scan_flops} scan flops, "
-                f"{len(on_chain)} spare SI or QN on them{few(on_chain, 4)}")
+                f"{len(on_chain)} spare SI or QN on them{few(on_chain, 4)}{in_use}")
     clocked = []
-    for name in sorted(flops):
+    for name in sorted(set(flops) - apart):
         net = net_of.get((name, "CLK"))
         group = spares[name][0]
         if net is not None and net != f"spare_g{group}_lo":
             clocked.append(f"{name}/CLK on {net} ({design['net_use'].get(net, 'SIGNAL').lower()}, "
                            f"{len(nets[net])} pins)")
     report.item(stage, "clock pins", bool(flops) and not clocked,
-                f"{none}{len(flops) - len(clocked)} of {len(flops)} spare CLK pins on their tie net, "
-                f"{len(clocked)} on another net{few(clocked, 4)}")
+                f"{none}{len(flops) - flops_apart - len(clocked)} of {len(flops) - flops_apart} spare CLK pins on "
+                f"their tie net, {len(clocked)} on another net{few(clocked, 4)}{in_use}")
 
     # Keep the spares out of the keep-out and the macro halos
     halo = round(args.halo * units)
@@ -620,13 +627,249 @@ def compare_stages(report, placed, routed, placed_spares, routed_spares):
                 f"routed DEF{few(only_routed, 3)}")
 
 
+# List of used spares of a change by metal alone
+USED_COLUMNS = ["instance", "master", "role", "connections"]
+TIE_NET = re.compile(r"spare_g\d{3}_lo$")
+
+
+def read_used(path):
+    """Rows of a list of used spares by instance, and the lines not understood"""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    while lines and lines[0].startswith("#"):
+        lines.pop(0)
+    if not lines or lines[0] != ",".join(USED_COLUMNS):
+        raise ValueError(f"{path} does not start with the header {','.join(USED_COLUMNS)}")
+    used, unparsed = {}, []
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split(",")
+        text = line[:60]
+        if len(fields) != len(USED_COLUMNS) or fields[0] in used or not fields[2].strip():
+            unparsed.append(text)
+            continue
+        pins = {}
+        for pair in fields[3].split(";"):
+            pin, equals, net = (word.strip() for word in pair.partition("="))
+            if not equals or not pin or pin in pins:
+                pins = None
+                break
+            pins[pin] = net
+        if not pins:
+            unparsed.append(text)
+            continue
+        used[fields[0]] = {"master": fields[1], "role": fields[2].strip(), "pins": pins}
+    return used, unparsed
+
+
+def signal_pins(directions, master):
+    return {pin: direction for pin, direction in directions.get(master, {}).items()
+            if direction in ("INPUT", "OUTPUT")}
+
+
+def is_tied(design, directions, net_of, name, group):
+    """Whether every input is on the group's tie net and every output open, as placed"""
+    master = design["components"][name][0]
+    for pin, direction in signal_pins(directions, master).items():
+        net = net_of.get((name, pin))
+        if direction == "INPUT" and net != f"spare_g{group}_lo":
+            return False
+        if direction == "OUTPUT" and not name.endswith("_tielo") and net and len(design["nets"][net]) > 1:
+            return False
+    return True
+
+
+def off_base(design, base, directions, spares):
+    """Spares with a pin on another net than in the base DEF, with the pins that moved"""
+    net_of, base_net_of = net_index(design), net_index(base)
+    moved = {}
+    for name in sorted(spares):
+        if name not in base["components"]:
+            continue
+        pins = [f"{name}/{pin} on {net_of.get((name, pin)) or 'no net'}, was "
+                f"{base_net_of.get((name, pin)) or 'no net'}"
+                for pin in signal_pins(directions, design["components"][name][0])
+                if net_of.get((name, pin)) != base_net_of.get((name, pin))]
+        if pins:
+            moved[name] = pins
+    return moved
+
+
+def judge_listed(report, design, directions, spares, used, unparsed):
+    """Each listed spare on exactly its listed nets, in use and driving a load"""
+    components = design["components"]
+    nets = design["nets"]
+    net_of = net_index(design)
+    faults, faulty, masters, left_on_tie = [], set(), Counter(), 0
+
+    def fault(name, text):
+        faults.append(f"{name}{text}")
+        faulty.add(name)
+
+    for name, row in used.items():
+        if name not in components:
+            fault(name, " is not in the DEF")
+            continue
+        if name not in spares:
+            fault(name, " is no spare of the convention")
+            continue
+        group = spares[name][0]
+        master = components[name][0]
+        masters[master.split("_")[0]] += 1
+        if master != row["master"]:
+            fault(name, f" is {master}, listed as {row['master']}")
+            continue
+        pins = signal_pins(directions, master)
+        if set(row["pins"]) != set(pins):
+            fault(name, f" lists pins {' '.join(sorted(row['pins']))}, the cell has {' '.join(sorted(pins))}")
+            continue
+        if is_tied(design, directions, net_of, name, group):
+            fault(name, f" is still tied, listed as {';'.join(f'{p}={n}' for p, n in row['pins'].items())}")
+            continue
+        tie_net = f"spare_g{group}_lo"
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        if inputs and all(net_of.get((name, pin)) == tie_net for pin in inputs):
+            fault(name, f" has every input on {tie_net}")
+        for pin, direction in pins.items():
+            net = net_of.get((name, pin))
+            if not row["pins"][pin]:
+                fault(name, f"/{pin} listed open")
+                continue
+            if net != row["pins"][pin]:
+                fault(name, f"/{pin} on {net or 'no net'}, listed on {row['pins'][pin]}")
+                continue
+            if direction == "INPUT":
+                left_on_tie += net == tie_net
+                continue
+            others = [(comp, other) for comp, other in nets[net] if (comp, other) != (name, pin)]
+            drivers = [f"{comp}/{other}" for comp, other in others if comp != "PIN" and
+                       directions.get(components.get(comp, ("",))[0], {}).get(other) == "OUTPUT"]
+            if not others:
+                fault(name, f"/{pin} drives {net} with no load")
+            elif drivers:
+                fault(name, f"/{pin} shares {net} with {', '.join(drivers[:2])}")
+    kinds = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+    report.item("", "listed spares", not faults and not unparsed,
+                f"{len(used)} listed ({kinds or 'none'}), {len(used) - len(faulty)} connected as listed, "
+                f"{left_on_tie} inputs on the tie net as listed; {len(unparsed)} lines not understood"
+                f"{few(unparsed, 2)}, {len(faults)} faults{few(faults, 4)}")
+
+
+def judge_unlisted(report, spares, used, moved):
+    """Every spare off the list keeps its connections of the base"""
+    unlisted = [name for name in sorted(moved) if name not in used]
+    pins = [pin for name in unlisted for pin in moved[name]]
+    report.item("", "unlisted spares", not unlisted,
+                f"{len(set(spares) - set(used))} spares not listed, {len(unlisted)} of them off their connections "
+                f"in the base DEF{few(pins, 4)}")
+
+
+def judge_frozen(report, design, base):
+    """Master, place and orientation of every component against the base DEF"""
+    now, before = design["components"], base["components"]
+    units = design["units"]
+    moved, turned, resized = [], [], []
+    common = sorted(set(now) & set(before))
+    for name in common:
+        master, _, x, y, orient = now[name]
+        base_master, _, base_x, base_y, base_orient = before[name]
+        if master != base_master:
+            resized.append(f"{name} {base_master} -> {master}")
+        if (x, y) != (base_x, base_y):
+            moved.append(f"{name} ({base_x / units:.3f}, {base_y / units:.3f}) -> ({x / units:.3f}, {y / units:.3f})")
+        if orient != base_orient:
+            turned.append(f"{name} {base_orient} -> {orient}")
+    added = sorted(set(now) - set(before))
+    removed = sorted(set(before) - set(now))
+    faults = moved + turned + resized + [f"{name} added" for name in added] + [f"{name} removed" for name in removed]
+    report.say(f"spares: {len(common)} cells compared with the base DEF {base['path']}, fill, taps and macros "
+               f"included")
+    report.item("", "frozen cells", bool(common) and not faults,
+                f"{len(common)} cells compared, moved {len(moved)}, turned {len(turned)}, resized {len(resized)}, "
+                f"added {len(added)}, removed {len(removed)}{few(faults, 4)}")
+
+
+def field_left(report, design, sizes, classes, args, spares, in_use):
+    """Reach of each kind from the groups that still have a cell of it unused"""
+    units = design["units"]
+    facts = layout_facts(design, sizes, classes)
+    started = time.time()
+    members = defaultdict(list)
+    left = defaultdict(set)
+    total, unused = Counter(), Counter()
+    for name, (group, kind, _) in spares.items():
+        members[group].append(name)
+        if kind in KINDS:
+            total[kind] += 1
+            if name not in in_use:
+                unused[kind] += 1
+                left[kind].add(group)
+    complete = set.intersection(*(left[kind] for kind in KINDS)) if all(left[kind] for kind in KINDS) else set()
+    rows = [(kind, left[kind]) for kind in KINDS] + [("complete group", complete), ("whole field", set(members))]
+
+    # Measure each set of groups once
+    logic = []
+    for name, kind in facts["kind"].items():
+        if kind == "logic":
+            x, y = center(box_of(design, sizes, name))
+            logic.append((name, x, y, region_of(x / units, y / units)))
+    fields = {}
+    for _, groups in rows:
+        key = frozenset(groups)
+        if key in fields:
+            continue
+        sources = [(int(group), center(box_of(design, sizes, name))) for group in key for name in members[group]]
+        field = reach_field(design, sizes, facts, sources, args.raster)
+        step_um = field["step"] / units
+        worst, over = {}, Counter()
+        for name, x, y, region in logic:
+            steps = field["distance"][field["cell"](x, y)]
+            reach = steps * step_um if steps >= 0 else math.inf
+            for place in (region, "all"):
+                if place not in worst or reach > worst[place][0]:
+                    worst[place] = (reach, name, x / units, y / units)
+                over[place] += reach > args.reach
+        fields[key] = (worst, over)
+
+    # Print the worst reach by kind and region
+    whole = fields[frozenset(members)][0]
+    places = [region for region, _ in REGIONS] + ["all"]
+    report.say(f"spares field: reach from a logic cell to the nearest group with a kind left, after "
+               f"{len(in_use)} spares taken into use{few(sorted(in_use), 4)}; worst in um by region, "
+               f"limit {args.reach:.1f} um, {len(fields)} fields in {time.time() - started:.1f} s")
+    widths = [max(len(place), 7) for place in places]
+    report.say(f"  {'kind':<14} {'groups':>6} {'left':>9} " + " ".join(f"{place:>{width}}" for place, width
+                                                                     in zip(places, widths)))
+    beyond = []
+    for kind, groups in rows:
+        worst, over = fields[frozenset(groups)]
+        cells = f"{unused[kind]}/{total[kind]}" if kind in KINDS else "-"
+        report.say(f"  {kind:<14} {len(groups):>6} {cells:>9} " + " ".join(
+            f"{worst[place][0] if place in worst else 0:>{width}.2f}" for place, width in zip(places, widths)))
+        for region, _ in REGIONS:
+            if kind != "whole field" and region in worst and worst[region][0] > args.reach:
+                beyond.append((kind, region, worst[region], over[region], whole.get(region, (0,))[0]))
+    for kind, region, (reach, name, x, y), count, before in beyond:
+        report.say(f"spares field: {kind} beyond {args.reach:.1f} um in the {region}: {reach:.2f} um at {name} "
+                   f"({x:.2f}, {y:.2f}), {count} cells beyond, {before:.2f} um with the whole field")
+    if beyond:
+        report.say(f"spares field: {len(beyond)} pairs of kind and region beyond {args.reach:.1f} um; this is the "
+                   f"state of the field left for later changes, and no item of this change fails on it")
+    else:
+        report.say(f"spares field: every kind within {args.reach:.1f} um in every region; this is a report of "
+                   f"the field left for later changes, not an item")
+
+
 # Spare list of the hand-off
 LIST_COLUMNS = ["instance", "master", "group", "kind", "x_um", "y_um", "orientation", "input_net", "tie_low",
                 "tie_high"]
+MARK_COLUMNS = ["role", "connections"]
 
 
-def list_rows(design, directions):
-    """One row for each spare: place, the net of its inputs, the cell that drives it and the group's tie-high"""
+def list_rows(design, directions, used=None):
+    """One row for each spare: place, the net of its inputs, the cell that drives it and the group's tie-high.
+    With a list of used spares, a spare in use keeps only its tie net there and gains its role and pins."""
     spares, strange = spares_of(design)
     components = design["components"]
     net_of = net_index(design)
@@ -640,27 +883,40 @@ def list_rows(design, directions):
         drivers = sorted({comp for net in inputs for comp, pin in design["nets"].get(net, [])
                           if directions.get(components.get(comp, ("",))[0], {}).get(pin) == "OUTPUT"})
         tie_high = f"spare_g{group}_tiehi"
+        role = used[name]["role"] if used and name in used else "-"
+        pins = "-"
+        if used is not None and name in spares and not is_tied(design, directions, net_of, name, group):
+            inputs = [net for net in inputs if net == f"spare_g{group}_lo"]
+            drivers = [f"spare_g{group}_tielo"] if inputs else []
+            pins = ";".join(f"{pin}={net_of.get((name, pin), 'open')}" for pin in signal_pins(directions, master))
         rows[name] = [name, master, group, kind, "-" if x is None else f"{x / units:.3f}",
                       "-" if y is None else f"{y / units:.3f}", orient or "-", "|".join(inputs) or "-",
                       "|".join(drivers) or "-", tie_high if tie_high in components else "-"]
+        if used is not None:
+            rows[name] += [role, pins]
     return rows
 
 
-def write_list(report, design, directions, path):
-    rows = list_rows(design, directions)
+def write_list(report, design, directions, path, used=None, used_path=None):
+    rows = list_rows(design, directions, used)
+    marked = f" with the used spares of {os.path.abspath(used_path)}" if used is not None else ""
     with open(path, "w") as handle:
         handle.write(f"# Spare cells of {design.get('name', 'the design')}, generated by tests/check_spares.py "
-                     f"--write-list from {os.path.abspath(design['path'])}\n")
-        handle.write(",".join(LIST_COLUMNS) + "\n")
+                     f"--write-list from {os.path.abspath(design['path'])}{marked}\n")
+        handle.write(",".join(LIST_COLUMNS + (MARK_COLUMNS if used is not None else [])) + "\n")
         for row in rows.values():
             handle.write(",".join(row) + "\n")
     groups = {row[2] for row in rows.values()}
+    if used is not None:
+        report.say(f"spares: marked {sum(1 for row in rows.values() if row[-1] != '-')} spares in use, "
+                   f"{sum(1 for row in rows.values() if row[-2] != '-')} with a role")
     report.say(f"spares: wrote {len(rows)} spare cells of {len(groups)} groups to {path}")
     report.item("", "spare list written", bool(rows), f"{len(rows)} rows" if rows else "no spare cells in the DEF")
 
 
-def check_list(report, design, directions, path):
-    expected = list_rows(design, directions)
+def check_list(report, design, directions, path, used=None):
+    expected = list_rows(design, directions, used)
+    columns = LIST_COLUMNS + (MARK_COLUMNS if used is not None else [])
     listed, unparsed = {}, []
     try:
         with open(path) as handle:
@@ -669,10 +925,10 @@ def check_list(report, design, directions, path):
         report.item("", "spare list", False, f"no readable list: {error}")
         return
     header_ok = len(lines) > 1 and lines[0].startswith("# ") and "generated by" in lines[0] and \
-        lines[1] == ",".join(LIST_COLUMNS)
+        lines[1] == ",".join(columns)
     for line in lines[2:]:
         fields = line.split(",")
-        if len(fields) != len(LIST_COLUMNS) or fields[0] in listed:
+        if len(fields) != len(columns) or fields[0] in listed:
             unparsed.append(line[:60])
             continue
         listed[fields[0]] = fields
@@ -680,21 +936,33 @@ def check_list(report, design, directions, path):
     extra = sorted(set(listed) - set(expected))
     differ = []
     for name in sorted(set(expected) & set(listed)):
-        for column, want, have in zip(LIST_COLUMNS, expected[name], listed[name]):
+        for column, want, have in zip(columns, expected[name], listed[name]):
             if want != have:
                 differ.append(f"{name} {column} {have} in the list, {want} in the DEF")
     report.say(f"spares: list {path}, {len(listed)} rows; DEF {design['path']}, {len(expected)} spare cells")
+
+    # Hold the roles to the spares in use
+    marks = ""
+    unmarked = unused = []
+    if used is not None:
+        unmarked = sorted(name for name, row in expected.items() if row[-1] != "-" and row[-2] == "-")
+        unused = sorted(name for name in used if name not in expected or expected[name][-1] == "-")
+        marks = (f", {sum(1 for row in expected.values() if row[-1] != '-')} spares in use, "
+                 f"{len(unmarked)} without a role{few(unmarked, 3)}, {len(unused)} roles of spares not in use "
+                 f"or not in the DEF{few(unused, 3)}")
     report.item("", "spare list", header_ok and bool(expected) and not unparsed and not missing and not extra
-                and not differ,
+                and not differ and not unmarked and not unused,
                 f"header {'as written' if header_ok else 'missing or changed'}, {len(unparsed)} lines not "
                 f"understood{few(unparsed, 2)}, {len(missing)} spares of the DEF missing{few(missing, 3)}, "
-                f"{len(extra)} rows not in the DEF{few(extra, 3)}, {len(differ)} differences{few(differ, 3)}")
+                f"{len(extra)} rows not in the DEF{few(extra, 3)}, {len(differ)} differences{few(differ, 3)}"
+                f"{marks}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", help="placed DEF of the variant")
-    parser.add_argument("--routed", help="routed DEF; without it place and master are not judged")
+    parser.add_argument("--routed", help="routed DEF, or the changed one with --base; without it place and master "
+                                         "are not judged")
     parser.add_argument("--cell-lef", nargs="+", default=CELL_LEFS)
     parser.add_argument("--macro-lef", nargs="+", default=MACRO_LEFS)
     parser.add_argument("--reach", type=float, default=35.0, help="longest wire to a complete group, um")
@@ -702,18 +970,36 @@ def main():
     parser.add_argument("--raster", type=float, default=0.54, help="raster step of the reach, um")
     parser.add_argument("--write-list", metavar="FILE", help="write the spare list of the DEF and stop")
     parser.add_argument("--check-list", metavar="FILE", help="check a spare list against the DEF and stop")
+    parser.add_argument("--base", metavar="DEF", help="routed DEF of the base, for a layout changed by metal alone")
+    parser.add_argument("--used", metavar="LIST", help="list of the spares in use in the changed layout")
     parser.add_argument("--report", metavar="FILE", help="also write every line to FILE")
     args = parser.parse_args()
     report = Report()
+    begun = time.time()
 
     # Read the libraries and layouts
     try:
         sizes, classes, directions = read_lefs(args.cell_lef + args.macro_lef)
         report.say(f"spares: {len(sizes)} cells and macros from {len(args.cell_lef) + len(args.macro_lef)} LEF files")
         listing = args.write_list or args.check_list
-        paths = [("routed" if args.routed else "placed", args.routed or args.placed)] if listing else \
-            [(stage, path) for stage, path in (("placed", args.placed), ("routed", args.routed)) if path]
-        if not paths or (not listing and not args.placed):
+        changing = bool(args.base) and not listing
+        if args.base and (listing or not args.used or not args.routed or args.placed):
+            raise OSError("a changed layout takes --routed, --base and --used, and no --placed or list option")
+        if args.used and not (listing or changing):
+            raise OSError("--used goes with --base, --write-list or --check-list")
+        used, unparsed = None, []
+        if args.used:
+            used, unparsed = read_used(args.used)
+            report.say(f"spares: {len(used)} used spares listed in {args.used}, {len(unparsed)} lines not understood")
+            if listing and unparsed:
+                raise ValueError(f"{args.used} has lines not understood{few(unparsed, 2)}")
+        if changing:
+            paths = [("changed", args.routed), ("base", args.base)]
+        elif listing:
+            paths = [("routed" if args.routed else "placed", args.routed or args.placed)]
+        else:
+            paths = [(stage, path) for stage, path in (("placed", args.placed), ("routed", args.routed)) if path]
+        if not paths or not paths[0][1] or (not listing and not changing and not args.placed):
             raise OSError("no DEF given (--placed, and --routed for a routed layout)")
         designs = {}
         for stage, path in paths:
@@ -729,9 +1015,23 @@ def main():
         return 1
 
     if args.write_list:
-        write_list(report, designs[paths[0][0]], directions, args.write_list)
+        write_list(report, designs[paths[0][0]], directions, args.write_list, used, args.used)
     elif args.check_list:
-        check_list(report, designs[paths[0][0]], directions, args.check_list)
+        check_list(report, designs[paths[0][0]], directions, args.check_list, used)
+    elif changing:
+        design, base = designs["changed"], designs["base"]
+        spares, _ = spares_of(design)
+        moved = off_base(design, base, directions, spares)
+        in_use = (set(used) & set(spares)) | set(moved)
+        judge_layout(report, "changed", design, sizes, classes, directions, args, apart=in_use)
+        judge_listed(report, design, directions, spares, used, unparsed)
+        judge_unlisted(report, spares, used, moved)
+        judge_frozen(report, design, base)
+        if "changed read" in report.failed:
+            report.say("spares field: not measured, the changed DEF was not read whole")
+        else:
+            field_left(report, design, sizes, classes, args, spares, in_use)
+        report.say(f"spares: changed layout checked in {time.time() - begun:.1f} s")
     else:
         found = {stage: judge_layout(report, stage, design, sizes, classes, directions, args)
                  for stage, design in designs.items()}
@@ -745,7 +1045,7 @@ def main():
         report.say(f"spares: {len(report.failed)} items failed: {', '.join(report.failed)}")
         report.say("FAIL")
     else:
-        if not listing and "routed" not in designs:
+        if not listing and not changing and "routed" not in designs:
             report.say("spares: every item passed on the placed DEF; place and master not judged, "
                        "no routed DEF given")
         report.say("PASS")

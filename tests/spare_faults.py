@@ -78,9 +78,65 @@ class Layout:
             handle.write("\n".join(self.lines))
 
 
+def changed_faults(args):
+    """Copies of a changed DEF with a used spare off its list and a listed spare left tied"""
+    design = check_spares.read_def(args.changed)
+    _, _, directions = check_spares.read_lefs(check_spares.CELL_LEFS + check_spares.MACRO_LEFS)
+    used, unparsed = check_spares.read_used(args.used)
+    if not used or unparsed:
+        raise SystemExit(f"spare faults: {args.used} lists no spare, or has lines not understood")
+    spares, _ = check_spares.spares_of(design)
+    net_of = check_spares.net_index(design)
+    first = next(iter(used))
+    written = []
+
+    def save(name, layout, what):
+        path = os.path.join(args.out, f"{name}.def")
+        layout.write(path)
+        written.append(name)
+        print(f"spare faults: {path}: {what}", flush=True)
+
+    # Put an input of an unlisted spare on a net that a listed spare reads
+    if args.unlisted:
+        component, pin = args.unlisted.split("/")
+    else:
+        group = spares[first][0]
+        component = min((spares[name][0] != group, name) for name in spares if name not in used
+                        and spares[name][1] in check_spares.KINDS and spares[name][1] != "sdf")[1]
+        pin = next(pin for pin, direction in directions[design["components"][component][0]].items()
+                   if direction == "INPUT")
+    target = args.unlisted_net or next(
+        (net for row in used.values() for net in row["pins"].values()
+         if not check_spares.TIE_NET.match(net) and net in design["nets"]), None)
+    if not target:
+        raise SystemExit(f"spare faults: {args.used} names no net off the tie nets for {component}/{pin}")
+    layout = Layout(args.changed)
+    layout.disconnect(component, pin)
+    layout.connect(target, component, pin)
+    save("unlisted", layout, f"{component}/{pin} moved from {net_of.get((component, pin))} to {target}, not listed")
+
+    # Take a listed spare back to its tie net, as placed
+    tied = args.tied or first
+    group = spares[tied][0]
+    layout = Layout(args.changed)
+    for pin, direction in check_spares.signal_pins(directions, design["components"][tied][0]).items():
+        if (tied, pin) in net_of:
+            layout.disconnect(tied, pin)
+        if direction == "INPUT":
+            layout.connect(f"spare_g{group}_lo", tied, pin)
+    save("tied", layout, f"{tied} back on spare_g{group}_lo with its outputs open, still listed")
+    return written
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="a DEF that passes the spare check")
+    parser.add_argument("--def", dest="def_file", help="a DEF that passes the spare check")
+    parser.add_argument("--changed", help="a DEF changed by metal alone that passes the spare check with --used")
+    parser.add_argument("--used", help="the changed DEF's list of used spares")
+    parser.add_argument("--unlisted", help="spare input to move onto a net that a listed spare reads "
+                                           "(default: an input of a spare beside the first listed one)")
+    parser.add_argument("--unlisted-net", help="net for that input (default: the first listed net off a tie net)")
+    parser.add_argument("--tied", help="listed spare to tie off again (default: the first listed one)")
     parser.add_argument("--out", required=True, help="folder for the faulty copies")
     parser.add_argument("--removed", default="spare_g012_xor0", help="spare to delete")
     parser.add_argument("--floating", default="spare_g020_nand0/B", help="spare input to take off its tie net")
@@ -89,7 +145,18 @@ def main():
     parser.add_argument("--clocked", default="spare_g040_sdf0", help="spare flip-flop to clock from clk")
     parser.add_argument("--chained", default="spare_g045_sdf0", help="spare flip-flop to put on scan chain 0")
     args = parser.parse_args()
+    if not args.def_file and not args.changed:
+        parser.error("give --def, or --changed with --used")
+    if args.changed and not args.used:
+        parser.error("--changed needs --used")
     os.makedirs(args.out, exist_ok=True)
+
+    # Write the copies of the changed DEF
+    if args.changed:
+        written = changed_faults(args)
+        print(f"spare faults: wrote {len(written)} copies of {args.changed} into {args.out}: {' '.join(written)}")
+    if not args.def_file:
+        return
     design = check_spares.read_def(args.def_file)
     sizes, classes, directions = check_spares.read_lefs(check_spares.CELL_LEFS + check_spares.MACRO_LEFS)
     units = design["units"]

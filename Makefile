@@ -30,8 +30,8 @@ $(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
-  signoff release final-checks grade-final-checks spare-final-checks FORCE
+.PHONY: released-sources help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
+  signoff release final-checks grade-final-checks spare-final-checks eco2-final-checks FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
@@ -100,6 +100,9 @@ check-vt: $(SYNTH_NETLIST)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(BUILD)/equiv/$(basename $(notdir $(EQ_NETLIST)))
 
+# A spare flop that holds a register is named in the environment's EQ_RENAME
+# (CELL=REGISTER ...), not on make's command line, which would expand the $
+# of the register's name
 equiv: $(EQ_NETLIST)
 	@$(call prove_equal,$(EQ_NETLIST),$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR)/stages)
 
@@ -110,8 +113,18 @@ early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB)
 
 # sign-off groups that need only the sources
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+
+# Sources of the recorded releases 1.0 and 1.1 (1.2 and 1.3 build from the 1.1
+# sources). While they hold, CI runs their benches without the coverage and
+# mutant draw, which make signoff and make release still run.
+RELEASED_SOURCES := runs/released_sources.sha256
+RELEASED_FILES = design.json $(shell find rtl tb -type f | sort) $(sort $(wildcard tests/cases/*.hex)) eco/match_limit.patch eco/design.py
+released-sources:
+	{ echo "# Written by make released-sources: sources and benches of releases 1.0 and 1.1"; \
+	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SOURCES)
 
 # four-state check that no control output is unknown after reset
 xcheck:
@@ -147,9 +160,12 @@ bist-fault-netlist: $(BIST_NETLIST)
 ci:
 	$(MAKE) lint
 	$(MAKE) model
-	$(MAKE) bench-signoff
-	$(MAKE) eco-model
-	$(MAKE) eco-bench-signoff
+	@if sha256sum --quiet -c $(RELEASED_SOURCES); then checks=lock,design,bench; \
+	  echo "ci: the sources of 1.0 and 1.1 are those released, so their benches run without coverage and mutants"; \
+	else checks=lock,design,bench,coverage,mutants; echo "ci: the sources of 1.0 or 1.1 changed since their release"; fi; \
+	$(MAKE) bench-signoff BENCH_CHECKS=$$checks && $(MAKE) eco-model && $(MAKE) eco-bench-signoff BENCH_CHECKS=$$checks
+	$(MAKE) eco2-model
+	$(MAKE) eco2-bench-signoff
 	$(MAKE) xcheck
 	$(MAKE) bist-fault
 	$(MAKE) synth
@@ -213,10 +229,11 @@ handoff_passed = [ "$$(tail -q -n 1 $(subst $(HANDOFF_DIR)/,$(1)/,$(HANDOFF_CHEC
 
 # Own checks of one design. Arguments: step prefix, routed netlist, layout
 # variant, RTL files, synthesis stages, hand-off folder, sign-off run folder,
-# the make variables of a design with settings of its own, and the hand-off's
-# reports of checks that such settings add.
+# the make variables of a design with settings of its own, the hand-off's
+# reports of checks that such settings add, and the spare flops that hold
+# registers (EQ_RENAME).
 define own_checks
-$(call run_step,$(1)equivalence,$(STEP_MAKE) equiv EQ_NETLIST=$(2) EQ_DIR=$(STEPS_DIR)/$(1)equiv RTL_FILES="$(4)" SYNTH_DIR=$(dir $(5)),grep -qx 'equivalence: PASS' $$log)
+$(call run_step,$(1)equivalence,EQ_RENAME='$(10)' $(STEP_MAKE) equiv EQ_NETLIST=$(2) EQ_DIR=$(STEPS_DIR)/$(1)equiv RTL_FILES="$(4)" SYNTH_DIR=$(dir $(5)),grep -qx 'equivalence: PASS' $$log)
 $(call run_step,$(1)scan-shift,$(STEP_MAKE) scan-shift SCAN_NETLIST=$(2) SCAN_DIR=$(STEPS_DIR)/$(1)scan_shift,$(scan_passed))
 $(call run_step,$(1)bist-fault,$(STEP_MAKE) bist-fault-netlist BIST_NETLIST=$(2) BIST_DIR=$(STEPS_DIR)/$(1)bist_fault,$(bist_passed))
 $(call run_step,$(1)xcheck,$(xcheck_run) $(4),grep -qx 'xcheck: PASS' $$log)
@@ -235,6 +252,17 @@ $(call own_checks,spare-,$(SPARE_RESULTS)/6_final.v,$(SPARE_NAME),$(ECO_RTL_FILE
 $(call run_step,spare-field,$(STEP_MAKE) spare-field-check SPARE_ROUTED=1,tail -n 1 $$log | grep -qx PASS)
 endef
 
+# own checks of the limit-hit change, whose hand-off also holds its abstract and
+# timing models to 1.3's and marks the used spares
+define eco2_checks
+$(call own_checks,eco2-,$(ECO2_RESULTS)/6_final.v,$(ECO2_NAME),$(ECO2_RTL_FILES),$(ECO2_SYNTH_DIR)/stages,$(ECO2_HANDOFF),$(ECO2_SIGNOFF),$(ECO2_VARS),abstract_check.rpt spare_check.rpt models_check.rpt,$(ECO2_RENAME))
+$(call run_step,eco2-hold,$(STEP_MAKE) eco2-hold,true)
+$(call run_step,eco2-spares,$(STEP_MAKE) eco2-spare-check,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,eco2-masks,$(STEP_MAKE) eco2-masks,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,eco2-slack,$(STEP_MAKE) eco2-slack,true)
+$(call run_step,eco2-note,$(STEP_MAKE) eco2-note,test -s $(ECO2_HANDOFF)/pme_eco_note.rst)
+endef
+
 # make release is the same with the release bars, from a clean checkout and an
 # empty build folder; FORCE_RELEASE=1 starts it anyway
 release: SIGNOFF_MODE := --release
@@ -245,11 +273,13 @@ release: SIGNOFF_ARGS = -j $(RELEASE_LANE_JOBS)
 
 # 1.0 and the ECO are built first, since the grade and the base take their
 # pins from the routed ECO, and so is the ECO's abstract, which their
-# hand-offs must equal. Then two lanes run side by side: the sign-off and
-# checks of 1.0 and of the ECO, and the layouts of the grade and of the base
-# (built together) with their sign-off and checks. Each lane keeps its own
+# hand-offs must equal. Then the layouts of the grade and of the base (built
+# together), the base's abstract and timing models, which the limit-hit
+# change's hand-off must equal, and the change itself. Then three lanes run
+# side by side: the sign-off and checks of 1.0 and of the ECO, those of the
+# grade and of the base, and those of the change. Each lane keeps its own
 # steps table and stops only its own steps when one of its builds fails.
-RELEASE_LANE_JOBS ?= 7
+RELEASE_LANE_JOBS ?= 5
 ECO_ABSTRACT = $(BUILD)/handoff_$(ECO_NAME)/pme.lef
 RELEASE_LANE_VARS = SIGNOFF_MODE="$(SIGNOFF_MODE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
@@ -267,15 +297,18 @@ signoff release:
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco-abstract,$(STEP_MAKE) $(ECO_ABSTRACT) LAYOUT_VARIANT=$(ECO_NAME) HANDOFF_DIR=$(BUILD)/handoff_$(ECO_NAME),test -s $(ECO_ABSTRACT),stop)
+	$(call run_step,grade-spare,$(STEP_MAKE) -j2 grade-layout spare-layout,test -s $(GRADE_RESULTS)/6_final.gds && test -s $(SPARE_RESULTS)/6_final.gds,stop)
+	$(call run_step,spare-views,$(STEP_MAKE) eco2-base-views,true,stop)
+	$(call run_step,eco2,$(STEP_MAKE) eco2-layout,test -s $(ECO2_RESULTS)/6_final.gds,stop)
 	@if [ -e $(STEPS_STOP) ]; then echo "$@: the build failed, no lane runs"; \
-	else $(STEP_MAKE) -j2 release-lane-base release-lane-grade $(RELEASE_LANE_VARS) || true; fi
-	@for lane in base grade; do \
+	else $(STEP_MAKE) -j3 release-lane-base release-lane-grade release-lane-eco2 $(RELEASE_LANE_VARS) || true; fi
+	@for lane in base grade eco2; do \
 	  if [ -e $(STEPS_DIR)/steps-$$lane.txt ]; then cat $(STEPS_DIR)/steps-$$lane.txt >> $(STEPS_TABLE); \
 	  else printf '%-14s %-6s %8d  %s\n' lane-$$lane FAIL 0 "not run" >> $(STEPS_TABLE); fi; \
 	done
 	$(call print_steps,$@)
 
-.PHONY: release-lane-base release-lane-grade
+.PHONY: release-lane-base release-lane-grade release-lane-eco2
 release-lane-base: STEPS_LANE = -base
 release-lane-base:
 	$(start_lane)
@@ -287,11 +320,16 @@ release-lane-base:
 release-lane-grade: STEPS_LANE = -grade
 release-lane-grade:
 	$(start_lane)
-	$(call run_step,grade-spare,$(STEP_MAKE) -j2 grade-layout spare-layout,test -s $(GRADE_RESULTS)/6_final.gds && test -s $(SPARE_RESULTS)/6_final.gds,stop)
 	$(call run_step,grade-signoff,signoff run $(GRADE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(grade_checks)
 	$(call run_step,spare-signoff,signoff run $(SPARE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(spare_checks)
+
+release-lane-eco2: STEPS_LANE = -eco2
+release-lane-eco2:
+	$(start_lane)
+	$(call run_step,eco2-signoff,signoff run $(ECO2_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(eco2_checks)
 
 # own checks of the grade alone, on its routed layout and its sign-off run
 grade-final-checks: STEPS_DIR = $(BUILD)/steps/$(GRADE_NAME)
@@ -307,6 +345,13 @@ spare-final-checks:
 	$(spare_checks)
 	$(call print_steps,$@)
 
+# own checks of the limit-hit change alone
+eco2-final-checks: STEPS_DIR = $(BUILD)/steps/$(ECO2_NAME)
+eco2-final-checks:
+	$(start_steps)
+	$(eco2_checks)
+	$(call print_steps,$@)
+
 # own checks alone, on a layout already built
 final-checks:
 	$(start_steps)
@@ -314,6 +359,7 @@ final-checks:
 	$(eco_checks)
 	$(grade_checks)
 	$(spare_checks)
+	$(eco2_checks)
 	$(call print_steps,$@)
 
 include flow/handoff.mk

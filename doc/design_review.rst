@@ -495,3 +495,81 @@ the request, and each was fixed in the plan before the base was laid out.
        floorplan and pins, and the spare check is added. ``make signoff``
        still builds the grade.
      - CI time in the README, against the aim and the stop
+
+Review of release 1.4
+---------------------
+
+The request for release 1.4, the limit-hit flag made by metal alone on the
+routed 1.3 layout, was reviewed once against the requirements and the
+released design before it was taken up. The review found five serious faults
+in its first form, and each was fixed before the interface specification and
+the patch were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 29 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L-1
+     - serious
+     - The flag's clearing after a ``CLEAR_COUNTERS`` write was defined by
+       the core cycle in which the clear takes effect, which no bench sees
+       at the ports. A bench would have had to guess that cycle, and a
+       design that cleared one cycle late could pass.
+     - The interface specification (Match limit) defines the clearing at
+       the ports as it does for ``MATCHES_DROPPED``: 1 after a drop after
+       the write's response, 0 with no drop after the write was offered,
+       either value for drops between. The flag clears at the same edge as
+       the counter, so once drops are counted it reads 1 exactly when the
+       counter is not 0 and has not wrapped.
+     - 1.4 bench, registers run (clear window swept over the end of a
+       drop burst); fault ``limit_hit_drop_wins``
+   * - L-2
+     - serious
+     - ``STATUS.CORE_RESET`` reads 1 one core edge before the counters
+       clear, so a read at the start of a core reset could return
+       ``CORE_RESET`` with a stale ``LIMIT_HIT``, and the request did not
+       say whether a read may.
+     - The interface specification states that one read can show both bits
+       set, that every later read during the reset returns ``LIMIT_HIT`` 0,
+       and that it stays 0 after the reset until a new drop. No gate is
+       added to the read path.
+     - 1.4 bench, core_reset run (STATUS read through a core reset in
+       mid-drop); fault ``limit_hit_reset_kept``
+   * - L-3
+     - serious
+     - Adding the flag's checks to ``tb/`` would have broken
+       ``eco/match_limit.patch``, which patches the bench, and changed the
+       bench by which releases 1.0 to 1.3 were signed off and recorded.
+     - The 1.4 RTL and bench are the 1.1 sources with a second patch
+       (``eco/limit_hit.patch``) applied after the match limit patch on a
+       copy. ``rtl/``, ``tb/`` and the match limit patch stay byte for
+       byte.
+     - ``make release`` (1.0 to 1.3 with the sha256 of run ``rel7``), lock
+       check
+   * - L-4
+     - serious
+     - A demand that sign-off's mutant draw kill mutants of the new logic
+       could never be met: the draw picks 50 mutants over about 51,800
+       cells' worth of RTL and is unlikely to land in one register and one
+       read term.
+     - The 1.4 sign-off configuration plants three faults in the new logic
+       of the 1.4 copy as ``[[fault]]`` entries that the bench must fail:
+       the flag follows only the current drop, a drop wins over the clear,
+       and a core reset leaves it set. Coverage and the draw run on the 1.4
+       RTL as before.
+     - Sign-off of ``pme_eco2`` (faults)
+   * - L-5
+     - serious
+     - CI took 25 to 28 minutes beside other runs against a 20-minute aim
+       and a 40-minute stop, and the request's bound would have let a 1.4
+       bench with its coverage and mutants push it past the stop.
+     - CI is held to 30 minutes measured alone. It runs the benches of 1.0
+       and 1.1, whose sources are byte for byte those of recorded releases,
+       without their coverage and mutant draw, which ``make signoff`` and
+       ``make release`` still run, and runs the 1.4 bench with both.
+     - CI time in the README, measured alone

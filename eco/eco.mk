@@ -122,7 +122,7 @@ eco-model: $(ECO_DESIGN)
 
 # Sign-off groups of the ECO that need only the sources
 eco-bench-signoff: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pme_$(ECO_NAME)_bench
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/pme_$(ECO_NAME)_bench
 
 # Placement picture of the new cells for the run record
 eco-picture:

@@ -84,14 +84,17 @@ $(ECO2_EDIT_DIR)/pme.v: $(BUILD)/stamps/eco2_edit.sha
 
 eco2-edit: $(ECO2_EDIT_DIR)/pme.v
 
+# The spare flop and the synthesis's name of the register it holds (CELL=REGISTER)
+eco2_rename = $(shell awk -F, '$$3 == "limit-hit register" {print $$1}' $(1) 2>/dev/null)=$(shell \
+  grep -o 'u_axil_slave\.limit_hit_q[^ ]*' $(ECO2_NETLIST) 2>/dev/null)
+ECO2_RENAME = $(call eco2_rename,$(ECO2_USED))
+
 # Prove the changed base netlist equal to the resynthesis, before any wire is
 # drawn, with the spare flop compared as the register that it holds
 $(ECO2_EDIT_DIR)/check/PASS: $(ECO2_EDIT_DIR)/pme.v $(ECO2_NETLIST)
 	@rm -f $@
-	flop=$$(awk -F, '$$3 == "limit-hit register" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
-	  register=$$(grep -o 'u_axil_slave\.limit_hit_q[^ ]*' $(ECO2_NETLIST)); \
-	  test -n "$$flop" && test -n "$$register"; \
-	  ECO_CHECK_RENAME="$$flop=$$register" $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/pme.v $(ECO2_EDIT_DIR)/check
+	ECO_CHECK_RENAME='$(call eco2_rename,$(ECO2_EDIT_DIR)/used_spares.csv)' \
+	  $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/pme.v $(ECO2_EDIT_DIR)/check
 	touch $@
 
 eco2-edit-check: $(ECO2_EDIT_DIR)/check/PASS
@@ -100,11 +103,9 @@ eco2-edit-check: $(ECO2_EDIT_DIR)/check/PASS
 # the flag, so every register read would show the flag in bit 6); it must fail
 eco2-edit-fault: $(ECO2_EDIT_DIR)/pme.v $(ECO2_NETLIST)
 	gate=$$(awk -F, '$$3 == "STATUS bit 6 read term" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
-	  flop=$$(awk -F, '$$3 == "limit-hit register" {print $$1}' $(ECO2_EDIT_DIR)/used_spares.csv); \
-	  register=$$(grep -o 'u_axil_slave\.limit_hit_q[^ ]*' $(ECO2_NETLIST)); \
 	  perl -0pe "s/($$gate \(\.A1\()[^)]*\)/\$${1}eco2_limit_hit_n)/" $(ECO2_EDIT_DIR)/pme.v > $(ECO2_EDIT_DIR)/fault.v; \
 	  ! cmp -s $(ECO2_EDIT_DIR)/pme.v $(ECO2_EDIT_DIR)/fault.v; \
-	  status=0; ECO_CHECK_RENAME="$$flop=$$register" $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/fault.v \
+	  status=0; ECO_CHECK_RENAME='$(call eco2_rename,$(ECO2_EDIT_DIR)/used_spares.csv)' $(eco_check) $(ECO2_NETLIST) $(ECO2_EDIT_DIR)/fault.v \
 	    $(ECO2_EDIT_DIR)/fault_check || status=$$?; \
 	  test $$status = 1 && echo "eco2: the proof fails on the read gate without its select, as it must"
 
@@ -117,7 +118,7 @@ $(eval $(call content_stamp,eco2_layout,eco2/stage.tcl eco2/connect.tcl $(ECO2_B
   $(PNR_METAL_ROUTE_ARGS)))
 $(BUILD)/stamps/eco2_layout.sha: $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef $(ECO2_BASE)/scan_chains.txt
 
-$(ECO2_RESULTS)/6_final.gds: $(BUILD)/stamps/eco2_layout.sha $(ECO2_EDIT_DIR)/check/PASS
+$(ECO2_RESULTS)/6_final.gds: $(BUILD)/stamps/eco2_layout.sha | $(ECO2_EDIT_DIR)/check/PASS
 	@rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(LAYOUT_WORK)/keys/asap7/pme/$(ECO2_NAME)
 	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
 	PME_START_DB=$(ECO2_BASE)/6_final.odb PME_END_DB=$(ECO2_RESULTS)/6_1_fill.odb \
@@ -137,3 +138,75 @@ eco2-layout: $(ECO2_RESULTS)/6_final.gds
 
 eco2-def:
 	$(MAKE) --no-print-directory LAYOUT_VARIANT=$(ECO2_NAME) $(SPARE_VARS) layout-def LAYOUT_STAGE=$(or $(LAYOUT_STAGE),6_final)
+
+# Settings of the change's checks and hand-off: the base's, with the abstract
+# and the timing models held to the 1.3 hand-off and the used spares listed
+ECO2_BASE_HANDOFF := $(BUILD)/handoff_$(SPARE_NAME)
+ECO2_HANDOFF := $(BUILD)/handoff_$(ECO2_NAME)
+ECO2_SIGNOFF := $(BUILD)/signoff/pme_$(ECO2_NAME)
+ECO2_USED := $(ECO2_RESULTS)/used_spares.csv
+ECO2_VARS = $(filter-out HANDOFF_ABSTRACT_FROM=%,$(SPARE_VARS)) HANDOFF_ABSTRACT_FROM=$(ECO2_BASE_HANDOFF)/pme.lef \
+  HANDOFF_MODELS_FROM=$(ECO2_BASE_HANDOFF) HANDOFF_SPARES=1 HANDOFF_SPARES_USED=$(abspath $(ECO2_USED))
+ECO2_LAYOUT = $(MAKE) --no-print-directory LAYOUT_VARIANT=$(ECO2_NAME) $(ECO2_VARS)
+
+.PHONY: eco2-signoff eco2-handoff eco2-check eco2-clock eco2-hold eco2-spare-check eco2-spare-faults eco2-masks \
+  eco2-base-views
+
+eco2-signoff:
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF) $(ECO2_SIGNOFF_ARGS)
+
+# The 1.3 views that the change's hand-off compares with: its abstract and its timing models
+ECO2_BASE_VIEWS := $(ECO2_BASE_HANDOFF)/pme.lef $(addprefix $(ECO2_BASE_HANDOFF)/,$(notdir $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)))
+eco2-base-views:
+	$(SPARE_LAYOUT) $(ECO2_BASE_VIEWS) HANDOFF_DIR=$(ECO2_BASE_HANDOFF) HANDOFF_SIGNOFF=$(BUILD)/signoff/pme_$(SPARE_NAME) HANDOFF_SPARES=1
+
+eco2-handoff:
+	$(ECO2_LAYOUT) handoff HANDOFF_DIR=$(ECO2_HANDOFF) HANDOFF_SIGNOFF=$(ECO2_SIGNOFF)
+
+eco2-check:
+	$(ECO2_LAYOUT) layout-check LAYOUT_STAGE=6_final
+
+eco2-clock:
+	$(ECO2_LAYOUT) layout-clock LAYOUT_STAGE=6_final
+
+eco2-hold:
+	$(ECO2_LAYOUT) layout-hold LAYOUT_STAGE=6_final
+
+# Own spare check of the changed layout: the used spares as listed, every
+# other spare and every cell as on the base, and the reach that is left
+eco2-spare-check:
+	python3 tests/check_spares.py --routed $(ECO2_RESULTS)/6_final.def --used $(ECO2_USED) --base $(ECO2_BASE)/6_final.def
+
+# Mask list: the layers whose shapes changed between the 1.3 and 1.4 GDS
+eco2-masks:
+	$(MAKE) --no-print-directory eco2-masks-check ECO2_MASK_BEFORE=$(ECO2_BASE)/6_final.gds \
+	  ECO2_MASK_AFTER=$(ECO2_RESULTS)/6_final.gds ECO2_MASK_REPORT=$(ECO2_REPORTS)/masks.rpt
+
+# Slack at the changed pins in each mode, on the base and after the change,
+# from the metal-only trial's slack script
+ECO2_MODES := func=$(GRADE_SDC) shift=$(GRADE_SDC_SHIFT)
+eco2_slack = for mode in $(ECO2_MODES); do \
+  name=$${mode%%=*}; \
+  PME_DB=$(1) PME_SPEF=$(2) PME_MODE=$$name PME_SDC=$(abspath .)/$${mode\#*=} PME_SLACK=$(3)_$$name.txt \
+    PME_TRIAL_SLAVE=u_axil_slave. $(4) \
+    $(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(abspath spare/trial_slack.tcl) RUN_LOG_NAME_STEM=$(notdir $(3))_$$name || exit 1; \
+  test -s $(3)_$$name.txt || exit 1; \
+  done
+
+.PHONY: eco2-slack
+$(ECO2_REPORTS)/slack.rpt: $(ECO2_RESULTS)/6_final.gds
+	@rm -f $@.new
+	@echo "eco2: slack at the changed pins (mode, pin, base setup and hold, 1.4 setup and hold, ps)"
+	@$(call eco2_slack,$(ECO2_BASE)/6_final.odb,$(ECO2_BASE)/6_final.spef,$(ECO2_REPORTS)/slack_base)
+	@$(call eco2_slack,$(ECO2_RESULTS)/6_final.odb,$(ECO2_RESULTS)/6_final.spef,$(ECO2_REPORTS)/slack_eco2,\
+	  PME_SLACK_BEFORE=$(ECO2_REPORTS)/slack_base_$$name.txt PME_TRIAL_REPORT=$(ECO2_REPORTS)/eco2.rpt PME_SLACK_COMPARE=$@.new)
+	mv $@.new $@
+
+eco2-slack: $(ECO2_REPORTS)/slack.rpt
+
+# ECO note for integration, in the change's hand-off
+.PHONY: eco2-note
+eco2-note: $(ECO2_REPORTS)/slack.rpt
+	@mkdir -p $(ECO2_HANDOFF)
+	python3 eco2/note.py --used $(ECO2_USED) --stage-report $(ECO2_REPORTS)/eco2.rpt --masks $(ECO2_REPORTS)/masks.rpt \
+	  --slack $(ECO2_REPORTS)/slack.rpt --signoff $(ECO2_SIGNOFF) --out $(ECO2_HANDOFF)/pme_eco_note.rst

@@ -342,12 +342,24 @@ set name_a [$inst_a getName]
 foreach line $chain_lines {
   puts $file $line
   lassign [split $line] kind chain_of name
-  if {$kind eq "chain" && [string map {\\ {}} $name] eq $name_a} {
+  if {$kind eq "chain" && [string map {\\ {}} $name] eq [string map {\\ {}} $name_a]} {
     puts $file "chain $chain_of $flop_name clk"
   }
 }
 close $file
-note "scan: chain $chain has [expr {[dict get $length $chain] + 1}] flops (was [dict get $length $chain])"
+set chain_length 0
+set file [open $::env(PME_END_CHAINS)]
+while {[gets $file line] >= 0} {
+  lassign [split $line] kind chain_of
+  if {$kind eq "chain" && $chain_of eq $chain} {
+    incr chain_length
+  }
+}
+close $file
+if {$chain_length != [dict get $length $chain] + 1} {
+  error "eco2: the chain record of chain $chain has $chain_length flops, expected [expr {[dict get $length $chain] + 1}]"
+}
+note "scan: chain $chain has $chain_length flops (was [dict get $length $chain])"
 
 # Pins whose slack the timing after the change compares with the base
 foreach pin [list [pin_name $read_pin] $read_name/A1 $read_name/A2 $read_name/B $flop_name/D $flop_name/SI $flop_name/SE \

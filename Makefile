@@ -183,6 +183,7 @@ ci:
 	$(MAKE) spare-early GRADE_PIN_DEF=$(PLACED_DEF)
 	$(MAKE) spare-check GRADE_PIN_DEF=$(PLACED_DEF)
 	$(MAKE) spare-field-check GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-used-faults-placed GRADE_PIN_DEF=$(PLACED_DEF)
 	@echo "ci: PASS"
 
 # sign-off

@@ -125,12 +125,12 @@ spare-faults: spare-def layout-def
 # Own spare check on a layout changed by metal alone, against the routed base
 # and the change's list of used spares. The metal-only trial is the default.
 SPARE_CHANGED_DEF ?= $(LAYOUT_WORK)/results/asap7/pme/$(SPARE_NAME)_trial/6_final.def
-SPARE_USED ?= tests/cases/spare_trial_used.csv
+SPARE_USED ?= tests/cases/spares/trial_used.csv
 SPARE_BASE_DEF ?= $(SPARE_RESULTS)/6_final.def
 SPARE_USED_DIR ?= $(BUILD)/spare_used_faults
 spare_used_check = python3 tests/check_spares.py --routed $(1) --base $(SPARE_BASE_DEF) --used $(SPARE_USED)
 
-.PHONY: spare-used-check spare-used-faults
+.PHONY: spare-used-check spare-used-faults spare-used-cases spare-used-faults-placed
 spare-used-check:
 	$(call spare_used_check,$(SPARE_CHANGED_DEF))
 
@@ -157,10 +157,28 @@ endef
 spare-used-faults:
 	@mkdir -p $(SPARE_USED_DIR)
 	python3 tests/spare_faults.py --changed $(SPARE_CHANGED_DEF) --used $(SPARE_USED) --out $(SPARE_USED_DIR)
+	@$(MAKE) --no-print-directory spare-used-cases
+
+# Run the cases on the copies in SPARE_USED_DIR
+spare-used-cases:
 	@bad=0; $(foreach case,$(SPARE_USED_CASES),$(call spare_used_run,$(case));) \
 	  grep '^spares field' $(SPARE_USED_DIR)/clean.log; \
 	  if [ $$bad = 0 ]; then echo "spare used faults: PASS"; \
 	  else echo "spare used faults: FAIL, $$bad of $(words $(SPARE_USED_CASES)) cases"; exit 1; fi
+
+# The same cases on the placed base, which CI lays out without routing it.
+# The changed DEF is the placed base with the spares of a committed list wired
+# in. Run make spare-def first, as CI does.
+SPARE_PLACED_USED ?= tests/cases/spares/placed_used.csv
+SPARE_PLACED_DIR ?= $(BUILD)/spare_used_faults_placed
+
+spare-used-faults-placed:
+	@rm -rf $(SPARE_PLACED_DIR)
+	@mkdir -p $(SPARE_PLACED_DIR)
+	python3 tests/spare_faults.py --base $(SPARE_RESULTS)/3_place.def --used $(SPARE_PLACED_USED) \
+	  --out $(SPARE_PLACED_DIR)
+	@$(MAKE) --no-print-directory spare-used-cases SPARE_CHANGED_DEF=$(SPARE_PLACED_DIR)/changed.def \
+	  SPARE_BASE_DEF=$(SPARE_RESULTS)/3_place.def SPARE_USED=$(SPARE_PLACED_USED) SPARE_USED_DIR=$(SPARE_PLACED_DIR)
 
 # Own checks on a copy of a stage whose first spare flop has its clock moved
 # onto scan_en; the scan shift, floorplan and clock checks must each fail on it

@@ -69,6 +69,13 @@ class Layout:
         at = line.index(head) + len(head)
         self.lines[number] = f"{line[:at]}( {component} {pin} ) {line[at:]}"
 
+    def add_net(self, net, component, pin):
+        header, end = self.sections["NETS"]
+        count = int(self.lines[header].split()[1]) + 1
+        self.lines[header] = re.sub(r"\d+", str(count), self.lines[header], count=1)
+        self.lines.insert(end, f"    - {net} ( {component} {pin} ) + USE SIGNAL ;")
+        self.sections["NETS"][1] = end + 1
+
     def move(self, component, x, y):
         number = self.statement("COMPONENTS", component)[0]
         self.lines[number] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", self.lines[number], count=1)
@@ -76,6 +83,64 @@ class Layout:
     def write(self, path):
         with open(path, "w") as handle:
             handle.write("\n".join(self.lines))
+
+
+def wire_listed(args):
+    """Copy of a base DEF with every listed spare on the nets of its row"""
+    design = check_spares.read_def(args.base)
+    _, _, directions = check_spares.read_lefs(check_spares.CELL_LEFS + check_spares.MACRO_LEFS)
+    used, unparsed = check_spares.read_used(args.used)
+    if not used or unparsed:
+        raise SystemExit(f"spare faults: {args.used} lists no spare, or has lines not understood")
+    components = design["components"]
+    nets = design["nets"]
+
+    # Find the new nets, each driven by a listed output
+    problems = []
+    new_nets = set()
+    for name, row in used.items():
+        if name not in components:
+            problems.append(f"{name} is not in the base DEF")
+            continue
+        pins = check_spares.signal_pins(directions, components[name][0])
+        for pin, net in row["pins"].items():
+            if pin not in pins:
+                problems.append(f"{name} ({components[name][0]}) has no pin {pin}")
+            elif pins[pin] == "OUTPUT" and net and net not in nets:
+                new_nets.add(net)
+
+    # Refuse an input on a net that nothing would drive, because the check
+    # compares names only and would pass such a misspelled net
+    for name, row in used.items():
+        pins = check_spares.signal_pins(directions, components.get(name, ("",))[0])
+        for pin, net in row["pins"].items():
+            if pins.get(pin) == "INPUT" and net and net not in nets and net not in new_nets:
+                problems.append(f"{name}/{pin} is listed on {net}, which is neither a net of the base DEF "
+                                f"nor the output of a listed spare")
+    if problems:
+        raise SystemExit(f"spare faults: cannot wire {args.used} into {args.base}: {'; '.join(problems)}")
+
+    # Move each listed pin onto its net
+    net_of = check_spares.net_index(design)
+    layout = Layout(args.base)
+    added, moved = [], 0
+    for name, row in used.items():
+        for pin, net in row["pins"].items():
+            if net_of.get((name, pin)) == (net or None):
+                continue
+            if (name, pin) in net_of:
+                layout.disconnect(name, pin)
+            if net in nets or net in added:
+                layout.connect(net, name, pin)
+            elif net:
+                layout.add_net(net, name, pin)
+                added.append(net)
+            moved += 1
+    path = os.path.join(args.out, "changed.def")
+    layout.write(path)
+    print(f"spare faults: {path}: {moved} pins of {len(used)} listed spares moved as {args.used} says, "
+          f"{len(added)} new nets ({', '.join(added) or 'none'}), no cell moved", flush=True)
+    return path
 
 
 def changed_faults(args):
@@ -132,6 +197,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", help="a DEF that passes the spare check")
     parser.add_argument("--changed", help="a DEF changed by metal alone that passes the spare check with --used")
+    parser.add_argument("--base", help="a DEF with spares to wire as --used says, written as changed.def "
+                                       "into --out, of which the faulty copies are then made")
     parser.add_argument("--used", help="the changed DEF's list of used spares")
     parser.add_argument("--unlisted", help="spare input to move onto a net that a listed spare reads "
                                            "(default: an input of a spare beside the first listed one)")
@@ -145,11 +212,17 @@ def main():
     parser.add_argument("--clocked", default="spare_g040_sdf0", help="spare flip-flop to clock from clk")
     parser.add_argument("--chained", default="spare_g045_sdf0", help="spare flip-flop to put on scan chain 0")
     args = parser.parse_args()
-    if not args.def_file and not args.changed:
-        parser.error("give --def, or --changed with --used")
-    if args.changed and not args.used:
-        parser.error("--changed needs --used")
+    if not args.def_file and not args.changed and not args.base:
+        parser.error("give --def, or --changed or --base with --used")
+    if args.changed and args.base:
+        parser.error("give --changed or --base, not both")
+    if (args.changed or args.base) and not args.used:
+        parser.error("--changed and --base need --used")
     os.makedirs(args.out, exist_ok=True)
+
+    # Wire the listed spares into a copy of the base
+    if args.base:
+        args.changed = wire_listed(args)
 
     # Write the copies of the changed DEF
     if args.changed:

@@ -259,7 +259,7 @@ define eco2_checks
 $(call own_checks,eco2-,$(ECO2_RESULTS)/6_final.v,$(ECO2_NAME),$(ECO2_RTL_FILES),$(ECO2_SYNTH_DIR)/stages,$(ECO2_HANDOFF),$(ECO2_SIGNOFF),$(ECO2_VARS),abstract_check.rpt spare_check.rpt models_check.rpt,$(ECO2_RENAME))
 $(call run_step,eco2-hold,$(STEP_MAKE) eco2-hold,true)
 $(call run_step,eco2-spares,$(STEP_MAKE) eco2-spare-check,tail -n 1 $$log | grep -qx PASS)
-$(call run_step,eco2-masks,$(STEP_MAKE) eco2-masks,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,eco2-masks,$(STEP_MAKE) eco2-masks,grep -q '^masks: PASS' $$log)
 $(call run_step,eco2-slack,$(STEP_MAKE) eco2-slack,true)
 $(call run_step,eco2-note,$(STEP_MAKE) eco2-note,test -s $(ECO2_HANDOFF)/pme_eco_note.rst)
 endef
@@ -370,3 +370,4 @@ include grade/grade.mk
 include spare/spare.mk
 include spare/trial.mk
 include eco2/eco2.mk
+include eco2/masks.mk

@@ -166,8 +166,12 @@ eco2-handoff:
 eco2-check:
 	$(ECO2_LAYOUT) layout-check LAYOUT_STAGE=6_final
 
+# Clock report with the used flop's leaf, on the change and on the base
+ECO2_LEAF = $(shell grep -o 'CLK=[^;,]*' $(ECO2_USED) 2>/dev/null | cut -d= -f2)
 eco2-clock:
-	$(ECO2_LAYOUT) layout-clock LAYOUT_STAGE=6_final
+	test -n "$(ECO2_LEAF)"
+	PME_LEAVES=$(ECO2_LEAF) $(ECO2_LAYOUT) layout-clock LAYOUT_STAGE=6_final
+	PME_LEAVES=$(ECO2_LEAF) $(SPARE_LAYOUT) layout-clock LAYOUT_STAGE=6_final
 
 eco2-hold:
 	$(ECO2_LAYOUT) layout-hold LAYOUT_STAGE=6_final

@@ -165,6 +165,7 @@ set macros {}
 set unclocked {}
 set spares 0
 set gate_cache [dict create]
+set leaf_arrivals [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -210,6 +211,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set entry [list $arrival [$inst getName]]
+  dict lappend leaf_arrivals [[$iterm getNet] getName] $entry
   foreach clock $clocks {
     lappend by_clock($clock,$group) $entry
   }
@@ -249,6 +251,18 @@ foreach clock $clocks {
       lassign [spread $by_clock($clock,$group)] count low mean high
       say [format "%-8s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $clock $group $count $low $mean $high [expr {$high - $low}]]
     }
+  }
+}
+
+# Print the sinks of the leaves that PME_LEAVES names
+if {[info exists ::env(PME_LEAVES)]} {
+  foreach leaf $::env(PME_LEAVES) {
+    if {![dict exists $leaf_arrivals $leaf]} {
+      lappend failures "no clocked sink on the leaf $leaf"
+      continue
+    }
+    lassign [spread [dict get $leaf_arrivals $leaf]] count low mean high
+    say [format "clock: leaf %s, %d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $leaf $count $low $high $mean]
   }
 }
 

@@ -184,7 +184,8 @@ eco2-spare-check:
 # Mask list: the layers whose shapes changed between the 1.3 and 1.4 GDS
 eco2-masks:
 	$(MAKE) --no-print-directory eco2-masks-check ECO2_MASK_BEFORE=$(ECO2_BASE)/6_final.gds \
-	  ECO2_MASK_AFTER=$(ECO2_RESULTS)/6_final.gds ECO2_MASK_REPORT=$(ECO2_REPORTS)/masks.rpt
+	  ECO2_MASK_AFTER=$(ECO2_RESULTS)/6_final.gds ECO2_MASK_REPORT=$(ECO2_REPORTS)/masks.rpt \
+	  ECO2_MASK_ARGS="--changes $(ECO2_REPORTS)/masks_changes.txt"
 
 # Slack at the changed pins in each mode, on the base and after the change,
 # from the metal-only trial's slack script

@@ -6,6 +6,7 @@ ECO2_MASK_BEFORE ?= $(SPARE_RESULTS)/6_final.gds
 ECO2_MASK_AFTER ?=
 ECO2_MASK_REPORT ?= $(BUILD)/eco2/masks.rpt
 ECO2_MASK_THREADS ?= 4
+ECO2_MASK_ARGS ?=
 ECO2_MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: eco2-masks-check
@@ -13,4 +14,4 @@ ECO2_MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 eco2-masks-check:
 	@test -n "$(ECO2_MASK_AFTER)" || { echo "eco2-masks-check: set ECO2_MASK_AFTER to the changed GDS"; exit 1; }
 	$(ECO2_MASK_PYTHON) eco2/masks.py $(ECO2_MASK_BEFORE) $(ECO2_MASK_AFTER) \
-	  --report $(ECO2_MASK_REPORT) --threads $(ECO2_MASK_THREADS)
+	  --report $(ECO2_MASK_REPORT) --threads $(ECO2_MASK_THREADS) $(ECO2_MASK_ARGS)

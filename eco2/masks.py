@@ -479,6 +479,17 @@ def run(args, paths):
                      "added": sum(added.values()), "removed": sum(removed.values()), "xor": 0.0,
                      "window": [key.bbox() for key in list(added) + list(removed) if isinstance(key, db.Polygon)]})
 
+    # Boxes of the changed shapes, for the windows of the design rule check
+    if args.changes:
+        dbu = layouts["after"].dbu
+        with open(args.changes, "w") as handle:
+            handle.write("# layer name x1 y1 x2 y2 (um) of every shape added or removed\n")
+            for row in rows:
+                for box in row["window"]:
+                    handle.write(f"{layer_text(row['layer'])} {row['name'].replace(' ', '_')} {box.left * dbu:.3f} "
+                                 f"{box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}\n")
+        say(f"changed shapes written to {args.changes}")
+
     # XOR area, over the changed shapes or over the whole top cell
     mark = time.time()
     for row in rows:
@@ -553,6 +564,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=25.0, help="XOR tile size, um")
     parser.add_argument("--full-xor", action="store_true", help="XOR every layer over the whole top cell")
+    parser.add_argument("--changes", help="file for the box of every shape added or removed (layer, um)")
     args = parser.parse_args()
 
     started = time.time()

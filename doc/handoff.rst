@@ -41,6 +41,14 @@ periods, skew limit and abstract check (``make spare-handoff``, variables
 spare list ``pme_spares.csv`` and its comparison with the routed DEF
 (``reports/spare_check.rpt``).
 
+Release 1.4, the limit-hit flag by metal alone, is handed off into
+``build/handoff_eco2/`` from ``build/signoff/pme_eco2`` (``make
+eco2-handoff``, variables ``ECO2_VARS`` in ``eco2/eco2.mk``). Its abstract
+and its five timing models are held to those of release 1.3
+(``reports/abstract_check.rpt``, ``reports/models_check.rpt``), its spare
+list marks the two used spares with their role and nets, and ``make
+eco2-note`` adds the ECO note ``pme_eco_note.rst``.
+
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in
 ``stamps/`` of the hand-off folder, so only the views and reports whose inputs
@@ -100,11 +108,17 @@ Views
      - Functional constraints of the block as timed on the routed layout
      - SS
    * - ``pme_spares.csv``
-     - Release 1.3 only: every spare cell with its master, group, kind,
+     - Releases 1.3 and 1.4: every spare cell with its master, group, kind,
        place in um, orientation, the net of its inputs and its group's tie
        cells, written from the routed DEF for the team that makes a
-       metal-only change
+       metal-only change; in 1.4 the used spares also carry their role and
+       every pin's net
      - All
+   * - ``pme_eco_note.rst``
+     - Release 1.4 only: the ECO note for integration, with the function
+       change, the spares and nets changed, the mask list and the slack at
+       the changed pins before and after
+     - SS and FF
 
 Timing models
 -------------

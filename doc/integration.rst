@@ -233,6 +233,26 @@ workload's power the block takes 1.16% on VDD and 1.21% on VSS (sign-off run
 within 1.79%, or 1.74% with the memory power that sign-off leaves out
 (Release 1.2 above). The spares add 9 uW of leakage.
 
+Release 1.4: the limit-hit flag by metal alone
+----------------------------------------------
+
+Release 1.4 is the release 1.3 layout with ``STATUS.LIMIT_HIT`` (bit 6) made
+in the metal and via layers alone, from one spare scan flip-flop and one
+spare OA21 of the 1.3 field (interface specification, Match limit). Every
+cell, pin, the abstract, the clocks, modes and port budgets are those of
+release 1.3, and everything above on the grade holds for it. Only the
+routing masks M1 to M7 and V1 to V6 change, so you can take the 1.3 base
+layers as they are. The hand-off adds an ECO note, ``pme_eco_note.rst``,
+with the function change, the spares and nets changed, the mask list and the
+timing at the changed pins, and its spare list marks the two used spares
+with their role and nets.
+
+Software that reads STATUS in a 1.3 driver sees bit 6 at 0 until the match
+limit drops a record, so a driver that masks STATUS bits 5:0, or that never
+sets ``MATCH_LIMIT``, needs no change. To poll for dropped records, read
+``STATUS.LIMIT_HIT`` and clear it with ``CTRL.CLEAR_COUNTERS``, which clears
+``MATCHES_DROPPED`` with it.
+
 Open items
 ----------
 

@@ -215,3 +215,11 @@ eco2-note: $(ECO2_REPORTS)/slack.rpt
 	@mkdir -p $(ECO2_HANDOFF)
 	python3 eco2/note.py --used $(ECO2_USED) --stage-report $(ECO2_REPORTS)/eco2.rpt --masks $(ECO2_REPORTS)/masks.rpt \
 	  --slack $(ECO2_REPORTS)/slack.rpt --signoff $(ECO2_SIGNOFF) --out $(ECO2_HANDOFF)/pme_eco_note.rst
+
+# Design rule check windows that hold changed wires, and the runs that checked
+# them: the change's sign-off run and its further draws (--seed) on the same layout
+ECO2_DRC_RUNS ?= $(ECO2_SIGNOFF) $(wildcard $(ECO2_SIGNOFF)_drc*)
+.PHONY: eco2-drc-windows
+eco2-drc-windows:
+	$(or $(PYTHON_EXE),python3) eco2/drc_windows.py --changes $(ECO2_REPORTS)/masks_changes.txt \
+	  --def $(ECO2_RESULTS)/6_final.def --runs $(ECO2_DRC_RUNS) --out $(ECO2_REPORTS)/drc_windows.rpt

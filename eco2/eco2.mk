@@ -223,3 +223,20 @@ ECO2_DRC_RUNS ?= $(ECO2_SIGNOFF) $(wildcard $(ECO2_SIGNOFF)_drc*)
 eco2-drc-windows:
 	$(or $(PYTHON_EXE),python3) eco2/drc_windows.py --changes $(ECO2_REPORTS)/masks_changes.txt \
 	  --def $(ECO2_RESULTS)/6_final.def --runs $(ECO2_DRC_RUNS) --out $(ECO2_REPORTS)/drc_windows.rpt
+
+# The 1.4 bench on the 1.1 RTL, a check of the bench: each run that holds
+# LIMIT_HIT checks must fail on its first such check, and every other run pass
+ECO2_OLD_RUNS := registers core_reset cfg_reset
+.PHONY: eco2-bench-on-1.1
+eco2-bench-on-1.1: $(ECO2_DESIGN) $(ECO_DESIGN)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["files"]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+	  $(ECO2_DESIGN) $(ECO2_SOURCES)/rtl/ $(ECO_SOURCES)/rtl/ $(ECO2_DIR)/design_rtl_1.1.json
+	signoff run signoff/pme_eco2_bench_1.1.toml --only design,bench --out $(BUILD)/signoff/pme_eco2_bench_1.1 \
+	  > $(ECO2_DIR)/bench_on_1.1.log 2>&1 || true
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); items = r["checks"]["bench"]["items"]; \
+	  failed = sorted(i["name"].split("=", 1)[1] for i in items if i["status"] != "pass" and i["name"].startswith("run/")); \
+	  [print("eco2 bench on 1.1:", i["name"], i["status"], i.get("text", "")[:160]) for i in items if i["status"] != "pass"]; \
+	  expected = sorted(sys.argv[2:]); print("eco2 bench on 1.1: runs failed", failed, "expected", expected); \
+	  sys.exit(0 if failed == expected else 1)' $(BUILD)/signoff/pme_eco2_bench_1.1/report.json $(ECO2_OLD_RUNS)
+	@echo "eco2 bench on 1.1: PASS, the LIMIT_HIT runs fail on the 1.1 RTL"

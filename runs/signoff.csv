@@ -31,6 +31,22 @@ pme_eco1,setup_slack_ns,0.015028
 pme_eco1,synth_cells,51898
 pme_eco1,timed_endpoints,51747
 pme_eco1,wire_length_um,632388
+pme_eco2,bench_cycles,44602
+pme_eco2,bench_scan_rate_pct,99.39
+pme_eco2,bench_unmarked_copy_cycles,44
+pme_eco2,cell_area_um2,9532.68
+pme_eco2,core_area_um2,55434.3
+pme_eco2,die_area_um2,57529.2
+pme_eco2,excepted_endpoints,63
+pme_eco2,exceptions,8
+pme_eco2,hold_slack_ns,0.007645
+pme_eco2,max_delays_ns,6.679
+pme_eco2,period_ns,0.833
+pme_eco2,power_mw,65.6459
+pme_eco2,setup_slack_ns,0.010209
+pme_eco2,synth_cells,52035
+pme_eco2,timed_endpoints,51751
+pme_eco2,wire_length_um,611282
 pme_g1200,bench_cycles,44602
 pme_g1200,bench_scan_rate_pct,99.39
 pme_g1200,bench_unmarked_copy_cycles,44

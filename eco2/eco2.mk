@@ -240,3 +240,23 @@ eco2-bench-on-1.1: $(ECO2_DESIGN) $(ECO_DESIGN)
 	  expected = sorted(sys.argv[2:]); print("eco2 bench on 1.1: runs failed", failed, "expected", expected); \
 	  sys.exit(0 if failed == expected else 1)' $(BUILD)/signoff/pme_eco2_bench_1.1/report.json $(ECO2_OLD_RUNS)
 	@echo "eco2 bench on 1.1: PASS, the LIMIT_HIT runs fail on the 1.1 RTL"
+
+# Sign-off slack of each mode and corner on the base and after the change,
+# from the two sign-off runs; moves of more than 2 ps are marked
+.PHONY: eco2-signoff-slack
+eco2-signoff-slack:
+	python3 eco2/slack_compare.py --before $(BUILD)/signoff/pme_$(SPARE_NAME)/report.json \
+	  --after $(ECO2_SIGNOFF)/report.json --out $(ECO2_SIGNOFF)_slack.rpt
+
+# Registers that sign-off's port budgets of clk count from, in each mode and
+# corner, on the base and after the change (from its effective constraints)
+.PHONY: eco2-reference
+eco2-reference:
+	@for run in $(BUILD)/signoff/pme_$(SPARE_NAME) $(ECO2_SIGNOFF); do \
+	  for sdc in $$run/timing/*/*/effective.sdc; do \
+	    test -s $$sdc || { echo "eco2-reference: no effective constraints in $$run"; exit 1; }; \
+	    ref=$$(grep -o -- '-clock \[get_clocks {clk}\].*-reference_pin \[get_pins {[^}]*}\]' $$sdc | sed 's/.*get_pins {\([^}]*\)}.*/\1/' | sort -u); \
+	    test -n "$$ref" || { echo "eco2-reference: no reference pin of clk in $$sdc"; exit 1; }; \
+	    echo "reference: $$(basename $$run) $$(basename $$(dirname $$(dirname $$sdc)))/$$(basename $$(dirname $$sdc)) $$ref"; \
+	  done; \
+	done

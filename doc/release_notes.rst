@@ -1,3 +1,120 @@
+Release 1.4
+===========
+
+Release 1.4 of Corbina-PME is the routed release 1.3 layout with one
+function change made in the metal and via layers alone: ``STATUS.LIMIT_HIT``
+(bit 6), a sticky flag that reads 1 once the match limit has dropped a match
+record since the last core reset or ``CLEAR_COUNTERS`` write (interface
+specification, Match limit). With ``MATCH_LIMIT`` at 0 no record is dropped
+and 1.4 behaves as 1.3. Pins, abstract, clocks, constraints and port budgets
+are those of release 1.3. ``make release`` from a clean checkout of commit
+``3c1a635`` with an empty build folder (run ``rel9``, 168 minutes) built 1.0,
+the 1.1 ECO, the 1.2 grade, the 1.3 base and the change, ran the five
+sign-off configurations ``pme``, ``pme_eco1``, ``pme_g1200``,
+``pme_g1200s`` and ``pme_eco2`` under the release bars, and ran every own
+check on the five routed layouts. All five gave SIGNOFF PASS, lock and record
+included, and every own check passed but the one listed for 1.1. The routed
+databases of 1.0 to 1.3 came out with the sha256 of run ``rel7``, and the
+1.4 DEF with that of sign-off run ``eco2-s1``.
+
+What changed, and why
+---------------------
+
+- Interface specification: STATUS bit 6 ``LIMIT_HIT`` (read only), set at
+  the edge at which ``MATCHES_DROPPED`` counts a drop and kept when the
+  counter wraps, cleared by a core reset and by ``CLEAR_COUNTERS`` with the
+  clearing defined at the ports, kept by a configuration reset. One read at
+  the start of a core reset can show ``CORE_RESET`` and ``LIMIT_HIT`` both
+  set; no gate was added to prevent it (design review, L-1 and L-2).
+- Sources: ``eco/limit_hit.patch``, applied after ``eco/match_limit.patch``
+  on a copy of the 1.0 sources, adds the register on the dropped counter's
+  gated clock and the read term, the model's flag and the bench's checks
+  inside the registers, core_reset and cfg_reset runs, and closes the listed
+  bench gaps of the match limit past the 18-record output queue and at the
+  256-entry list cut. ``rtl/``, ``tb/`` and ``eco/match_limit.patch`` are
+  unchanged, so releases 1.0 to 1.3 are built and judged as released
+  (design review, L-3).
+- Netlist and layout: the change on the base's netlist is one spare scan
+  flip-flop (``spare_g029_sdf0``, ``SDFHx1``) and one spare OA21
+  (``spare_g051_oa0``, ``OA21x2``), proved equal to the resynthesis of the
+  1.4 RTL before any wire was drawn. The flop hangs on the dropped counter's
+  gated clock leaf with the fewest sinks and on chain 9 (749 to 750 flops).
+  The stage ``eco2/stage.tcl`` rewires and routes 10 nets again on a copy of
+  the routed 1.3 database; it places, removes, resizes and moves no cell,
+  fill and taps included.
+- Masks: M1 to M7 and V1 to V6 change (762 shapes added or removed); no
+  device, well, implant or cell layer and no cell instance changes.
+- Sign-off configuration ``signoff/pme_eco2.toml``: the grade's limits and
+  constraints with no new exception, the period goal of 0.833 ns, a frozen
+  table on the routed 1.3 DEF that keeps ``base_layers``, ports, pins, pin
+  order and outline with no ``except``, goals of 0 cells added, removed,
+  resized and moved and at most 20 nets rerouted, and three faults planted
+  in the new logic that the bench must fail (design review, L-4).
+- Hand-off: the grade's views, the spare list with the two used spares
+  marked with their role and nets, and the ECO note ``pme_eco_note.rst``
+  (function, cells and nets, mask list, timing at the changed pins).
+- Make and CI: ``make signoff`` and ``make release`` build the change after
+  the base and run its sign-off and own checks in a third lane. CI runs the
+  benches of 1.0 and 1.1, whose sources are those of recorded releases,
+  without their coverage and mutant draw, and the 1.4 bench with both
+  (design review, L-5).
+
+Figures of 1.4 against 1.3
+--------------------------
+
+From the release run, which repeated the figures of sign-off runs
+``eco2-s1`` (1.4) and ``g1200s-s1`` (1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Setup slack, worst (``func`` at SS)
+     - +10.2 ps
+     - +10.2 ps
+   * - Hold slack, worst (``shift`` at SS)
+     - +7.7 ps
+     - +7.6 ps
+   * - Slack items moved by more than 2 ps (of 42)
+     -
+     - 2: output setup -4.0 ps and output hold -3.8 ps at func, SS, from the
+       port budgets' reference register, which the new sink of ``clk``
+       moved
+   * - Power on the peak workload
+     - 65.65 mW
+     - 65.65 mW
+   * - Drop, VDD and VSS
+     - 0.92%, 0.97%
+     - 0.92%, 0.97%
+   * - Register skew, SS and FF
+     - 51.1, 34.2 ps
+     - 51.1, 34.2 ps
+   * - Used clock leaf at SS, mean and sinks
+     - 391.9 ps, 8
+     - 392.7 ps, 9
+   * - Spares left
+     - 861 (98 flip-flops, 53 OA21)
+     - 859 (97 flip-flops, 52 OA21); every kind within 29.7 um
+   * - Cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 10 (goal at most 20)
+
+Open items
+----------
+
+The open items of release 1.3 stand for release 1.4. Added with this
+release:
+
+- The changed wires lie in 12 design rule check windows, of which the two
+  draws run on the layout checked 8; four are left (run record of the
+  change).
+- The own equivalence job needs the spare flop's name mapped to the RTL's
+  register; without it the proof gives no verdict.
+- The hand-off's own timing report shows -2.4 ps of hold at FF on one
+  ``cfg_clk`` endpoint, where sign-off finds none, as on 1.3.
+
 Release 1.3
 ===========
 

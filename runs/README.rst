@@ -377,6 +377,17 @@ cells and macros.
      - 0
      - 0 cells added, removed, resized or moved; 9 nets rerouted
      - `g1200s_trial.rst`
+   * - eco2
+     - release 1.4 on the routed g1200s (a2): one spare scan flip-flop and
+       one spare OA21 connected for ``STATUS.LIMIT_HIT``
+     - routed (metal-only stage)
+     - +10.2 in sign-off
+     - 0.0
+     - met in sign-off (+7.6 shift at SS)
+     - not judged
+     - 0
+     - 0 cells added, removed, resized or moved; 10 nets rerouted
+     - `eco2.rst`
 
 Sign-off runs
 -------------
@@ -617,3 +628,36 @@ within 2%.
      - not run
      - 0
      - `g1200s_trial.rst`
+   * - eco2-s1
+     - eco2, ``signoff/pme_eco2.toml --record`` on the work tree of about
+       ``863f5ab`` (its exact commit and log were not kept)
+     - PASS, 31 checks, frozen ``base_layers``, ports, pins, pin order and
+       outline on the routed 1.3 DEF with no except, goals and three faults
+       included; first rows of the change in ``signoff.csv``
+     - +10.2
+     - +7.6 (shift at SS)
+     - 0.92%, 0.97%
+     - 0
+     - `eco2.rst`
+   * - rel9
+     - base, eco1, g1200, g1200s and eco2, rebuilt in a clean clone of
+       ``3c1a635``
+     - PASS on ``pme``, ``pme_eco1``, ``pme_g1200``, ``pme_g1200s`` and
+       ``pme_eco2`` under the release bars, lock and record included; every
+       own check passed but the ECO hand-off's arc check, listed since 1.1
+       (``make release``, 168 minutes)
+     - +28.7, +15.0, +6.3, +10.2, +10.2
+     - +12.6, +11.0, +0.47, +7.7, +7.6
+     - 0.90%, 0.91%, 0.96%, 0.97%, 0.97% worst rail
+     - 0
+     - `release.rst`, `eco2.rst`
+   * - eco2-drc2
+     - eco2 as rebuilt by rel9, ``signoff/pme_eco2.toml --only drc --seed 2``
+       into its own folder
+     - PARTIAL, drc passed (120 of 600 windows, 6 of the 12 that hold
+       changed wires)
+     - not run
+     - not run
+     - not run
+     - not run
+     - `eco2.rst`

@@ -286,3 +286,155 @@ first such check, and the other nine pass::
 A run stops at its first failure. In a copy of the bench with those failures
 made non-fatal, built outside the repository, every other check of the three
 runs passed on the 1.1 RTL (27, 62 and 4 LIMIT_HIT checks missed).
+
+Sign-off
+--------
+
+Sign-off run ``eco2-s1`` (``signoff run signoff/pme_eco2.toml --record``, on
+the layout above) gave SIGNOFF PASS and wrote the rows of ``pme_eco2`` in
+``runs/signoff.csv``. Release run ``rel9`` rebuilt the same layout (DEF
+sha256 ``0facf8c370c931cd``) and judged it again under the release bars,
+lock and record included::
+
+   PASS  frozen       5 of 5 items passed      (base_layers, ports, pins, pin_order, outline: 0 changes each)
+   PASS  goals        10 of 10 items passed    (cells added, removed, resized, moved 0 at most 0; nets_rerouted 10 at most 20)
+   PASS  faults       3 of 3 items passed      (limit_hit_current, limit_hit_drop_wins, limit_hit_reset_kept caught by the bench)
+   PASS  mutants      2 of 2 items passed      (30 of 30, 19 of 20; control survivor 106 as in every release)
+   PASS  coverage     3 of 3 items passed      (lines 97.7%, branches 96.8%)
+   PASS  drc          3 of 3 items passed      (120 of the die's 600 windows)
+   SIGNOFF PASS pme_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each fault of the new logic fails the bench on its first wrong read:
+
+- ``limit_hit_current`` (the flag follows only the current drop): the
+  registers run, "body of N > L: LIMIT_HIT reads 0 after MATCHES_DROPPED
+  read 8".
+- ``limit_hit_drop_wins`` (a drop wins over the clear): the registers run,
+  "LIMIT_HIT after swept clear 5 with MATCHES_DROPPED at 0: LIMIT_HIT reads
+  1, expected 0".
+- ``limit_hit_reset_kept`` (a core reset leaves it set): the core_reset
+  run, "LIMIT_HIT reads 1 in STATUS read 2 of a core reset".
+
+Slack beside release 1.3
+------------------------
+
+``make eco2-signoff-slack`` reads sign-off's 42 slack items (check, mode
+and corner) of the base's run and of the change's run, both from release run
+``rel9``. Two moved by more than 2 ps; every other item moved by 1.1 ps at
+most, and the worst setup (+10.2 ps, func at SS) and hold (+7.6 ps against
++7.7 ps, shift at SS) are those of 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.3 (ps)
+     - 1.4 (ps)
+     - Path
+   * - setup, func, SS
+     - +10.2
+     - +10.2
+     - symbol table macro to a token queue clock gate
+   * - hold, shift, SS
+     - +7.7
+     - +7.6
+     - ``s_axil_awaddr[1]`` to ``u_axil_slave.awaddr_q[1]``
+   * - output_setup, func, SS
+     - +91.0
+     - +87.0 (-4.0)
+     - ``core_rst_stage_n[1]`` to ``m_axis_tvalid``
+   * - output_hold, func, SS
+     - +134.7
+     - +130.8 (-3.8)
+     - ``u_match_reporter.output_end_q`` to ``m_axis_tuser``
+
+Both moves are on output ports, whose budgets sign-off counts from the
+``clk`` register nearest the mean clock arrival (``-reference_pin`` in its
+effective constraints). The new flop is a sink of ``clk``, so the mean
+moves and another register becomes the reference in every mode and corner
+(``make eco2-reference``): at func, SS it was
+``u_match_reporter.g_fifo_slot[2].slot_q[32]`` on 1.3 and is
+``u_inflate.cl_length[4][2]`` on 1.4. In the 1.4 layout's SS timing, read
+in an interactive session and not by a committed target, the two
+registers' mid arrivals are equal (about 380.7 ps), but the new one's early
+and late arrivals lie 3.9 ps further apart each way (348.05 and 413.33 ps
+against 351.96 and 409.44 ps),
+and output setup counts from the late arrival and output hold from the
+early one, so both budgets tighten by about 3.9 ps. No wire of those paths
+changed. The trial of release 1.3 showed the same effect (about 3.7 ps).
+
+Power and drop
+--------------
+
+Power on the peak workload is 65.65 mW on both, and the worst static drop
+0.924% on VDD and 0.971% on VSS on both (sign-off's ir check and the
+hand-off's drop report), since the flop switches only on a drop or a clear.
+
+Own checks on the routed change
+-------------------------------
+
+Release run ``rel9`` ran every own check on the routed change, each PASS:
+equivalence of the routed netlist with the 1.4 RTL (the spare flop named as
+the RTL's register), the scan shift of 16 chains with chain 9 at 750 flops
+and the other 97 spare flops set apart, BIST on the final netlist (23 tests,
+each macro flagged), the four-state check, the Vt mix (SLVT 15.9% of 62,879 logic cells,
+spares counted), the floorplan and scan targets, the clock report (11,610
+register sinks of ``clk``, skew 51.1 ps at SS), the hold buffers by class
+(2,860 as on 1.3), the hand-off with its abstract check (equal to 1.3's line
+for line), the timing models against 1.3's (largest difference 8.42 ps at
+``s_axil_wdata[22]``, within the own limit of 10 ps), the arc checks and the
+spare list check (861 rows, 2 in use), the spare check of the change, the
+mask list, the slack at the changed pins and the ECO note.
+
+The hand-off's own timing report shows -2.4 ps of hold at FF on one
+``cfg_clk`` endpoint, where sign-off finds none; 1.3 showed the same gap
+(open item of the grade, hand-off reports of the base).
+
+Spare field after the change
+----------------------------
+
+``make eco2-spare-check`` reads the list of used spares that the stage
+writes. Both pass as listed; every other spare is tied as on the base, and
+the place and master of every spare and base cell equal 1.3's. The field
+left keeps every kind within 35 um of every logic cell in every region
+(29.7 um at worst): group 051 no longer has an OA21 and group 029 has one
+scan flop fewer, and in both regions around them another group's cell of
+that kind lies within reach. ``make spare-used-faults-placed`` shows the
+check failing on a used spare missing from the list and on a listed spare
+left tied.
+
+Design rule check windows
+-------------------------
+
+Sign-off's design rule check runs the deck on 120 of the die's 600 windows
+(a grid of 30 x 20 windows of 9.756 x 9.828 um) in each draw.
+``make eco2-drc-windows`` places the 762 shapes that the mask list found
+added or removed on that grid and names the draws that checked each window
+that holds one. The changed shapes lie in 12 windows, columns 20 and 21 and
+rows 3 to 8, the loop channel's stretch between the two spares and the
+configuration slave. Two draws on the layout of release run ``rel9`` passed:
+the release's own sign-off run and a further draw with ``--seed 2``
+(run ``eco2-drc2``, ``--only drc``, 96,010 markers in 16 stock rules, none
+judged)::
+
+   drc windows:  20,3     195.12-204.88    29.48-39.31    ...  pme_eco2_drc2
+   drc windows:  21,3     204.88-214.63    29.48-39.31    ...  not yet
+   drc windows:  20,4     195.12-204.88    39.31-49.14    ...  not yet
+   drc windows:  21,4     204.88-214.63    39.31-49.14    ...  pme_eco2_drc2
+   drc windows:  20,5     195.12-204.88    49.14-58.97    ...  not yet
+   drc windows:  21,5     204.88-214.63    49.14-58.97    ...  pme_eco2_drc2
+   drc windows:  20,6     195.12-204.88    58.97-68.80    ...  pme_eco2
+   drc windows:  21,6     204.88-214.63    58.97-68.80    ...  pme_eco2, pme_eco2_drc2
+   drc windows:  20,7     195.12-204.88    68.80-78.62    ...  not yet
+   drc windows:  21,7     204.88-214.63    68.80-78.62    ...  pme_eco2, pme_eco2_drc2
+   drc windows:  20,8     195.12-204.88    78.62-88.45    ...  pme_eco2
+   drc windows:  21,8     204.88-214.63    78.62-88.45    ...  pme_eco2_drc2
+   drc windows: 8 of 12 windows with changed shapes checked, 4 left
+
+Four windows with changed shapes are left unchecked: (21, 3), (20, 4),
+(20, 5) and (20, 7). A draw cuts its windows before the deck runs, so the
+windows of further seeds were read from their cut files: seed 5 draws
+(20, 4) and (21, 3), and seed 10 draws (20, 5) and (20, 7). Those two draws
+were started and stopped unfinished to leave the machine to the CI
+measurement, so the four windows stay open. A draw takes about 30 minutes
+on 15 cores and more than an hour beside other runs.

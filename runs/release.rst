@@ -346,3 +346,90 @@ shift check, the floorplan check and the clock report set unused spare flops
 apart (their outputs on 1.0, 1.1 and 1.2 did not change); the hand-off adds
 the spare list only when asked; the hand-off step now counts the abstract
 check of the grade as well; and the release script runs the lanes.
+
+Release 1.4: run rel9
+---------------------
+
+Run ``rel9`` started from a fresh clone of commit ``3c1a635`` with an empty
+build folder and took 168 minutes (peak resident memory of one process
+12.6 GB). It builds 1.0, the ECO and its abstract, the grade's and the
+base's layouts side by side, the base's views and the 1.4 change, then runs
+three lanes side by side with five cores of sign-off each: 1.0 and the ECO,
+the grade and the base, and the change::
+
+   SIGNOFF PASS pme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_g1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_g1200s: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+   step               result  seconds
+   synthesis          PASS         26
+   layout             PASS        351
+   eco                PASS        307
+   eco-abstract       PASS         11
+   grade-spare        PASS        571
+   spare-views        PASS         93
+   eco2               PASS        101
+   signoff            PASS       4043
+   equivalence        PASS         66
+   scan-shift         PASS         11
+   bist-fault         PASS         25
+   xcheck             PASS          2
+   vt-mix             PASS          1
+   layout-check       PASS         36
+   layout-clock       PASS         31
+   handoff            PASS        193
+   eco-signoff        PASS       3825
+   eco-equivalence    PASS         53
+   eco-scan-shift     PASS          9
+   eco-bist-fault     PASS         22
+   eco-xcheck         PASS          1
+   eco-vt-mix         PASS          2
+   eco-layout-check   PASS         32
+   eco-layout-clock   PASS         29
+   eco-handoff        FAIL         89
+   grade-signoff      PASS       4343
+   grade-equivalence  PASS         49
+   grade-scan-shift   PASS         12
+   grade-bist-fault   PASS         17
+   grade-xcheck       PASS          2
+   grade-vt-mix       PASS          1
+   grade-layout-check PASS         40
+   grade-layout-clock PASS         35
+   grade-handoff      PASS        198
+   spare-signoff      PASS       3733
+   spare-equivalence  PASS         53
+   spare-scan-shift   PASS         11
+   spare-bist-fault   PASS         12
+   spare-xcheck       PASS          1
+   spare-vt-mix       PASS          2
+   spare-layout-check PASS         31
+   spare-layout-clock PASS         24
+   spare-handoff      PASS         36
+   spare-field        PASS         15
+   eco2-signoff       PASS       4751
+   eco2-equivalence   PASS         64
+   eco2-scan-shift    PASS         13
+   eco2-bist-fault    PASS         26
+   eco2-xcheck        PASS          2
+   eco2-vt-mix        PASS          1
+   eco2-layout-check  PASS         45
+   eco2-layout-clock  PASS         34
+   eco2-handoff       PASS        274
+   eco2-hold          PASS         25
+   eco2-spares        PASS         16
+   eco2-masks         PASS         34
+   eco2-slack         PASS         53
+   eco2-note          PASS          5
+
+The table's last line reads ``release: FAIL`` because of the ECO's hand-off
+arc check, the 1.1 miss listed in ``signoff/pending``; every other step
+passed. All five configurations passed under the release bars, lock and
+record included. The routed databases of 1.0 (``029f6459e8d29915``), the
+ECO (``88698cbaf3f2b6ad``), the grade (``75146cabb30b42fe``) and the base
+(``4949e07ecfa055c2``) have the sha256 of run ``rel7``, and the change's DEF
+(``0facf8c370c931cd``) that of sign-off run ``eco2-s1``. The change's lane
+took 89 minutes: its sign-off 79 minutes, the longest of the five beside
+the other lanes (its three planted faults took 6 of them), and its own
+checks 10.

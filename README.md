@@ -13,18 +13,35 @@ spare cells for metal-only changes.
 
 ![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: release 1.3 (the 1.2 GHz grade with spare cells for metal-only
-changes).** `make release` from a clean checkout of commit
-`c79b1b3` with an empty build folder (run `rel7`, 132 minutes) built 1.0,
-the 1.1 ECO, the 1.2 grade and the new base, and gave SIGNOFF PASS on all four
-configurations, `pme` (1.0), `pme_eco1` (1.1), `pme_g1200` (1.2) and
-`pme_g1200s` (1.3), under the release bars, lock and record included. Every
-own check passed on all four routed layouts but the one already listed for
-1.1: in the ECO's hand-off, the timing models' hold arc of `s_axis_tvalid`
-asks 11.5 ps more hold than the block's own timing, against the own limit of
-10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). All four routed
-databases came out with the recorded sha256. The figures below come from that
-run.
+**Status: release 1.4 (the 1.3 layout with the LIMIT_HIT status bit made
+by metal alone).** `make release` from a clean checkout of commit `3c1a635`
+with an empty build folder (run `rel9`, 168 minutes) built 1.0, the 1.1 ECO,
+the 1.2 grade, the 1.3 base and the 1.4 change, and gave SIGNOFF PASS on all
+five configurations, `pme` (1.0), `pme_eco1` (1.1), `pme_g1200` (1.2),
+`pme_g1200s` (1.3) and `pme_eco2` (1.4), under the release bars, lock and
+record included; `pme_eco2` keeps the frozen `base_layers`, ports, pins,
+pin order and outline of the routed 1.3 DEF with no `except` list. Every own
+check passed on all five routed layouts but the one already listed for 1.1:
+in the ECO's hand-off, the timing models' hold arc of `s_axis_tvalid` asks
+11.5 ps more hold than the block's own timing, against the own limit of
+10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). The routed databases
+of 1.0 to 1.3 came out with the sha256 of run `rel7`, and the 1.4 DEF with
+that of sign-off run `eco2-s1`, which recorded it. The figures below come
+from run `rel9` unless a row names another.
+
+Release 1.4 adds `STATUS.LIMIT_HIT` (bit 6, interface specification, Match
+limit), a sticky flag that reads 1 once the match limit has dropped a match
+record since the last core reset or `CLEAR_COUNTERS` write. It is the routed
+1.3 layout with one spare scan flip-flop and one spare OA21 of the 1.3 field
+connected by a scripted stage on the routed database: no cell added,
+removed, resized or moved, fill and taps included, 10 nets routed again, and
+only the masks M1 to M7 and V1 to V6 changed. Its files are the patch
+`eco/limit_hit.patch` (RTL, bench and model, applied after
+`eco/match_limit.patch` on a copy of the 1.0 sources), the stage and make
+rules in `eco2/`, and the sign-off configuration `signoff/pme_eco2.toml`
+with its frozen table on the routed 1.3 DEF, goals and three planted faults.
+`runs/eco2.rst` records the change, and the hand-off adds the ECO note
+`pme_eco_note.rst`.
 
 Release 1.3 is the grade's synthesis laid out again with 53 groups of tied-off
 spare cells (861 cells, 105.9 um2), so that a small functional fix after
@@ -73,6 +90,44 @@ frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,
 and `signoff/pending` holds the one own-check miss of 1.1.
 
 ## Targets and results
+
+### Release 1.4 (limit-hit bit by metal alone `eco2`)
+
+Figures of 1.4 and 1.3 are from the release run `rel9` (commit `3c1a635`),
+which rebuilt the layout that sign-off run `eco2-s1` judged and recorded in
+`runs/signoff.csv`, and judged it under the release bars; the design rule
+check draw `eco2-drc2` ran on the same layout. `runs/eco2.rst` records the
+change and `runs/release.rst` the release run.
+
+| Target | Limit or goal | 1.3 | 1.4 | State of 1.4 |
+|---|---|---|---|---|
+| Every sign-off check, frozen `base_layers`, ports, pins, pin order and outline on the routed 1.3 DEF, no `except` | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks, faults included) | met |
+| Cells added, removed, resized, moved (goals, set before the run) | 0 each | | 0, 0, 0, 0 | met |
+| Nets rerouted (goal, 10 touched and one neighbour each) | at most 20 | | 10 | met |
+| Spares used, by kind | from groups within 35 um | | 1 scan flip-flop (`SDFHx1`, group 029, 2.8 to 6.5 um from its nets), 1 OA21 (`OA21x2`, group 051, 3.7 to 33.8 um) | met |
+| Mask layers changed (mask list) | metal and via only | | 13: M1 to M7, V1 to V6; no device, well, implant or cell layer | met |
+| Setup at SS, func and shift | no violation | +10.2 ps | +10.2 ps | met |
+| Hold at SS and FF, func and shift | no violation | +7.7 ps (shift, SS) | +7.6 ps (shift, SS) | met |
+| Slack moves of more than 2 ps, each mode and corner | explained | | 2 of 42: output setup -4.0 ps and output hold -3.8 ps (func, SS), from the port budgets' reference register | met |
+| Register clock skew, SS and FF (new sink counted) | own limit 55 ps | 51.1, 34.2 ps | 51.1, 34.2 ps; the used leaf 391.9 to 392.7 ps mean at SS, 8 to 9 sinks | met |
+| Static IR drop at the workload's power, worst rail | 2.4% | 0.97% | 0.97% | met |
+| Power on the peak workload | recorded | 65.65 mW | 65.65 mW | recorded |
+| Cells of the resynthesis of the 1.4 RTL | at most 100,000 | 51,819 | 52,035 | met |
+| Scan rate, longest unmarked copy | at least 99%, at most 70 cycles | 99.39%, 44 | 99.39%, 44 | met |
+| Line and branch coverage of the 1.4 RTL | 90% | 97.7%, 96.8% | 97.7%, 96.8% | met |
+| Mutants of the 1.4 RTL | 26 of 30 and 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | met |
+| Faults planted in the new logic | each fails the bench | | 3 of 3 caught | met |
+| 1.4 bench on the 1.1 RTL (a check of the bench) | the LIMIT_HIT runs fail | | registers, core_reset and cfg_reset fail, 9 pass | met |
+| Equivalence of the routed netlist with the 1.4 RTL (own job) | proved | proved | proved, the spare flop named as the RTL's register | met |
+| Scan shift through all 16 chains | 749 to 750 flops | 749 or 750, 98 spare flops set apart | 749 or 750 (chain 9 now 750), 97 set apart | met |
+| BIST, four-state check, floorplan and scan targets | pass | pass | pass | met |
+| SLVT share of logic cells, spares counted | at most 32% | 15.9% | 15.9% | met |
+| Hold buffers by class | recorded | 2,860 | 2,860 | recorded |
+| Hand-off: abstract against 1.3's, timing models against 1.3's, spare list with used spares, ECO note | equal; own limit 10 ps | | abstract equal, models within 8.42 ps, 861 rows with 2 in use, note written | met |
+| Spare field left: reach of every kind from any logic cell | at most 35 um | 29.7 um | 29.7 um; no kind past 35 um in any region | met |
+| Design rule check windows that hold changed wires | each checked by a draw | | 8 of 12 in two draws; (21, 3), (20, 4), (20, 5), (20, 7) left | open, listed |
+| CI (`make ci`), alone on the machine, empty home folder | at most 30 minutes, stop at 40 | 28 minutes beside a release run | 21 minutes on commit `5c1074c`, pass | met |
+| `make release` with five configurations | well inside a session | 132 minutes for four | 168 minutes (run `rel9`), three lanes of sign-off | met |
 
 ### Release 1.3 (grade with spare cells `g1200s`)
 
@@ -221,6 +276,31 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
+- Release 1.4's changed wires lie in 12 of the die's 600 design rule check
+  windows, and the two draws on its layout (the release's sign-off and
+  `--seed 2`) checked 8 of them. Windows (21, 3), (20, 4), (20, 5) and
+  (20, 7) are left; the draws of seeds 5 and 10 hold them and were not run
+  to the end (`runs/eco2.rst`, Design rule check windows).
+- Release 1.4's field of spares: group 051 has no OA21 left and group 029 one
+  scan flip-flop fewer (97 of 98 flops, 52 of 53 groups with an OA21 are
+  left). Every kind stays within 35 um of every logic cell in every region
+  (29.7 um at worst), so no kind's reach passes 35 um.
+- Adding the 1.4 flop on `clk` moved sign-off's port budgets, which count
+  from the register nearest the mean clock arrival: output setup and hold
+  at func, SS tightened by 4.0 and 3.8 ps with no wire of their paths
+  changed. The early and late arrivals of the new reference register were
+  read in an interactive timing session, not by a committed target.
+- The own equivalence job pairs registers by name, so on the 1.4 layout it
+  needs the spare flop's name mapped to the RTL's register (`EQ_RENAME`);
+  without the map it gives no verdict.
+- The hand-off's own timing report of release 1.4 shows -2.4 ps of hold at
+  FF on one `cfg_clk` endpoint, where sign-off finds no violation, the same
+  gap as on 1.3.
+- The 1.4 bench's clear sweep writes `CLEAR_COUNTERS` at a fixed 272 cycles
+  from each step's start, which was read from the design's latency. A design
+  with another latency fails the sweep's own checks that its first and last
+  steps straddle the last drop, rather than passing unchecked.
+
 - Release 1.3's groups have one cell each of the AND-OR, OR-AND, XOR, XNOR
   and select kinds. Once a change has used one of them, the reach of that
   kind around the group grows to that of the field without the group: 42 to
@@ -261,14 +341,14 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The endpoint classes at the grade's global route in `runs/g1200.rst` come
   from the placement's wire estimate, since the class script does not load
   the global route.
-- CI takes 25 to 28 minutes, past its aim of 20 and inside the stop of 40
-  that `.ci/run` sets: 28 minutes on commit `c79b1b3` beside release run
-  `rel7`, and 25 on `78f9deb` beside a sign-off run and a layout (empty home
-  folder each time). No run alone on the machine was made for release 1.3;
-  the grade's CI ran 29 minutes alone on `7b6cf08`. The base's placement,
-  early, floorplan and spare checks take the place of the grade's, so a
-  fourth placement was not added in series. 1.0's and the ECO's steps take
-  about 21 minutes as before.
+- CI took 21 minutes alone on the machine on commit `5c1074c` with an empty
+  home folder, inside the bound of 30 minutes and the stop of 40 that
+  `.ci/run` sets, though past the first aim of 20. To make room for the 1.4
+  bench with its coverage and mutant draw, CI runs the benches of 1.0 and 1.1
+  without their coverage and mutant draw whenever their sources and benches
+  are byte for byte those of the recorded releases
+  (`runs/released_sources.sha256`, written by `make released-sources`);
+  `make signoff` and `make release` still run both on every configuration.
 - Every open item of 1.1 below stands for the grade too, except those of the
   ECO's own layout (its model arc and register skew).
 
@@ -314,7 +394,8 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The match limit's bench cases run the stalled output at limit 3 only, not
   past the 18-record output queue; the 256-entry list cut, the settings'
   reset window and the wrap of `MATCHES_DROPPED` are specified but not run
-  (design review, E-2, E-5, E-6).
+  (design review, E-2, E-5, E-6). The 1.4 bench runs the first two; the
+  1.1 bench, by which 1.1 to 1.3 are judged, stays as released.
 - The ECO's register skew is 55.4 ps at SS against the own limit of 60 ps,
   with the aligner's new leaf the latest. The clock hookup of new flops moves
   by up to 20 ps between layouts that differ only in placement
@@ -331,13 +412,14 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
 - `doc/handoff.rst`: the hand-off views and reports, and the IR note
-- `doc/release_notes.rst`: releases 1.3, 1.2, 1.1 and 1.0
+- `doc/release_notes.rst`: releases 1.4, 1.3, 1.2, 1.1 and 1.0
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
 - `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
   limit ECO; `runs/g1200.rst`: the 1.2 GHz grade; `runs/g1200s.rst`: the
-  grade with spare cells; `runs/g1200s_trial.rst`: the metal-only trial
+  grade with spare cells; `runs/g1200s_trial.rst`: the metal-only trial;
+  `runs/eco2.rst`: the limit-hit change by metal alone
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -371,8 +453,14 @@ content, so only the stages whose inputs changed are run again.
 | `make spare-field-check`, `make spare-faults`, `make spare-untied` | The spare check on the placed DEF (`SPARE_ROUTED=1` adds the routed one), the spare check on faulty copies, and the scan, floorplan and clock checks on a copy with one spare flop untied; each faulty copy must fail |
 | `make spare-handoff`, `make spare-final-checks` | Hand-off views of the base with the spare list (after its sign-off run), and its own checks |
 | `make spare-trial`, `make spare-trial-signoff` | The metal-only trial on a copy of the routed base, and its sign-off in `build/signoff/pme_g1200s_trial`; neither is part of `make signoff` or `make release` |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-model`, `make eco2-bench-signoff` | Release 1.4: the 1.4 sources (both patches on a copy), their resynthesis with the grade's settings, the model's tests and sign-off's source checks of the 1.4 design |
+| `make eco2-edit`, `make eco2-edit-check`, `make eco2-edit-fault` | The gate-level change on the base's netlist, its proof against the resynthesis, and the same proof on a faulty copy, which must fail |
+| `make eco2-layout`, `make eco2-signoff`, `make eco2-handoff`, `make eco2-final-checks` | The metal-only stage on the routed 1.3 database, the change's sign-off, its hand-off with the ECO note, and its own checks |
+| `make eco2-masks`, `make eco2-slack`, `make eco2-signoff-slack`, `make eco2-reference`, `make eco2-drc-windows`, `make eco2-clock`, `make eco2-spare-check`, `make eco2-bench-on-1.1` | The mask list, the slack at the changed pins, sign-off's slack beside 1.3's, the port budgets' reference registers, the design rule check windows that hold changed wires, the used leaf, the spare check of the change, and the 1.4 bench on the 1.1 RTL |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Builds 1.0 and the ECO, then in two lanes side by side the sign-off and own checks of 1.0 and the ECO, and the layouts of the grade and the base with their sign-off and own checks (`pme`, `pme_eco1`, `pme_g1200`, `pme_g1200s`), and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make signoff` | Builds 1.0, the ECO, the layouts of the grade and the base, and the 1.4 change, then in three lanes side by side the sign-off and own checks of 1.0 and the ECO, of the grade and the base, and of the change (`pme`, `pme_eco1`, `pme_g1200`, `pme_g1200s`, `pme_eco2`), and prints a table of the steps (`make final-checks` runs the own checks alone) |
 | `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
-The test command is `make ci`. CI runs it through `.ci/run`.
+The test command is `make ci`. CI runs it through `.ci/run`. It runs the
+benches of 1.0 and 1.1 without coverage and mutants while their sources
+equal those released, and the 1.4 bench with both.

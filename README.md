@@ -416,6 +416,7 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
+- `runs/eco2_note.rst`: the ECO note of release 1.4, as the release run wrote it
 - `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
   limit ECO; `runs/g1200.rst`: the 1.2 GHz grade; `runs/g1200s.rst`: the
   grade with spare cells; `runs/g1200s_trial.rst`: the metal-only trial;

@@ -107,9 +107,9 @@ Open items
 The open items of release 1.3 stand for release 1.4. Added with this
 release:
 
-- The changed wires lie in 12 design rule check windows, of which the two
-  draws run on the layout checked 8; four are left (run record of the
-  change).
+- The changed wires lie in 12 design rule check windows; four passing
+  draws on the layout checked all 12, and the rest of the die only where a
+  draw fell (run record of the change).
 - The own equivalence job needs the spare flop's name mapped to the RTL's
   register; without it the proof gives no verdict.
 - The hand-off's own timing report shows -2.4 ps of hold at FF on one

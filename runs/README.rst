@@ -661,3 +661,13 @@ within 2%.
      - not run
      - not run
      - `eco2.rst`
+   * - eco2-drc5, eco2-drc10
+     - eco2 as rebuilt by rel9, ``signoff/pme_eco2.toml --only drc --seed 5``
+       and ``--seed 10``, each into its own folder, side by side
+     - PARTIAL, drc passed in both; with the release's draw and eco2-drc2,
+       all 12 windows that hold changed wires checked
+     - not run
+     - not run
+     - not run
+     - not run
+     - `eco2.rst`

@@ -431,10 +431,22 @@ judged)::
    drc windows:  21,8     204.88-214.63    78.62-88.45    ...  pme_eco2_drc2
    drc windows: 8 of 12 windows with changed shapes checked, 4 left
 
-Four windows with changed shapes are left unchecked: (21, 3), (20, 4),
-(20, 5) and (20, 7). A draw cuts its windows before the deck runs, so the
-windows of further seeds were read from their cut files: seed 5 draws
-(20, 4) and (21, 3), and seed 10 draws (20, 5) and (20, 7). Those two draws
-were started and stopped unfinished to leave the machine to the CI
-measurement, so the four windows stay open. A draw takes about 30 minutes
-on 15 cores and more than an hour beside other runs.
+Four windows with changed shapes were left by those two draws: (21, 3),
+(20, 4), (20, 5) and (20, 7). A draw cuts its windows before the deck runs,
+so the windows of further seeds were read from their cut files: seed 5
+draws (20, 4) and (21, 3), and seed 10 draws (20, 5) and (20, 7). Both were
+then run whole on the same layout (runs ``eco2-drc5`` and ``eco2-drc10``,
+``--only drc``, 23 and 22 minutes on seven cores each, side by side) and
+passed, and ``make eco2-drc-windows`` over the four draws gives::
+
+   drc windows: 762 changed shapes lie in 12 windows
+   drc windows:  21,3 ...  pme_eco2_drc5
+   drc windows:  20,4 ...  pme_eco2_drc5
+   drc windows:  20,5 ...  pme_eco2_drc10
+   drc windows:  20,7 ...  pme_eco2_drc10
+   drc windows: 12 of 12 windows with changed shapes checked, 0 left
+
+Every window that holds a changed wire has been checked by at least one
+passing draw. The four draws together checked at most 480 of the die's 600
+windows; the rest of the die was checked by the draws of release 1.3 only
+where they fell, since its wires did not change.

@@ -96,7 +96,7 @@ and `signoff/pending` holds the one own-check miss of 1.1.
 Figures of 1.4 and 1.3 are from the release run `rel9` (commit `3c1a635`),
 which rebuilt the layout that sign-off run `eco2-s1` judged and recorded in
 `runs/signoff.csv`, and judged it under the release bars; the design rule
-check draw `eco2-drc2` ran on the same layout. `runs/eco2.rst` records the
+check draws `eco2-drc2`, `eco2-drc5` and `eco2-drc10` ran on the same layout. `runs/eco2.rst` records the
 change and `runs/release.rst` the release run.
 
 | Target | Limit or goal | 1.3 | 1.4 | State of 1.4 |
@@ -125,7 +125,7 @@ change and `runs/release.rst` the release run.
 | Hold buffers by class | recorded | 2,860 | 2,860 | recorded |
 | Hand-off: abstract against 1.3's, timing models against 1.3's, spare list with used spares, ECO note | equal; own limit 10 ps | | abstract equal, models within 8.42 ps, 861 rows with 2 in use, note written | met |
 | Spare field left: reach of every kind from any logic cell | at most 35 um | 29.7 um | 29.7 um; no kind past 35 um in any region | met |
-| Design rule check windows that hold changed wires | each checked by a draw | | 8 of 12 in two draws; (21, 3), (20, 4), (20, 5), (20, 7) left | open, listed |
+| Design rule check windows that hold changed wires | each checked by a draw | | 12 of 12, in four passing draws (sign-off and seeds 2, 5, 10) | met |
 | CI (`make ci`), alone on the machine, empty home folder | at most 30 minutes, stop at 40 | 28 minutes beside a release run | 21 minutes on commit `5c1074c`, pass | met |
 | `make release` with five configurations | well inside a session | 132 minutes for four | 168 minutes (run `rel9`), three lanes of sign-off | met |
 
@@ -276,11 +276,11 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
-- Release 1.4's changed wires lie in 12 of the die's 600 design rule check
-  windows, and the two draws on its layout (the release's sign-off and
-  `--seed 2`) checked 8 of them. Windows (21, 3), (20, 4), (20, 5) and
-  (20, 7) are left; the draws of seeds 5 and 10 hold them and were not run
-  to the end (`runs/eco2.rst`, Design rule check windows).
+- Release 1.4's design rule check: the 12 windows that hold changed wires
+  were each checked by one of four passing draws on its layout (the
+  release's sign-off and `--seed` 2, 5 and 10, the last two chosen by the
+  windows that their cut files showed); the other windows of the die were
+  checked only where a draw fell (`runs/eco2.rst`).
 - Release 1.4's field of spares: group 051 has no OA21 left and group 029 one
   scan flip-flop fewer (97 of 98 flops, 52 of 53 groups with an OA21 are
   left). Every kind stays within 35 um of every logic cell in every region

@@ -130,13 +130,15 @@ destroys the tables, and ``TABLES_VALID`` clears when it starts.
 Timing models
 -------------
 
-The Liberty models describe functional mode only, with ``test_mode`` and
-``scan_en`` held low. They cover every functional port against ``clk``,
-the AXI4-Lite pins included, since ``cfg_clk`` is made inside the block. They
-do not cover scan shift, the memory test at chip level, or the path from
-``cfg_phase`` to the block's clock gate as a clock. Take shift timing from
-the routed netlist and its parasitics. The memories have a typical view
-only, so figures on paths through them are estimates at SS and FF.
+The functional Liberty models (``pme_ss.lib``, ``pme_tt.lib``, ``pme_ff.lib``)
+hold ``test_mode`` and ``scan_en`` low. They cover every functional port
+against ``clk``, the AXI4-Lite pins included, since ``cfg_clk`` is made inside
+the block. The shift models (``pme_shift_ss.lib``, ``pme_shift_ff.lib``)
+cover scan shift and capture, with ``test_mode`` held high and ``scan_en``
+free. Time ``scan_en`` at the top like any other input. Neither set covers the
+memory test at chip level or the path from ``cfg_phase`` to the block's clock
+gate as a clock. The memories have a typical view only, so figures on paths
+through them are estimates at SS and FF.
 
 Supply and IR drop
 ------------------

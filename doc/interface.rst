@@ -146,7 +146,9 @@ decoder has finished that body.
 
 The trailer's ISIZE field is compared with the inflated length. Its CRC-32
 field is read and not checked. Bytes between the end of the DEFLATE stream
-(raw) or of the trailer (gzip) and ``tlast`` are dropped without an error.
+(raw) or of the trailer (gzip) and ``tlast`` are dropped without an error,
+whatever their ``tkeep``. Length symbol 284 with extra bits 31 is taken as a
+length of 258.
 
 Records
 -------
@@ -229,14 +231,16 @@ The status half-word of the end-of-body record is laid out as follows.
      - A stored block whose NLEN is not the complement of LEN.
    * - 4
      - BAD_CODE
-     - A code-length set that is over-subscribed or incomplete (a set of one
-       code of one bit is allowed, and a distance set of no code at all), a
-       literal/length set without the end-of-block code, a repeat code with
-       no previous length, more lengths than HLIT + HDIST,
+     - A code-length set that is over-subscribed or incomplete (a
+       literal/length or distance set of one code of one bit is allowed, and
+       a distance set of no code at all; the code-length code must be
+       complete), a literal/length set without the end-of-block code, a
+       repeat code with no previous length, more lengths than HLIT + HDIST,
        a literal/length symbol of 286 or 287, a distance symbol of 30 or 31,
-       or a code that is not in the table. A block that declares no distance
-       code holds literals only, and a length code in it ends the body with
-       this status.
+       or a code that is not in the table. HLIT up to 288 and HDIST up to 32
+       are accepted; symbols 286, 287, 30 and 31 are errors only where they
+       occur. A block that declares no distance code holds literals only,
+       and a length code in it ends the body with this status.
    * - 5
      - BAD_DISTANCE
      - A distance larger than the number of bytes inflated so far.
@@ -254,10 +258,13 @@ On an error the decoder stops at the faulty element, drops the rest of the
 body up to ``tlast``, and the end-of-body record carries the status and the
 number of bytes inflated before the error. Those bytes are scanned and their
 matches reported. When several errors apply, the first in stream order is
-reported. The two code sets of a dynamic header are checked once all HLIT +
-HDIST lengths have been read, as zlib does, so a body that ends inside the
-lengths reports TRUNCATED even where the lengths read so far already
-over-subscribe the literal/length set.
+reported. When ``tlast`` cuts the extra bits of a code that is already an
+error, either that error or TRUNCATED is reported. The two code sets of a
+dynamic header are checked once all HLIT + HDIST lengths have been read, as
+zlib does, so a body that ends inside the lengths reports TRUNCATED even where
+the lengths read so far already over-subscribe the literal/length set. A
+stored block that ``tlast`` cuts short has the bytes that arrived inflated and
+scanned.
 
 Matching
 --------
@@ -286,7 +293,8 @@ scanner always scans the copy's head, which ends after the first h bytes
 (h from 0 to 32) at which the depth is no larger than h. The copy is skipped
 when all of these hold:
 
-- L is 32 or more, and ``CTRL.NO_SKIP`` was clear at the start of the body;
+- L is 32 or more, and ``CTRL.NO_SKIP`` is clear when the scanner starts the
+  body;
 - no mark lies over the copy's source bytes before q (positions q - d up to
   q - d + L, or up to q when d is less than L);
 - when d is less than L, the head set no mark at an offset below L - d;
@@ -448,8 +456,9 @@ Registers
 
 All registers are 32 bits wide at 4-byte aligned addresses. Every write must
 set all four strobes. A write with any strobe clear gets SLVERR and changes
-nothing. An address that is not listed gets DECERR, and reads there return 0.
-Read-only fields ignore writes, which get OKAY.
+nothing. An address that is not listed gets DECERR, whatever its strobes, and
+reads there return 0. Read-only fields ignore writes, which get OKAY. Bits
+that a register or table entry does not list read 0 and ignore writes.
 
 Release 1.1 adds ``MATCH_LIMIT`` and ``MATCHES_DROPPED``, marked (1.1) in the
 table. In release 1.0 their addresses are not listed and get DECERR. This is
@@ -468,18 +477,25 @@ addresses that release 1.0 does not list. Release 1.4 adds
      - CTRL
      - Bit 0 ENABLE (rw, reset 0): accept new bodies. Bit 1 NO_SKIP (rw,
        reset 0): scan every copy whole. Bit 4 MBIST_START (write 1, reads 0).
-       Bit 8 CLEAR_COUNTERS (write 1, reads 0).
+       Bit 8 CLEAR_COUNTERS (write 1, reads 0). A CTRL write that gets
+       SLVERR changes nothing. MBIST_START is refused when ENABLE is set
+       before the write or in its data.
    * - 0x0004
      - STATUS
-     - Read only. Bit 0 BUSY: a body is in the engine. Bit 1 TABLES_VALID.
-       Bit 2 MBIST_BUSY. Bit 3 MBIST_DONE: a memory test has finished since
-       the last core reset. Bit 4 MBIST_FAIL. Bit 5 CORE_RESET: the core is in
-       reset. Bit 6 LIMIT_HIT (1.4): the match limit has dropped a record
-       since the last core reset or ``CLEAR_COUNTERS`` write (see `Match
-       limit`_). Bits 31:7 read 0. Writes are ignored.
+     - Read only. Bit 0 BUSY: a body is in the engine, until its
+       end-of-body record has been sent. Bit 1 TABLES_VALID. Bit 2
+       MBIST_BUSY. Bit 3 MBIST_DONE: the last memory test has finished. A
+       core reset and the start of a test clear it. Bit 4 MBIST_FAIL. Bit 5
+       CORE_RESET: the core is in reset. Bit 6 LIMIT_HIT (1.4): the match
+       limit has dropped a record since the last core reset or
+       ``CLEAR_COUNTERS`` write (see `Match limit`_). Bits 31:7 read 0.
+       Writes are ignored.
    * - 0x0008
      - MARK_DEPTH
-     - Bits 5:0 (rw, reset 1). Copied by the core at the start of each body.
+     - Bits 5:0 (rw, reset 1). Copied, with ``CTRL.NO_SKIP``, when the
+       scanner starts each body. A body accepted while an earlier one is
+       still scanned takes the values of that later moment, configuration
+       resets included.
    * - 0x000C
      - TABLES
      - Write 1 to bit 0 to declare the tables loaded. It sets
@@ -507,11 +523,14 @@ addresses that release 1.0 does not list. Release 1.4 adds
      - Read only. Copies that were skipped.
    * - 0x0030
      - SCANNER_BUSY
-     - Read only. Cycles in which the scanner held a body.
+     - Read only. Cycles from the scanner's start of a body until it hands
+       the body's end to the match reporter.
    * - 0x0034
      - UNMARKED_COPY_MAX
      - Read only. The longest scanner time, in cycles, of one copy of 32 bytes
-       or more whose decision found no mark (saturates at 255).
+       or more whose decision found no mark, counting every cycle from the
+       copy's first scanned byte to its last, cycles held by the match
+       reporter or the output included (saturates at 255).
    * - 0x0038
      - MATCHES_DROPPED (1.1)
      - Read only. Counter of the match records dropped by the match limit.
@@ -567,7 +586,8 @@ A row or entry is written whole. Words 0 to 6 of an automaton row, and word 0
 of a pattern entry, go to a staging register, and the write of the last word
 commits the staged words together with it to the table. The staging register
 has no reset and is shared by both tables, so you write all words of a row or
-entry in order, last word last. A read returns the addressed word of the
+entry in order, last word last. Write the words of one row or entry with no
+other table write between them. A read returns the addressed word of the
 table, not of the staging register.
 
 Table access
@@ -577,23 +597,26 @@ A table is written or read only while the engine is idle (``STATUS.BUSY``
 clear), ``CTRL.ENABLE`` is clear and no memory test runs. Otherwise the access
 gets SLVERR, a write changes nothing and a read returns 0. A table access is
 not accepted while the core is in reset: its address handshake waits until
-the core reset has ended. A table access that was accepted and that a core
-reset interrupts ends at once with SLVERR, and the addressed row or entry must
-be written again.
+the core reset has ended. An access whose address handshake comes in the
+first six core cycles after ``rst_n`` falls counts as accepted before the
+reset. A table access that was accepted and that a core reset interrupts ends
+at once with SLVERR, and the addressed row or entry must be written again.
 
 ``STATUS.TABLES_VALID`` is cleared by a configuration reset and by the start
-of a memory test, and set by a write of 1 to ``TABLES``. That write, like a
-write of 1 to ``CTRL.ENABLE`` while the tables are not valid, gets SLVERR and
-changes nothing if the engine is busy or a memory test runs. A core reset
-leaves ``TABLES_VALID`` as it is.
+of a memory test, and set by a write of 1 to ``TABLES``. That write gets
+SLVERR and changes nothing if the engine is busy or a memory test runs. A
+write of 1 to ``CTRL.ENABLE`` while the tables are not valid gets SLVERR. A
+core reset leaves ``TABLES_VALID`` as it is.
 
 Access order
 ------------
 
-The slave serves one access at a time. When a write (address and data both
-present) and a read are waiting in the same cycle, the write is served first,
-so the read returns the written value. Write address and write data can come
-in either order.
+The slave serves one access at a time, in the order of their address
+handshakes, and can take the next access's handshakes while a response waits.
+When a whole write (address and data) and a read are first offered in the same
+configuration cycle, or the write first, the write is served first, so the
+read returns the written value. Write address and write data can come in
+either order.
 
 ``s_axil_rdata`` changes only while a read is served, from its address
 handshake to its response. At all other times it holds the data of the last
@@ -616,13 +639,13 @@ Memory test
 -----------
 
 A write of 1 to ``CTRL.MBIST_START`` starts the memory test when the engine is
-idle and ``CTRL.ENABLE`` is clear. Otherwise the write gets SLVERR. While
-``test_mode`` is 1, a high ``mbist_start`` starts it too. The test runs March
-C- on all ten macros at once, takes about 2,600 cycles, and destroys the
-tables. ``s_axis_tready`` stays low while it runs. ``MBIST_RESULT``,
-``STATUS.MBIST_FAIL`` and ``mbist_fail`` give the result, and
-``STATUS.MBIST_DONE`` and ``mbist_done`` rise when the test ends. A new test
-clears the result. A core reset ends a running test, and the tables stay
+idle, ``CTRL.ENABLE`` is clear and no memory test runs. Otherwise the write
+gets SLVERR. While ``test_mode`` is 1, a high ``mbist_start`` starts it too.
+The test runs March C- on all ten macros at once, takes about 2,600 cycles,
+and destroys the tables. ``s_axis_tready`` stays low while it runs.
+``MBIST_RESULT``, ``STATUS.MBIST_FAIL`` and ``mbist_fail`` give the result,
+and ``STATUS.MBIST_DONE`` and ``mbist_done`` rise when the test ends. A new
+test clears the result. A core reset ends a running test, and the tables stay
 invalid.
 
 Resets
@@ -670,8 +693,7 @@ at the third rising edge of the configuration clock after ``s_axil_aresetn``
 falls, in functional and test mode alike, while the AXI4-Lite ready and valid
 outputs fall at once. Until that edge ``CTRL``, ``MARK_DEPTH`` and
 ``MATCH_LIMIT`` keep their old values, so a first beat accepted meanwhile
-starts a body with the old settings, its limit included. The first beat
-accepted after a core reset starts a new body. The first AXI4-Lite access after
-a configuration reset sees the reset values above. The flow manager and the
-aggregator share ``rst_n`` with the engine, so both stream interfaces restart
-together.
+starts a body with the old limit. The first beat accepted after a core reset
+starts a new body. The first AXI4-Lite access after a configuration reset sees
+the reset values above. The flow manager and the aggregator share ``rst_n``
+with the engine, so both stream interfaces restart together.

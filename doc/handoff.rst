@@ -196,9 +196,12 @@ checkerboard. A landing holds three or four M9 straps of its own net and no
 metal of the other net, and those straps, cut to the landing, are the pins
 (44 shapes of VDD in 11 landings, 36 of VSS in 12). Bumps must land on them.
 The rest of the block's grid is not in the abstract, so M8 is blocked over the
-whole block and M9 everywhere outside the landings. The landing in the
-northeast corner belongs to the thermal sensor. It is blocked and has no pin,
-and must not be joined to the grid.
+block and M9 everywhere outside the landings. The 40 x 40 um keep-out at the
+northeast corner is open on every layer below M8, and over it M8 is blocked
+only where the block's straps are drawn. The landing in that corner belongs to
+the thermal sensor. It is open on M9, has no pin and must not be joined to the
+grid. The sensor's bump reaches the keep-out through the openings between the
+M8 straps, and the hand-off checks these obstructions against the layout.
 
 Reports
 -------
@@ -380,6 +383,11 @@ leaves every report in place. It fails unless the following hold:
 - Every VDD and VSS shape of the abstract lies on an M9 strap of its own net
   in the DEF and touches no strap of the other net, and each supply has at
   least one shape.
+- Over the sensor's keep-out, no layer below M8 is blocked, M8 is blocked
+  exactly where the DEF draws metal, and the sensor's landing is open on M9
+  but for drawn metal, so that a column from the landing down to M1 is open.
+  Outside the keep-out M1 to M8 are blocked, and M9 outside the landings
+  (``reports/abstract_keepout.rpt``).
 - Every timing model, shift models included, has a pin for every port. The
   late clock-to-output of ``m_axis_tdata`` falls from SS through TT to FF, and
   in each mode the FF figure is under 80% of the SS figure. A fast model that

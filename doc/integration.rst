@@ -34,8 +34,9 @@ die. The AXI4-Lite pins have 820 ps outside the block in each direction.
      - M5
 
 Signals are routed on M2 to M7 inside the block, and M8 and M9 carry power
-alone. Over the block, route chip signals on no layer: M1 to M8 are blocked
-in the abstract, and M9 is blocked outside the bump landings.
+alone. Over the block, route chip signals on no layer. The abstract blocks M1
+to M8 everywhere but over the thermal sensor's keep-out, and M9 outside the
+bump landings.
 
 Bumps and origin
 ----------------
@@ -60,8 +61,11 @@ The thermal sensor
 The 40 x 40 um area at the block's northeast corner is kept free of cells and
 of routing on M1 to M7 for the engine's thermal sensor. The bump above it, at
 (275, 175) um, feeds the sensor and not the grid, so connect it to neither
-VDD nor VSS. Its landing is blocked on M9 in the abstract and has no pin. The
-pattern ID macro next to it has the highest VDD drop of the ten memories,
+VDD nor VSS. Its landing is open on M9 in the abstract and has no pin. Every
+layer below M8 is open over the keep-out. The block's M8 straps cross it and
+are shown in the abstract as drawn, with openings of 3.4 um between them, so
+bring the sensor's bump down from its landing through those openings, clear of
+the straps. The pattern ID macro next to it has the highest VDD drop of the ten memories,
 because the grid there has no bump of its own.
 
 Clocks and modes

@@ -27,7 +27,8 @@ HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,\
   $(HANDOFF_REPORTS)/timing_$(mode)_$(corner).rpt $(HANDOFF_REPORTS)/ports_$(mode)_$(corner).rpt))
 HANDOFF_REPORT_FILES := $(HANDOFF_REPORTS)/source.txt $(HANDOFF_TIMING) \
   $(addprefix $(HANDOFF_REPORTS)/,clocks_ss.rpt clocks_ff.rpt power.rpt ir.rpt)
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt arcs_shift_ss.rpt arcs_shift_ff.rpt)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_REPORTS)/,view_check.rpt arcs_ss.rpt arcs_ff.rpt arcs_shift_ss.rpt arcs_shift_ff.rpt \
+  abstract_keepout.rpt)
 # Constraints of each mode; a design with constraints of its own sets SDC_FUNC
 HANDOFF_SDC_func = $(SDC_FUNC)
 HANDOFF_SDC_shift = constraints/pme_shift.sdc
@@ -204,6 +205,50 @@ $(HANDOFF_REPORTS)/abstract_check.rpt: $(HANDOFF_DIR)/pme.lef $(HANDOFF_ABSTRACT
 	python3 tests/check_abstract.py --lef $(HANDOFF_DIR)/pme.lef --reference $(HANDOFF_ABSTRACT_FROM) \
 	  --report $(HANDOFF_DIR)/work/abstract_check.rpt
 	cp $(HANDOFF_DIR)/work/abstract_check.rpt $@
+
+# Check the abstract over the sensor's keep-out against the routed DEF
+$(HANDOFF_REPORTS)/abstract_keepout.rpt: $(HANDOFF_DIR)/pme.lef $(HANDOFF_STAMPS)/handoff_check.sha $(HANDOFF_VARS) \
+  tests/check_abstract_keepout.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 tests/check_abstract_keepout.py --lef $(HANDOFF_DIR)/pme.lef --def $(HANDOFF_DEF) --vars $(HANDOFF_VARS) \
+	  --report $(HANDOFF_DIR)/work/abstract_keepout.rpt
+	cp $(HANDOFF_DIR)/work/abstract_keepout.rpt $@
+
+# Run the keep-out check on faulty copies of the abstract
+# Each case must fail on exactly the checks listed, and the unchanged copy must pass.
+HANDOFF_FAULT_DIR = $(HANDOFF_DIR)/work/abstract_faults
+handoff_fault_none :=
+handoff_fault_bloat := keep-out landing M8 path
+handoff_fault_lower := keep-out path
+handoff_fault_landing := landing path
+handoff_fault_m8-solid := M8 path
+handoff_fault_m8-missing := M8
+handoff_fault_outline := outline
+HANDOFF_FAULT_CASES := none bloat lower landing m8-solid m8-missing outline
+handoff_fault_check = python3 tests/check_abstract_keepout.py --def $(HANDOFF_DEF) --vars $(HANDOFF_VARS)
+
+define handoff_fault_run
+$(handoff_fault_check) --lef $(HANDOFF_DIR)/pme.lef --write-fault $(1) --out $(HANDOFF_FAULT_DIR)/$(1).lef \
+  > $(HANDOFF_FAULT_DIR)/$(1).log 2>&1 || { echo "abstract faults: $(1) was not written"; bad=$$((bad + 1)); }; \
+$(handoff_fault_check) --lef $(HANDOFF_FAULT_DIR)/$(1).lef --report $(HANDOFF_FAULT_DIR)/$(1).rpt \
+  >> $(HANDOFF_FAULT_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+failed=$$(awk '$$1 == "check" && $$3 == "FAIL" {print $$2}' $(HANDOFF_FAULT_DIR)/$(1).rpt 2>/dev/null | xargs); \
+verdict=$$(tail -n 1 $(HANDOFF_FAULT_DIR)/$(1).rpt 2>/dev/null); \
+if [ "$$failed" = "$(strip $(handoff_fault_$(1)))" ] && [ $$status = $(if $(handoff_fault_$(1)),1,0) ] && \
+  [ "$$verdict" = $(if $(handoff_fault_$(1)),FAIL,PASS) ]; then \
+  echo "abstract faults: $(1) $(if $(handoff_fault_$(1)),fails on $$failed,passes)"; \
+else echo "abstract faults: $(1) must $(if $(handoff_fault_$(1)),fail on $(strip $(handoff_fault_$(1))),pass), \
+  not '$$failed' (exit $$status, $$verdict)"; bad=$$((bad + 1)); fi
+endef
+
+.PHONY: handoff-abstract-fault
+handoff-abstract-fault: $(HANDOFF_DIR)/pme.lef $(HANDOFF_VARS) $(HANDOFF_STAMPS)/handoff_check.sha
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@bad=0; $(foreach case,$(HANDOFF_FAULT_CASES),$(call handoff_fault_run,$(case));) \
+	  if [ $$bad = 0 ]; then echo "abstract faults: PASS"; \
+	  else echo "abstract faults: FAIL, $$bad of $(words $(HANDOFF_FAULT_CASES)) cases"; exit 1; fi
 
 # Compare every timing model with the same model of the layout that this one changes
 # The stamp runs the check again when the reference folder or the limit changes.

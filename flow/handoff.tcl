@@ -78,15 +78,93 @@ if {$view eq "lef"} {
   set half [expr {round($::env(PME_BUMP_LANDING) * $dbu / 2)}]
   set keepout [expr {round($::env(PME_KEEPOUT_SIZE) * $dbu)}]
   array set landings {VDD {} VSS {}}
+  set sensor {}
   for {set i 0} {[set x [expr {$first + $i * $pitch}]] + $half <= [$die xMax]} {incr i} {
     for {set j 0} {[set y [expr {$first + $j * $pitch}]] + $half <= [$die yMax]} {incr j} {
       if {$x > [$die xMax] - $keepout && $y > [$die yMax] - $keepout} {
+        set sensor [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
         continue
       }
       lappend landings([expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]) \
         [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     }
   }
+}
+
+# Clip a rectangle to a window, empty where they do not overlap
+proc clip_box {box window} {
+  lassign $box left bottom right top
+  lassign $window window_left window_bottom window_right window_top
+  set clipped [list [expr {max($left, $window_left)}] [expr {max($bottom, $window_bottom)}] \
+    [expr {min($right, $window_right)}] [expr {min($top, $window_top)}]]
+  if {[lindex $clipped 0] < [lindex $clipped 2] && [lindex $clipped 1] < [lindex $clipped 3]} {
+    return $clipped
+  }
+  return {}
+}
+
+# Find the keep-out and the metal drawn over it
+# The keep-out is the layout's own routing obstruction, one rectangle on each
+# of M1 to M7. The M8 and M9 shapes over it are read before the pins replace
+# the straps, and every net's special wires and vias count.
+if {$view eq "lef"} {
+  set lower_layers {M1 M2 M3 M4 M5 M6 M7}
+  set keepout_layers {}
+  set keepout_rects {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in $lower_layers} {
+      lappend keepout_layers [[$box getTechLayer] getName]
+      lappend keepout_rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[lsort $keepout_layers] ne $lower_layers || [llength [lsort -unique $keepout_rects]] != 1} {
+    puts "handoff: FAIL the keep-out is not one rectangle on each of M1 to M7 ($keepout_layers)"
+    exit 1
+  }
+  set keepout_rect [lindex $keepout_rects 0]
+  if {$sensor eq {} || [clip_box $sensor $keepout_rect] ne $sensor} {
+    puts "handoff: FAIL the sensor's landing ($sensor) is not inside the keep-out ($keepout_rect)"
+    exit 1
+  }
+
+  array set drawn {M8 {} M9 {}}
+  array set windows [list M8 $keepout_rect M9 $sensor]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+        foreach shape $shapes {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer ni {M8 M9}} {
+            continue
+          }
+          set piece [clip_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $windows($layer)]
+          if {$piece ne {}} {
+            lappend drawn($layer) $piece
+          }
+        }
+      }
+    }
+  }
+
+  # Drop the via pads that lie inside a strap
+  foreach layer {M8 M9} {
+    set pieces [lsort -unique $drawn($layer)]
+    set drawn($layer) [lmap piece $pieces {
+      set inside 0
+      foreach other $pieces {
+        if {$other ne $piece && [clip_box $piece $other] eq $piece} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} continue
+      set piece
+    }]
+  }
+  puts [format "handoff: keep-out %s, %d M8 shapes drawn over it, %d M9 shapes in the sensor's landing" \
+    [lmap value $keepout_rect {expr {$value / double($dbu)}}] [llength $drawn(M8)] [llength $drawn(M9)]]
 }
 
 # Keep the straps inside the landings as the supply pins
@@ -127,18 +205,42 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $output
 }
 
-# Block M8 and M9 outside the landings
-# The writer blocked M9 over the pins too, and dropped M8 with the straps.
+# Format rectangles as obstruction lines
+proc rect_lines {rects dbu} {
+  lmap rect $rects {format "     RECT  %g %g %g %g ;" {*}[lmap value $rect {expr {$value / double($dbu)}}]}
+}
+
+# Open the keep-out and the sensor's landing
+# The writer blocked every layer over the whole outline, M9 over the pins too,
+# and dropped M8 with the straps. The implants and M1 to M7 are blocked outside
+# the keep-out, M8 over the rest of the block and M9 outside the landings. Over
+# the keep-out M8 is blocked where the straps are drawn, and in the sensor's
+# landing M9 is blocked only where metal is drawn, so that the sensor's bump
+# can be brought down between the straps.
 if {$view eq "lef"} {
+  set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  lassign $keepout_rect keepout_left keepout_bottom keepout_right keepout_top
+  set outside_keepout {}
+  foreach piece [list \
+    [list [$die xMin] [$die yMin] [$die xMax] $keepout_bottom] \
+    [list [$die xMin] $keepout_top [$die xMax] [$die yMax]] \
+    [list [$die xMin] $keepout_bottom $keepout_left $keepout_top] \
+    [list $keepout_right $keepout_bottom [$die xMax] $keepout_top]] {
+    if {[clip_box $piece $die_rect] ne {}} {
+      lappend outside_keepout $piece
+    }
+  }
+
+  set holes [concat $landings(VDD) $landings(VSS) [list $sensor]]
   set edges [list [$die xMin] [$die xMax]]
-  foreach landing [concat $landings(VDD) $landings(VSS)] {
+  foreach landing $holes {
     lappend edges [lindex $landing 0] [lindex $landing 2]
   }
   set edges [lsort -integer -unique $edges]
   set m9_rects {}
   foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     set covered {}
-    foreach landing [concat $landings(VDD) $landings(VSS)] {
+    foreach landing $holes {
       if {[lindex $landing 0] <= $left && [lindex $landing 2] >= $right} {
         lappend covered [list [lindex $landing 1] [lindex $landing 3]]
       }
@@ -154,14 +256,10 @@ if {$view eq "lef"} {
       lappend m9_rects [list $left $bottom $right [$die yMax]]
     }
   }
-  set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set obstructions [list "    LAYER M8 ;" \
-    [format "     RECT  %g %g %g %g ;" {*}[lmap value $die_rect {expr {$value / double($dbu)}}]] \
-    "    LAYER M9 ;"]
-  foreach rect $m9_rects {
-    lappend obstructions [format "     RECT  %g %g %g %g ;" {*}[lmap value $rect {expr {$value / double($dbu)}}]]
-  }
+  set upper_obstructions [concat [list "    LAYER M8 ;"] [rect_lines [concat $outside_keepout $drawn(M8)] $dbu] \
+    [list "    LAYER M9 ;"] [rect_lines [concat $m9_rects $drawn(M9)] $dbu]]
 
+  # Replace the writer's obstructions
   set file [open $output]
   set lines [split [read -nonewline $file] \n]
   close $file
@@ -172,10 +270,14 @@ if {$view eq "lef"} {
     if {$line eq "  OBS"} {
       set in_obstruction 1
     } elseif {$in_obstruction && $line eq "  END"} {
-      lappend kept {*}$obstructions
+      lappend kept {*}$upper_obstructions
       set in_obstruction 0
     } elseif {$in_obstruction && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
-      set skip [expr {$layer in {M8 M9}}]
+      set skip 1
+      if {$layer ni {M8 M9}} {
+        lappend kept $line {*}[rect_lines $outside_keepout $dbu]
+        continue
+      }
     }
     if {!($in_obstruction && $skip)} {
       lappend kept $line
@@ -184,6 +286,7 @@ if {$view eq "lef"} {
   set file [open $output w]
   puts $file [join $kept \n]
   close $file
+  puts "handoff: every layer below M9 blocked outside the keep-out by [llength $outside_keepout] rectangles each"
   puts "handoff: M9 blocked by [llength $m9_rects] rectangles around the landings"
 }
 

@@ -222,7 +222,8 @@ The status half-word of the end-of-body record is laid out as follows.
      - The body inflated without error.
    * - 1
      - BAD_HEADER
-     - gzip magic bytes other than 1F 8B, or a method other than 8.
+     - gzip magic bytes other than 1F 8B, a method other than 8, or a reserved
+       flag bit (FLG bits 7:5) set.
    * - 2
      - BAD_BLOCK
      - Block type 3.

@@ -230,9 +230,11 @@ domain. Both are asynchronous, active low, and pass a two-stage synchronizer in
 their own domain, whose stages are the only registers with an asynchronous
 reset. The synchronizer output falls at any point of a cycle, so it drives
 only the port gates. Two plain register stages follow it, and only their
-output drives the synchronous resets of the domain. A table write that is
-entering the macro's address registers when the reset arrives is therefore
-either completed or not started, never split. Ready and valid outputs are
+output drives the synchronous resets of the domain. The AXI4-Lite slave
+serves no access once the reset has reached the first of them, so an access
+whose handshake the gated ports never showed is not carried out. A table
+write that is entering the macro's address registers when the reset arrives
+is therefore either completed or not started, never split. Ready and valid outputs are
 forced low by a gate after their registers from the first stage on, and stay
 low until the delayed reset ends. Table flip-flops and the phase register have
 no reset.

@@ -31,7 +31,7 @@ $(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 endef
 
 .PHONY: released-sources help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
-  signoff release final-checks grade-final-checks spare-final-checks eco2-final-checks FORCE
+  signoff release final-checks grade-final-checks spare-final-checks eco2-final-checks r15-final-checks FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
@@ -131,11 +131,9 @@ xcheck:
 	$(xcheck_run)
 
 # CI: sources, the flow through placement, equivalence, constraints and floorplan,
-# and the flow of the base with spares through placement with its early,
-# floorplan and spare checks. The base shares the grade's netlist, constraints,
-# floorplan and pins, so it takes the grade's place in CI, which stops at 40
-# minutes. CI builds no routed layout, so the base takes its pins from the
-# placed 1.0 DEF, which holds the same pins as the routed 1.1 DEF (the ECO
+# and the flow of release 1.5 through placement with its early, floorplan and
+# spare checks. CI builds no routed layout, so release 1.5 takes its pins from
+# the placed 1.0 DEF, which holds the same pins as the routed 1.1 DEF (the ECO
 # keeps every pin).
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
@@ -164,8 +162,9 @@ ci:
 	  echo "ci: the sources of 1.0 and 1.1 are those released, so their benches run without coverage and mutants"; \
 	else checks=lock,design,bench,coverage,mutants; echo "ci: the sources of 1.0 or 1.1 changed since their release"; fi; \
 	$(MAKE) bench-signoff BENCH_CHECKS=$$checks && $(MAKE) eco-model && $(MAKE) eco-bench-signoff BENCH_CHECKS=$$checks
-	$(MAKE) eco2-model
-	$(MAKE) eco2-bench-signoff
+	$(MAKE) r15-model
+	$(MAKE) r15-bench-signoff
+	$(MAKE) r15-bench-on-1.4
 	$(MAKE) xcheck
 	$(MAKE) bist-fault
 	$(MAKE) synth
@@ -176,14 +175,14 @@ ci:
 	python3 tests/check_vt_mix.py $(PLACED_NETLIST)
 	$(MAKE) early EARLY_DB=$(PLACED_DEF)
 	$(MAKE) layout-check
-	$(MAKE) grade-synth
-	$(MAKE) spare-place GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) spare-def GRADE_PIN_DEF=$(PLACED_DEF)
-	python3 tests/check_vt_mix.py $(SPARE_RESULTS)/3_place.v
-	$(MAKE) spare-early GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) spare-check GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) spare-field-check GRADE_PIN_DEF=$(PLACED_DEF)
-	$(MAKE) spare-used-faults-placed GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) r15-synth
+	$(MAKE) r15-place GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) r15-def GRADE_PIN_DEF=$(PLACED_DEF)
+	python3 tests/check_vt_mix.py $(R15_RESULTS)/3_place.v
+	$(MAKE) r15-early GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) r15-check GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) r15-field-check GRADE_PIN_DEF=$(PLACED_DEF)
+	$(MAKE) spare-used-faults-placed GRADE_PIN_DEF=$(PLACED_DEF) SPARE_RESULTS=$(R15_RESULTS)
 	@echo "ci: PASS"
 
 # sign-off
@@ -264,27 +263,30 @@ $(call run_step,eco2-slack,$(STEP_MAKE) eco2-slack,true)
 $(call run_step,eco2-note,$(STEP_MAKE) eco2-note,test -s $(ECO2_HANDOFF)/pme_eco_note.rst)
 endef
 
+# own checks of release 1.5, whose hand-off holds its abstract to 1.1's and
+# lists its spares, the spare field check on the routed layout, and the
+# abstract's keep-out check on faulty copies of its abstract
+define r15_checks
+$(call own_checks,r15-,$(R15_RESULTS)/6_final.v,$(R15_NAME),$(R15_RTL_FILES),$(R15_SYNTH_DIR)/stages,$(R15_HANDOFF),$(R15_SIGNOFF),$(R15_VARS),abstract_check.rpt spare_check.rpt)
+$(call run_step,r15-field,$(STEP_MAKE) r15-field-check R15_ROUTED=1,tail -n 1 $$log | grep -qx PASS)
+$(call run_step,r15-abstract-faults,$(R15_LAYOUT) handoff-abstract-fault HANDOFF_DIR=$(R15_HANDOFF),grep -qx 'abstract faults: PASS' $$log)
+endef
+
 # make release is the same with the release bars, from a clean checkout and an
 # empty build folder; FORCE_RELEASE=1 starts it anyway
 release: SIGNOFF_MODE := --release
 
 # A release compares its figures with runs/signoff.csv, which an earlier
 # make signoff wrote, so it records nothing itself.
-release: SIGNOFF_ARGS = -j $(RELEASE_LANE_JOBS)
+release: SIGNOFF_ARGS = -j $(SIGNOFF_JOBS)
+signoff: SIGNOFF_ARGS = --record -j $(SIGNOFF_JOBS)
 
-# 1.0 and the ECO are built first, since the grade and the base take their
-# pins from the routed ECO, and so is the ECO's abstract, which their
-# hand-offs must equal. Then the layouts of the grade and of the base (built
-# together), the base's abstract and timing models, which the limit-hit
-# change's hand-off must equal, and the change itself. Then three lanes run
-# side by side: the sign-off and checks of 1.0 and of the ECO, those of the
-# grade and of the base, and those of the change. Each lane keeps its own
-# steps table and stops only its own steps when one of its builds fails.
-RELEASE_LANE_JOBS ?= 5
+# Release 1.5 takes its pins and the abstract that its own must equal from
+# the routed ECO, so 1.0, the ECO and the ECO's abstract are built first, then
+# the 1.5 layout, its sign-off and its own checks. The layouts of 1.2 to 1.4
+# are not built here (runs/release.rst names the commit that builds them).
 ECO_ABSTRACT = $(BUILD)/handoff_$(ECO_NAME)/pme.lef
-RELEASE_LANE_VARS = SIGNOFF_MODE="$(SIGNOFF_MODE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
-signoff: SIGNOFF_ARGS = --record -j $(RELEASE_LANE_JOBS)
 signoff release:
 	@if [ $@ = release ] && [ "$(FORCE_RELEASE)" != 1 ]; then \
 	  changes=$$(git status --porcelain 2>&1) || changes="not a git checkout"; \
@@ -298,39 +300,11 @@ signoff release:
 	$(call run_step,layout,$(STEP_MAKE) layout,test -s $(LAYOUT_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco,$(STEP_MAKE) eco,test -s $(ECO_RESULTS)/6_final.gds,stop)
 	$(call run_step,eco-abstract,$(STEP_MAKE) $(ECO_ABSTRACT) LAYOUT_VARIANT=$(ECO_NAME) HANDOFF_DIR=$(BUILD)/handoff_$(ECO_NAME),test -s $(ECO_ABSTRACT),stop)
-	$(call run_step,grade-spare,$(STEP_MAKE) -j2 grade-layout spare-layout,test -s $(GRADE_RESULTS)/6_final.gds && test -s $(SPARE_RESULTS)/6_final.gds,stop)
-	$(call run_step,spare-views,$(STEP_MAKE) eco2-base-views,true,stop)
-	$(call run_step,eco2,$(STEP_MAKE) eco2-layout,test -s $(ECO2_RESULTS)/6_final.gds,stop)
-	@if [ -e $(STEPS_STOP) ]; then echo "$@: the build failed, no lane runs"; \
-	else $(STEP_MAKE) -j3 release-lane-base release-lane-grade release-lane-eco2 $(RELEASE_LANE_VARS) || true; fi
-	@for lane in base grade eco2; do \
-	  if [ -e $(STEPS_DIR)/steps-$$lane.txt ]; then cat $(STEPS_DIR)/steps-$$lane.txt >> $(STEPS_TABLE); \
-	  else printf '%-14s %-6s %8d  %s\n' lane-$$lane FAIL 0 "not run" >> $(STEPS_TABLE); fi; \
-	done
+	$(call run_step,r15,$(STEP_MAKE) r15-layout,test -s $(R15_RESULTS)/6_final.gds,stop)
+	$(call run_step,databases,sha256sum $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(R15_RESULTS)/6_final.odb $(R15_RESULTS)/6_final.def,true)
+	$(call run_step,r15-signoff,signoff run $(R15_CONFIG) --out $(R15_SIGNOFF) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
+	$(r15_checks)
 	$(call print_steps,$@)
-
-.PHONY: release-lane-base release-lane-grade release-lane-eco2
-release-lane-base: STEPS_LANE = -base
-release-lane-base:
-	$(start_lane)
-	$(call run_step,signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(base_checks)
-	$(call run_step,eco-signoff,signoff run $(ECO_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(eco_checks)
-
-release-lane-grade: STEPS_LANE = -grade
-release-lane-grade:
-	$(start_lane)
-	$(call run_step,grade-signoff,signoff run $(GRADE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(grade_checks)
-	$(call run_step,spare-signoff,signoff run $(SPARE_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(spare_checks)
-
-release-lane-eco2: STEPS_LANE = -eco2
-release-lane-eco2:
-	$(start_lane)
-	$(call run_step,eco2-signoff,signoff run $(ECO2_CONFIG) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
-	$(eco2_checks)
 
 # own checks of the grade alone, on its routed layout and its sign-off run
 grade-final-checks: STEPS_DIR = $(BUILD)/steps/$(GRADE_NAME)
@@ -353,14 +327,17 @@ eco2-final-checks:
 	$(eco2_checks)
 	$(call print_steps,$@)
 
-# own checks alone, on a layout already built
+# own checks of release 1.5 alone
+r15-final-checks: STEPS_DIR = $(BUILD)/steps/$(R15_NAME)
+r15-final-checks:
+	$(start_steps)
+	$(r15_checks)
+	$(call print_steps,$@)
+
+# own checks of the released layout alone, once it is built
 final-checks:
 	$(start_steps)
-	$(base_checks)
-	$(eco_checks)
-	$(grade_checks)
-	$(spare_checks)
-	$(eco2_checks)
+	$(r15_checks)
 	$(call print_steps,$@)
 
 include flow/handoff.mk
@@ -371,3 +348,4 @@ include spare/spare.mk
 include spare/trial.mk
 include eco2/eco2.mk
 include eco2/masks.mk
+include r15/r15.mk

@@ -49,6 +49,12 @@ and its five timing models are held to those of release 1.3
 list marks the two used spares with their role and nets, and ``make
 eco2-note`` adds the ECO note ``pme_eco_note.rst``.
 
+Release 1.5, the repaired sources laid out afresh with the spare field of
+release 1.3, is handed off into ``build/handoff_r15/`` from
+``build/signoff/pme_r15`` (``make r15-handoff``, variables ``R15_VARS`` in
+``r15/r15.mk``), with the grade's periods, skew limit and abstract check and
+the spare list of release 1.3.
+
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in
 ``stamps/`` of the hand-off folder, so only the views and reports whose inputs

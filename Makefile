@@ -31,7 +31,7 @@ $(or $(4),$(BUILD)/stamps)/$(1).sha: FORCE
 endef
 
 .PHONY: released-sources help lint sim model cases cases-check synth equiv xcheck scan-shift bist-fault bist-fault-netlist early check-vt bench-signoff ci \
-  signoff release final-checks grade-final-checks spare-final-checks eco2-final-checks r15-final-checks FORCE
+  signoff release final-checks base-final-checks eco-final-checks grade-final-checks spare-final-checks eco2-final-checks r15-final-checks FORCE
 
 help:
 	@echo "make lint | sim | model | cases | synth | equiv | xcheck | early | check-vt | ci | signoff | release | final-checks | handoff"
@@ -304,6 +304,19 @@ signoff release:
 	$(call run_step,databases,sha256sum $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(R15_RESULTS)/6_final.odb $(R15_RESULTS)/6_final.def,true)
 	$(call run_step,r15-signoff,signoff run $(R15_CONFIG) --out $(R15_SIGNOFF) $(SIGNOFF_MODE) $(SIGNOFF_ARGS),$(signoff_passed))
 	$(r15_checks)
+	$(call print_steps,$@)
+
+# own checks of 1.0 and of the ECO alone, on their routed layouts and sign-off runs
+base-final-checks: STEPS_DIR = $(BUILD)/steps/base_checks
+base-final-checks:
+	$(start_steps)
+	$(base_checks)
+	$(call print_steps,$@)
+
+eco-final-checks: STEPS_DIR = $(BUILD)/steps/$(ECO_NAME)
+eco-final-checks:
+	$(start_steps)
+	$(eco_checks)
 	$(call print_steps,$@)
 
 # own checks of the grade alone, on its routed layout and its sign-off run

@@ -19,14 +19,15 @@ ECO, give it a hand-off folder of its own next to the first:
    make handoff LAYOUT_VARIANT=eco1 HANDOFF_DIR=build/handoff_eco1 HANDOFF_SIGNOFF=build/signoff/pme_eco1
 
 ``HANDOFF_DB`` takes any other routed database in the same way. Release 1.1
-is the match limit ECO: ``make signoff`` and ``make release`` write its views
-with exactly this command, so the views of release 1.1 are those in
-``build/handoff_eco1/``, and ``build/handoff/`` holds those of 1.0.
+is the match limit ECO, whose views this command writes into
+``build/handoff_eco1/``, and ``build/handoff/`` holds those of 1.0. ``make
+signoff`` and ``make release`` write only the 1.1 abstract, which the
+abstracts of the later layouts must equal.
 
 Release 1.2, the 1.2 GHz grade of release 1.1, has its own layout settings and
 constraints, so its hand-off also names them, and those of its checks that
-hold it to the 1.1 slot. ``make signoff`` and ``make release`` write its views
-into ``build/handoff_g1200/`` from ``build/signoff/pme_g1200``. Its timing
+hold it to the 1.1 slot. ``make grade-handoff`` writes its views into
+``build/handoff_g1200/`` from ``build/signoff/pme_g1200``. Its timing
 models are written at the grade's periods, ``func`` at 0.833 ns with
 ``cfg_clk`` at 1.666 ns and ``shift`` at 5 ns, its clock report holds the
 grade's own skew limit of 55 ps, and its checks add one: the abstract must
@@ -53,7 +54,8 @@ Release 1.5, the repaired sources laid out afresh with the spare field of
 release 1.3, is handed off into ``build/handoff_r15/`` from
 ``build/signoff/pme_r15`` (``make r15-handoff``, variables ``R15_VARS`` in
 ``r15/r15.mk``), with the grade's periods, skew limit and abstract check and
-the spare list of release 1.3.
+the spare list of release 1.3. ``make signoff`` and ``make release`` write
+these views.
 
 Each view and report is written by a router session of its own, and its log is
 kept in ``work/`` of the hand-off folder. Every target has a content stamp in

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from check_floorplan import generated_via
+
 TOKEN = re.compile(r"[()]|[^\s()]+")
 LOWER_LAYERS = [f"M{index}" for index in range(1, 8)]
 STACK_LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
@@ -117,25 +119,6 @@ def section_text(text, name):
     return match.group(1) if match else None
 
 
-def generated_via(options):
-    bottom, cut, top = options["LAYERS"]
-    cut_x, cut_y = map(int, options["CUTSIZE"])
-    space_x, space_y = map(int, options["CUTSPACING"])
-    rows, columns = map(int, options.get("ROWCOL", ["1", "1"]))
-    bottom_x, bottom_y, top_x, top_y = map(int, options["ENCLOSURE"])
-    origin_x, origin_y = map(int, options.get("ORIGIN", ["0", "0"]))
-    offsets = list(map(int, options.get("OFFSET", ["0", "0", "0", "0"])))
-    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
-    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
-    shapes = []
-    for layer, grow_x, grow_y, shift_x, shift_y in ((bottom, bottom_x, bottom_y, offsets[0], offsets[1]),
-                                                    (cut, 0, 0, 0, 0), (top, top_x, top_y, offsets[2], offsets[3])):
-        center_x, center_y = origin_x + shift_x, origin_y + shift_y
-        shapes.append((layer, (center_x - half_x - grow_x, center_y - half_y - grow_y,
-                               center_x + half_x + grow_x, center_y + half_y + grow_y)))
-    return shapes
-
-
 def read_vias(text, unparsed):
     counts = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2,
               "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}
@@ -158,7 +141,7 @@ def read_vias(text, unparsed):
             else:
                 unparsed.append(f"via {name}: {' '.join(words[index:index + 4])}")
                 break
-        vias[name] = generated_via(options) if "VIARULE" in options else shapes
+        vias[name] = generated_via(words[2:]) if "VIARULE" in options else shapes
     return vias
 
 

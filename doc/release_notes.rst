@@ -1,3 +1,87 @@
+Release 1.5
+===========
+
+Release 1.5 of Corbina-PME is the 1.4 function with three RTL faults repaired,
+synthesized at the grade's period and laid out afresh on the settings of
+release 1.3, spare field included, with an abstract that leaves the thermal
+sensor's keep-out open. Pins, outline, bumps, clocks, constraints and the
+abstract's pins are those of release 1.1, as for 1.2 to 1.4. Software that
+never offers an access or a body across a configuration reset, never clears
+ENABLE while bodies are offered, and sends no gzip member with a reserved
+flag sees no difference from 1.4. The whole sign-off run ``r15-s1``
+(``make signoff`` at commit ``14d4ded``) gave SIGNOFF PASS on ``pme_r15``
+and every own check passed.
+
+What changed, and why
+---------------------
+
+- AXI4-Lite slave: an access whose valids were up when ``s_axil_aresetn``
+  fell, but that no ready had answered at the ports, was carried out (a
+  counter clear, a table row, a ``MATCH_LIMIT`` write, or a read that
+  changed ``s_axil_rdata``). The slave now serves nothing, and loads no table
+  read data, once the reset has reached the first plain stage after the
+  synchronizer (interface specification, Resets and Access order).
+- First beat: a body could start in the core cycle in which ENABLE had
+  cleared, and then ran without a match limit. The first-beat enable now
+  falls one configuration cycle ahead of a configuration reset, a CTRL write
+  that clears ENABLE and the start of a memory test from the register or
+  the pin (interface specification, Stream input and Match limit).
+- gzip header: a member with a reserved FLG bit (7:5) set ends with
+  BAD_HEADER after 0 bytes (interface specification, Records), as RFC 1952
+  asks.
+- Abstract: every layer below M8 is open over the keep-out, M8 is blocked
+  there only where the block's straps are drawn, and the sensor's landing is
+  open on M9, so the chip can bring the sensor's bump down between the
+  straps. ``make handoff`` checks the obstructions against the routed DEF
+  (``abstract_keepout.rpt``, hand-off document, Abstract and Checks).
+- Sources: ``eco/repairs.patch`` on a copy of the sources after
+  ``eco/match_limit.patch`` and ``eco/limit_hit.patch``, with the bench's
+  checks in the malformed, registers, bist and cfg_reset runs, the model's
+  rule and ``tests/model/test_header.py``. ``rtl/``, ``tb/`` and both earlier
+  patches are unchanged. Three planted faults (``tests/faults/``) undo part
+  of each repair, and the bench fails on each.
+- Make and CI: ``make signoff`` and ``make release`` build 1.0, the ECO and
+  its abstract, and the 1.5 layout, and judge 1.5. CI runs the 1.5 model,
+  bench (coverage and mutants included) and the 1.5 bench on the 1.4 RTL,
+  and places 1.5. The layouts of 1.2 to 1.4 leave both; their files stay and
+  build those releases at commit ``3c1a635``.
+- Documents: the interface specification and integration notes close points
+  that a reader had to guess at (status codes, register bits, settings'
+  copy, access order, timing models), with no design change.
+
+Figures of 1.5 against 1.4
+--------------------------
+
+From sign-off run ``r15-s1`` (1.5) and release run ``rel9`` (1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Setup slack, worst (``func`` at SS)
+     - +10.2 ps
+     - +23.6 ps
+   * - Hold slack, worst
+     - +7.6 ps (``shift`` at SS)
+     - +8.9 ps (FF)
+   * - Static drop, worst rail
+     - 0.97%
+     - 0.93%
+   * - Power on the peak workload
+     - 65.65 mW
+     - 65.67 mW
+   * - Register skew, SS and FF
+     - 51.1, 34.2 ps
+     - 44.7, 28.0 ps
+   * - Hold buffers
+     - 2,860
+     - 1,859
+   * - Spares left
+     - 859 of 861
+     - 861 of 861
+
 Release 1.4
 ===========
 

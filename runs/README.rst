@@ -388,6 +388,29 @@ cells and macros.
      - 0
      - 0 cells added, removed, resized or moved; 10 nets rerouted
      - `eco2.rst`
+   * - r15 a1
+     - release 1.5, first version of the slave's repair (107 cells more than
+       a2 by the synthesis's own count), on the 1.3 settings with the spare
+       field
+     - routed
+     - +8.2 (flow); +16.4 in sign-off
+     - 0.0
+     - met in sign-off (+13.6)
+     - not kept
+     - 0
+     - not kept
+     - `r15.rst`
+   * - r15 a2
+     - release 1.5 as released (51,979 cells), on the 1.3 settings with the
+       spare field
+     - routed
+     - +9.0 (flow); +23.6 in sign-off
+     - 0.0
+     - met in sign-off (+8.9)
+     - not kept
+     - 0
+     - 9,535 (cells), 19,567 (macros)
+     - `r15.rst`
 
 Sign-off runs
 -------------
@@ -671,3 +694,49 @@ within 2%.
      - not run
      - not run
      - `eco2.rst`
+   * - r15-q1
+     - r15 a1, ``--only slack,electrical`` into its own folder
+     - PARTIAL, both passed
+     - +16.4
+     - +13.6
+     - not run
+     - not run
+     - `r15.rst`
+   * - r15-q2
+     - r15 a1, ``--only crossings,structure,constrained,clocks``
+     - FAIL, crossings: the three hold registers of the slave sample the
+       asynchronous configuration reset; the slave's repair was changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r15.rst`
+   * - r15-q3
+     - r15 a2, ``--only slack,electrical,crossings,structure``
+     - PARTIAL, all four passed
+     - +23.6
+     - +8.9
+     - not run
+     - not run
+     - `r15.rst`
+   * - r15-pre
+     - r15 a2, every group but lock, design, bench, coverage, mutants,
+       gatesim and faults
+     - FAIL only in goals, whose locked bench figures were not measured
+       without the bench; 22 groups passed
+     - +23.6
+     - +8.9
+     - 0.91%, 0.93%
+     - 0
+     - `r15.rst`
+   * - r15-s1
+     - r15 a2, ``make signoff`` (``signoff/pme_r15.toml --record``) at
+       ``14d4ded``, with 1.0 and the ECO rebuilt (sha256 of ``rel9``)
+     - PASS, 30 checks, frozen ports, pins, pin order and outline of the
+       routed 1.1 DEF, goals and three faults included; first rows of
+       ``pme_r15`` in ``signoff.csv``; every own check passed
+     - +23.6
+     - +8.9
+     - 0.91%, 0.93%
+     - 0
+     - `r15.rst`

@@ -79,3 +79,19 @@ pme_g1200s,setup_slack_ns,0.010209
 pme_g1200s,synth_cells,51819
 pme_g1200s,timed_endpoints,51747
 pme_g1200s,wire_length_um,611214
+pme_r15,bench_cycles,44602
+pme_r15,bench_scan_rate_pct,99.39
+pme_r15,bench_unmarked_copy_cycles,44
+pme_r15,cell_area_um2,9535.07
+pme_r15,core_area_um2,55434.3
+pme_r15,die_area_um2,57529.2
+pme_r15,excepted_endpoints,63
+pme_r15,exceptions,8
+pme_r15,hold_slack_ns,0.008905
+pme_r15,max_delays_ns,6.679
+pme_r15,period_ns,0.833
+pme_r15,power_mw,65.6707
+pme_r15,setup_slack_ns,0.023564
+pme_r15,synth_cells,51979
+pme_r15,timed_endpoints,51751
+pme_r15,wire_length_um,602140

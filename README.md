@@ -11,23 +11,48 @@ ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with ten SRAM macros, as a 1.2 GHz
 grade with the same function and abstract, and as that grade with a field of
 spare cells for metal-only changes.
 
-![Routed layout: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
+![Routed layout of release 1.5: window banks in the middle, automaton macros to the south-east, keep-out at the north-east corner](doc/layout.png)
 
-**Status: release 1.4 (the 1.3 layout with the LIMIT_HIT status bit made
-by metal alone).** `make release` from a clean checkout of commit `3c1a635`
-with an empty build folder (run `rel9`, 168 minutes) built 1.0, the 1.1 ECO,
-the 1.2 grade, the 1.3 base and the 1.4 change, and gave SIGNOFF PASS on all
-five configurations, `pme` (1.0), `pme_eco1` (1.1), `pme_g1200` (1.2),
-`pme_g1200s` (1.3) and `pme_eco2` (1.4), under the release bars, lock and
-record included; `pme_eco2` keeps the frozen `base_layers`, ports, pins,
-pin order and outline of the routed 1.3 DEF with no `except` list. Every own
-check passed on all five routed layouts but the one already listed for 1.1:
-in the ECO's hand-off, the timing models' hold arc of `s_axis_tvalid` asks
-11.5 ps more hold than the block's own timing, against the own limit of
-10 ps (`signoff/pending`, row `pme_eco1-handoff-arcs`). The routed databases
-of 1.0 to 1.3 came out with the sha256 of run `rel7`, and the 1.4 DEF with
-that of sign-off run `eco2-s1`, which recorded it. The figures below come
-from run `rel9` unless a row names another.
+**Status: release 1.5 (the 1.4 function with three RTL repairs and an
+abstract that leaves the sensor keep-out open, laid out afresh on the 1.2 GHz
+grade with spare cells).** The whole sign-off run `r15-s1` (`make signoff` at
+commit `14d4ded`) rebuilt 1.0 and the 1.1 ECO with the sha256 of run `rel9`,
+laid out release 1.5 (`r15`) and gave SIGNOFF PASS on `pme_r15`, 30 checks,
+with the frozen ports, pins, pin order and outline of the routed 1.1 DEF,
+the period goal of 0.833 ns and three planted faults, and every own check on
+the routed layout passed. CI passed. No release run (`make release` from a
+clean checkout) has judged 1.5 yet. Releases 1.0 to 1.4 stay as released by
+run `rel9` at commit `3c1a635`. The one own-check miss, listed since 1.1, is
+in the ECO's hand-off (`signoff/pending`, row `pme_eco1-handoff-arcs`); the
+1.5 hand-off has none.
+
+Release 1.5 repairs three faults of the 1.4 RTL, each of which the 1.4 bench
+did not see (`runs/r15.rst`). The AXI4-Lite slave no longer carries out an
+access whose handshake the ports never showed when `s_axil_aresetn` falls,
+because it serves nothing once the reset has reached the first plain stage
+after the synchronizer. No first beat is accepted in a cycle with
+`CTRL.ENABLE` clear, because the first-beat enable falls one configuration
+cycle ahead of a configuration reset, a CTRL write that clears ENABLE and
+the start of a memory test, so every body runs with its limit. A gzip member
+with a reserved FLG bit (7:5) set ends with BAD_HEADER after 0 bytes. The
+hand-off's abstract now leaves the thermal sensor's keep-out open on every
+layer below M8, shows the M8 straps over it as drawn and opens the sensor's
+landing on M9, and `make handoff` checks it (`abstract_keepout.rpt`). The
+RTL repairs are the patch `eco/repairs.patch`, applied after
+`eco/match_limit.patch` and `eco/limit_hit.patch` on a copy of the 1.0
+sources, with the bench's new checks, the model's rule and three planted
+faults. The repaired sources are synthesized at 0.833 ns and laid out on the
+1.3 settings, spare field included (`r15/r15.mk`,
+`signoff/pme_r15.toml`); pins, outline, bumps and the abstract's pins are
+those of 1.1. The interface specification and integration notes also close
+points that a reader had to guess at, with no design change.
+
+The layouts of 1.2, 1.3 and 1.4 leave `make signoff`, `make release` and CI,
+since 1.5 needs none of them. Their settings, the spare hook, the metal-only
+stage of 1.4 in `eco2/` and their sign-off configurations stay in the tree
+and build and judge those releases at commit `3c1a635` (run `rel9`); later
+commits change the hand-off's abstract, so their hand-offs at the current
+commit no longer equal the released ones.
 
 Release 1.4 adds `STATUS.LIMIT_HIT` (bit 6, interface specification, Match
 limit), a sticky flag that reads 1 once the match limit has dropped a match
@@ -81,15 +106,52 @@ Release 1.0 stays as built: `make release` from a clean checkout of commit
 `46eadfc` with an empty build folder (run `rel3`) gave SIGNOFF PASS at level
 `pme` under the release bars with every own check, and `make` still builds
 that database, since its RTL, constraints and layout scripts are unchanged:
-release runs `rel5`, `rel6` and `rel7` rebuilt it with the sha256 of rel3's
-routed database, `rel6` and `rel7` rebuilt the ECO's with the sha256 of
-`rel5`'s, and `rel7` the grade's with that of `rel6`.
+release runs `rel5` to `rel9` and sign-off run `r15-s1` rebuilt it with the
+sha256 of rel3's routed database, and `rel6` to `r15-s1` rebuilt the ECO's
+with the sha256 of `rel5`'s.
 The RTL was frozen at commit `f875055` and changed four times before 1.0,
 each for a listed reason (specification, RTL freeze). The outline is the
 frozen core of 288.36 x 192.24 um. Open items are listed under "Open" below,
 and `signoff/pending` holds the one own-check miss of 1.1.
 
 ## Targets and results
+
+### Release 1.5 (repaired sources on the grade with spares `r15`)
+
+Figures of 1.5 are from the whole sign-off run `r15-s1` (`make signoff` at
+commit `14d4ded`), which recorded them in `runs/signoff.csv`; those of 1.4
+are from release run `rel9`. `runs/r15.rst` records the repairs and the
+layout.
+
+| Target | Limit or goal | 1.4 | 1.5 | State of 1.5 |
+|---|---|---|---|---|
+| Every sign-off check, frozen ports, pins, pin order and outline of the routed 1.1 DEF | SIGNOFF PASS | PASS (31 checks) | PASS (30 checks, three faults included) | met |
+| `make release` from a clean checkout | SIGNOFF PASS under the release bars | PASS (`rel9`) | not run yet | open |
+| `clk` period | own goal 0.833 ns | 0.833 ns | 0.833 ns | met |
+| Setup at SS, func and shift | no violation | +10.2 ps | +23.6 ps | met |
+| Hold at SS and FF, func and shift | no violation | +7.6 ps (shift, SS) | +8.9 ps (func and shift, FF) | met |
+| Static IR drop at the workload's power, worst rail | 2.4% | 0.97% | 0.93% (VSS; VDD 0.91%) | met |
+| Power on the peak workload | recorded | 65.65 mW | 65.67 mW | recorded |
+| Cells (synthesized netlist) | at most 100,000 | 52,035 (resynthesis) | 51,979 | met |
+| Bench runs of the 1.5 bench | all pass | | 12 of 12 | met |
+| 1.5 bench on the 1.4 RTL (a check of the bench) | the runs with the new checks fail | | malformed, registers, bist and cfg_reset fail, 8 pass | met |
+| Faults planted in the repairs | each fails the bench | | 3 of 3 caught | met |
+| Scan rate, longest unmarked copy | at least 99%, at most 70 cycles | 99.39%, 44 | 99.39%, 44 | met |
+| Line and branch coverage | 90% | 97.7%, 96.8% | 97.7%, 96.8% | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | met |
+| Crossings (reset synchronizers) | pass | pass | pass | met |
+| Equivalence of the routed netlist with the 1.5 RTL (own job) | proved | proved | proved | met |
+| Scan shift through all 16 chains | 749 to 750 flops | 749 or 750, 97 spare flops set apart | 749 or 750, 98 set apart | met |
+| BIST, four-state check, floorplan and scan targets | pass | pass | pass | met |
+| SLVT share of logic cells, spares and buffers counted | at most 32% | 15.9% | 18.8% | met |
+| Register clock skew, SS and FF | own limit 55 ps | 51.1, 34.2 ps | 44.7, 28.0 ps | met |
+| Memories against the register mean, SS | 55 ps | -28.3 to +35.8 ps | -26.8 to +27.9 ps | met |
+| Hold buffers (not needed in routed timing) | recorded | 2,860 (583) | 1,859 (294) | recorded |
+| Spare field: groups, cells, reach from any logic cell | 53, 861, at most 35 um | 52 of 53 with an OA21, 29.7 um | 53, 861 (98 flip-flops), 29.7 um | met |
+| Abstract against 1.1's (both written by the repaired hand-off) | equal | equal | equal | met |
+| Abstract over the keep-out: nothing below M8, M8 as drawn, landing open | pass (own check) | blocked on every layer | pass; its six faulty copies each fail | met |
+| Hand-off views, model arcs against the block's own timing | pass, 10 ps | pass, 8.42 ps against 1.3 | pass, within 2.6 ps | met |
+| CI (`make ci`), empty home folder | at most 30 minutes, stop at 40 | 21 minutes | 15 minutes on `14d4ded`, beside the sign-off run | met |
 
 ### Release 1.4 (limit-hit bit by metal alone `eco2`)
 
@@ -276,6 +338,27 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
+- Release 1.5 has passed a whole sign-off run and CI, but no release run
+  from a clean checkout under the release bars yet.
+- In 1.5 the slave's hold registers still take a handshake at the edge at
+  which the configuration reset reaches the first plain stage; it is never
+  served and the delayed reset clears it, and the ports never show it. Taking
+  the holds from the port-gated ready instead made them sample the
+  asynchronous reset, which sign-off's crossing check refuses
+  (`runs/r15.rst`).
+- The 1.5 first-beat enable falls one configuration cycle before ENABLE
+  clears, so a first beat offered in that cycle waits for ENABLE to be set
+  again. A body whose first beat is accepted in the cycle in which a memory
+  test is started from the pin still runs beside the test, as in 1.4; no
+  bench run covers that cycle.
+- The 1.5 bench checks the commit word of a table row cut by a
+  configuration reset, not the staging words 0 to 6. It reads the committed
+  case files, so its gzip bodies with reserved flag bits are built in the
+  bench, and the case files of 1.5 are those of 1.4.
+- At the current commit the hand-offs of 1.2 to 1.4 carry the repaired
+  abstract, which differs from the one released with them over the
+  keep-out. Their released views are those of run `rel9` at `3c1a635`.
+
 - Release 1.4's design rule check: the 12 windows that hold changed wires
   were each checked by one of four passing draws on its layout (the
   release's sign-off and `--seed` 2, 5 and 10, the last two chosen by the
@@ -341,14 +424,13 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The endpoint classes at the grade's global route in `runs/g1200.rst` come
   from the placement's wire estimate, since the class script does not load
   the global route.
-- CI took 21 minutes alone on the machine on commit `5c1074c` with an empty
-  home folder, inside the bound of 30 minutes and the stop of 40 that
-  `.ci/run` sets, though past the first aim of 20. To make room for the 1.4
-  bench with its coverage and mutant draw, CI runs the benches of 1.0 and 1.1
-  without their coverage and mutant draw whenever their sources and benches
-  are byte for byte those of the recorded releases
-  (`runs/released_sources.sha256`, written by `make released-sources`);
-  `make signoff` and `make release` still run both on every configuration.
+- CI took 15 minutes on commit `14d4ded` with an empty home folder, beside
+  a sign-off run, inside the bound of 30 minutes and the stop of 40 that
+  `.ci/run` sets (21 minutes alone on `5c1074c` with the 1.4 bench). CI runs
+  the benches of 1.0 and 1.1 without their coverage and mutant draw whenever
+  their sources and benches are byte for byte those of the recorded releases
+  (`runs/released_sources.sha256`, written by `make released-sources`), and
+  the 1.5 bench with both; `make signoff` and `make release` run both on 1.5.
 - Every open item of 1.1 below stands for the grade too, except those of the
   ECO's own layout (its model arc and register skew).
 
@@ -412,7 +494,7 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `doc/interface.rst`: ports, registers, tables, records, resets
 - `doc/integration.rst`: notes for chip integration and software
 - `doc/handoff.rst`: the hand-off views and reports, and the IR note
-- `doc/release_notes.rst`: releases 1.4, 1.3, 1.2, 1.1 and 1.0
+- `doc/release_notes.rst`: releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tb/README.rst`, `tests/README.rst`, `tests/cases/README.rst`: testbench,
   own checks and test cases
@@ -420,7 +502,8 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - `runs/README.rst`: layout and sign-off runs; `runs/eco1.rst`: the match
   limit ECO; `runs/g1200.rst`: the 1.2 GHz grade; `runs/g1200s.rst`: the
   grade with spare cells; `runs/g1200s_trial.rst`: the metal-only trial;
-  `runs/eco2.rst`: the limit-hit change by metal alone
+  `runs/eco2.rst`: the limit-hit change by metal alone; `runs/r15.rst`: the
+  repaired sources laid out afresh
 - `tools/README.rst`: the tools that run each step, and their versions
 
 ## Building and testing
@@ -458,10 +541,14 @@ content, so only the stages whose inputs changed are run again.
 | `make eco2-edit`, `make eco2-edit-check`, `make eco2-edit-fault` | The gate-level change on the base's netlist, its proof against the resynthesis, and the same proof on a faulty copy, which must fail |
 | `make eco2-layout`, `make eco2-signoff`, `make eco2-handoff`, `make eco2-final-checks` | The metal-only stage on the routed 1.3 database, the change's sign-off, its hand-off with the ECO note, and its own checks |
 | `make eco2-masks`, `make eco2-slack`, `make eco2-signoff-slack`, `make eco2-reference`, `make eco2-drc-windows`, `make eco2-clock`, `make eco2-spare-check`, `make eco2-bench-on-1.1` | The mask list, the slack at the changed pins, sign-off's slack beside 1.3's, the port budgets' reference registers, the design rule check windows that hold changed wires, the used leaf, the spare check of the change, and the 1.4 bench on the 1.1 RTL |
+| `make r15-sources`, `make r15-synth`, `make r15-model`, `make r15-bench-signoff`, `make r15-bench-on-1.4` | Release 1.5: the 1.5 sources (three patches on a copy), their synthesis at 0.833 ns, the model's tests, sign-off's source checks, and the 1.5 bench on the 1.4 RTL, where exactly the runs with the new checks must fail |
+| `make r15-layout`, `make r15-place`, `make r15-grt`, `make r15-check`, `make r15-clock`, `make r15-hold`, `make r15-paths`, `make r15-early`, `make r15-field-check` | The 1.5 layout on the 1.3 settings with the spare field, to GDS or to a stage, and its checks (`LAYOUT_STAGE` picks the stage, `R15_ROUTED=1` adds the routed DEF to the spare check) |
+| `make r15-signoff`, `make r15-handoff`, `make handoff-abstract-fault` | Sign-off of 1.5, its hand-off with the spare list and the abstract's checks, and the keep-out check on faulty copies of a hand-off's abstract |
 | `make ci` | Everything CI runs (the test command) |
-| `make signoff` | Builds 1.0, the ECO, the layouts of the grade and the base, and the 1.4 change, then in three lanes side by side the sign-off and own checks of 1.0 and the ECO, of the grade and the base, and of the change (`pme`, `pme_eco1`, `pme_g1200`, `pme_g1200s`, `pme_eco2`), and prints a table of the steps (`make final-checks` runs the own checks alone) |
+| `make signoff` | Builds 1.0, the ECO and its abstract, and the 1.5 layout, then runs the sign-off of 1.5 (`pme_r15`, recorded) and its own checks, and prints a table of the steps (`make final-checks` runs the own checks alone; `make base-final-checks`, `eco-final-checks`, `grade-final-checks`, `spare-final-checks` and `eco2-final-checks` run those of the earlier layouts) |
 | `make release` | The same with the release bars, for a clean checkout and an empty build folder (`FORCE_RELEASE=1` starts it anyway) |
 
 The test command is `make ci`. CI runs it through `.ci/run`. It runs the
 benches of 1.0 and 1.1 without coverage and mutants while their sources
-equal those released, and the 1.4 bench with both.
+equal those released, and the 1.5 bench with both. The 1.2 to 1.4 targets
+(`grade-*`, `spare-*`, `eco2-*`) are in neither CI nor `make signoff`.

@@ -259,6 +259,25 @@ sets ``MATCH_LIMIT``, needs no change. To poll for dropped records, read
 ``STATUS.LIMIT_HIT`` and clear it with ``CTRL.CLEAR_COUNTERS``, which clears
 ``MATCHES_DROPPED`` with it.
 
+Release 1.5: repaired sources on the grade with spares
+------------------------------------------------------
+
+Release 1.5 is the function of release 1.4 with three repairs, laid out
+afresh on the settings of release 1.3 with the same field of 53 spare
+groups. Pins, outline, bumps, clocks, modes and port budgets are those of
+the grade, and everything above on the grade holds for it, but every mask
+layer is new, so take no layer from an earlier release. The abstract's pins
+equal those of release 1.1, and its obstructions leave the keep-out open
+(The thermal sensor). Its clock tree has 374 to 419 ps of insertion delay
+from ``clk`` to its registers at SS and 198 to 226 ps at FF; take the
+figures from its own clock reports.
+
+A driver written for 1.4 needs no change. An AXI4-Lite access that the
+ports have not answered when ``s_axil_aresetn`` falls is dropped, as the
+interface specification states, and no body is accepted once ENABLE has
+cleared, so each body runs with the match limit that the aggregator's queue
+is sized for. A gzip member with a reserved FLG bit ends with BAD_HEADER.
+
 Open items
 ----------
 

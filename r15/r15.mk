@@ -17,10 +17,7 @@ R15_SIGNOFF := $(BUILD)/signoff/pme_$(R15_NAME)
 R15_HANDOFF := $(BUILD)/handoff_$(R15_NAME)
 R15_RESULTS := $(LAYOUT_WORK)/results/asap7/pme/$(R15_NAME)
 
-# Take the RTL files from the copy's design description, because the patch can
-# add or drop files. The list is read when a recipe runs, after the copy is made.
-R15_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(R15_DESIGN) 2> /dev/null)
+R15_RTL_FILES = $(addprefix $(R15_SOURCES)/,$(RTL_FILES))
 
 .PHONY: r15-sources r15-design r15-synth r15-model r15-bench-signoff
 

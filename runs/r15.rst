@@ -227,7 +227,8 @@ abstract's keep-out check on its six faulty copies.
        294 on paths that meet the margin without them (1.3: 2,860 and 583)
    * - Hand-off: views, abstract against 1.1's, keep-out, spare list, model arcs
      - all pass; abstract equal to 1.1's line for line, keep-out check
-       passes, every model arc within 2.6 ps of the block's own timing
+       passes, every model arc within 5.7 ps of the block's own timing
+       (hold of ``s_axis_tvalid`` in the shift model at SS)
    * - Hand-off's own timing, worst slack
      - setup +9.0 ps (``clk``, SS), hold +10.0 ps (shift, FF); no endpoint
        fails

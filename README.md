@@ -150,7 +150,7 @@ layout.
 | Spare field: groups, cells, reach from any logic cell | 53, 861, at most 35 um | 52 of 53 with an OA21, 29.7 um | 53, 861 (98 flip-flops), 29.7 um | met |
 | Abstract against 1.1's (both written by the repaired hand-off) | equal | equal | equal | met |
 | Abstract over the keep-out: nothing below M8, M8 as drawn, landing open | pass (own check) | blocked on every layer | pass; its six faulty copies each fail | met |
-| Hand-off views, model arcs against the block's own timing | pass, 10 ps | pass, 8.42 ps against 1.3 | pass, within 2.6 ps | met |
+| Hand-off views, model arcs against the block's own timing | pass, 10 ps | pass, 8.42 ps against 1.3 | pass, within 5.7 ps (hold of `s_axis_tvalid`, shift at SS) | met |
 | CI (`make ci`), empty home folder | at most 30 minutes, stop at 40 | 21 minutes | 15 minutes on `14d4ded`, beside the sign-off run | met |
 
 ### Release 1.4 (limit-hit bit by metal alone `eco2`)

@@ -8,9 +8,13 @@ sensor's keep-out open. Pins, outline, bumps, clocks, constraints and the
 abstract's pins are those of release 1.1, as for 1.2 to 1.4. Software that
 never offers an access or a body across a configuration reset, never clears
 ENABLE while bodies are offered, and sends no gzip member with a reserved
-flag sees no difference from 1.4. The whole sign-off run ``r15-s1``
-(``make signoff`` at commit ``14d4ded``) gave SIGNOFF PASS on ``pme_r15``
-and every own check passed.
+flag sees no difference from 1.4. ``make release`` from a clean checkout of
+commit ``bb5f460`` with an empty build folder (run ``rel11``, 41 minutes)
+built 1.0, the ECO and its abstract, and the 1.5 layout, gave SIGNOFF PASS on
+``pme_r15`` under the release bars, lock and record included, and every own
+check on the routed layout passed. The routed 1.0 and 1.1 databases came out
+with the sha256 of run ``rel9``, and the 1.5 database with that of sign-off
+run ``r15-s1``, which recorded its figures.
 
 What changed, and why
 ---------------------
@@ -52,7 +56,8 @@ What changed, and why
 Figures of 1.5 against 1.4
 --------------------------
 
-From sign-off run ``r15-s1`` (1.5) and release run ``rel9`` (1.4).
+From release run ``rel11`` (1.5), which repeated the figures of sign-off run
+``r15-s1``, and release run ``rel9`` (1.4).
 
 .. list-table::
    :header-rows: 1

@@ -740,3 +740,22 @@ within 2%.
      - 0.91%, 0.93%
      - 0
      - `r15.rst`
+   * - rel10
+     - base, eco1 and r15, rebuilt in a clean clone of ``4044418``
+     - PASS on ``pme_r15`` under the release bars, lock and record
+       included; the own equivalence step had no RTL file and failed
+       (fixed in ``bb5f460``)
+     - +23.6
+     - +8.9
+     - 0.91%, 0.93%
+     - 0
+     - `release.rst`
+   * - rel11
+     - base, eco1 and r15, rebuilt in a clean clone of ``bb5f460``
+     - PASS on ``pme_r15`` under the release bars, lock and record
+       included; every own check passed (``make release``, 41 minutes)
+     - +23.6
+     - +8.9
+     - 0.91%, 0.93%
+     - 0
+     - `release.rst`, `r15.rst`

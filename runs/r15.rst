@@ -236,6 +236,17 @@ abstract's keep-out check on its six faulty copies.
 CI (``.ci/run`` with an empty home folder, in a clone of ``14d4ded``) passed
 in 15 minutes while the whole run was going on beside it.
 
+Release
+-------
+
+Release run ``rel11`` (``make release`` from a clean clone of ``bb5f460``,
+41 minutes) rebuilt the same databases, gave SIGNOFF PASS on ``pme_r15``
+under the release bars with lock and record (18 of 18 figures), and every own
+check passed. The run before it, ``rel10`` on ``4044418``, passed sign-off
+but found no RTL file for the own equivalence step, whose RTL list make had
+read before the copy existed (``runs/release.rst``). CI passed on
+``bb5f460`` in 14 minutes beside ``rel11``.
+
 Open points
 -----------
 

@@ -433,3 +433,53 @@ ECO (``88698cbaf3f2b6ad``), the grade (``75146cabb30b42fe``) and the base
 took 89 minutes: its sign-off 79 minutes, the longest of the five beside
 the other lanes (its three planted faults took 6 of them), and its own
 checks 10.
+
+Release 1.5: runs rel10 and rel11
+---------------------------------
+
+Run ``rel10`` started from a fresh clone of commit ``4044418`` with an empty
+build folder. It built 1.0, the ECO and its abstract, and layout ``r15``
+with the sha256 of sign-off run ``r15-s1``, and gave SIGNOFF PASS on
+``pme_r15`` under the release bars (31 checks, lock and record included),
+but its own equivalence step failed::
+
+   equivalence: reference from 0 RTL files
+   ERROR: [SV-001] there is no module 'pme' to be a top
+
+The 1.5 RTL list was read from the copy's design description when make
+expanded the recipe, before the copy existed, so the step had no RTL file
+and the four-state step fell back to the 1.0 RTL. Commit ``bb5f460`` takes
+the list from the root's under ``build/r15/src``.
+
+Run ``rel11`` started from a fresh clone of commit ``bb5f460`` with an empty
+build folder and took 41 minutes, with CI running beside it for the first
+14::
+
+   SIGNOFF PASS pme_r15: 31 passed; not applicable: antenna, rebuilt, levels
+
+   step                result  seconds
+   synthesis           PASS         12
+   layout              PASS        161
+   eco                 PASS        152
+   eco-abstract        PASS          7
+   r15                 PASS        234
+   databases           PASS          1
+   r15-signoff         PASS       1610
+   r15-equivalence     PASS         32
+   r15-scan-shift      PASS          7
+   r15-bist-fault      PASS          6
+   r15-xcheck          PASS          1
+   r15-vt-mix          PASS          1
+   r15-layout-check    PASS         17
+   r15-layout-clock    PASS         16
+   r15-handoff         PASS        113
+   r15-field           PASS          9
+   r15-abstract-faults PASS         56
+   release: PASS
+
+Lock, record (18 of 18 figures), goals and the three faults passed. The
+routed databases of 1.0 (``029f6459e8d29915``) and the ECO
+(``88698cbaf3f2b6ad``) have the sha256 of run ``rel9``, and the 1.5 database
+(``030b3f94acaec173``) and DEF (``8d58cd81de731c7e``) those of ``r15-s1``;
+the hand-off's abstract equals that of ``r15-s1`` byte for byte. The
+layouts of 1.2 to 1.4 were not built (release notes, Release 1.5).

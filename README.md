@@ -15,16 +15,18 @@ spare cells for metal-only changes.
 
 **Status: release 1.5 (the 1.4 function with three RTL repairs and an
 abstract that leaves the sensor keep-out open, laid out afresh on the 1.2 GHz
-grade with spare cells).** The whole sign-off run `r15-s1` (`make signoff` at
-commit `14d4ded`) rebuilt 1.0 and the 1.1 ECO with the sha256 of run `rel9`,
-laid out release 1.5 (`r15`) and gave SIGNOFF PASS on `pme_r15`, 30 checks,
-with the frozen ports, pins, pin order and outline of the routed 1.1 DEF,
-the period goal of 0.833 ns and three planted faults, and every own check on
-the routed layout passed. CI passed. No release run (`make release` from a
-clean checkout) has judged 1.5 yet. Releases 1.0 to 1.4 stay as released by
-run `rel9` at commit `3c1a635`. The one own-check miss, listed since 1.1, is
-in the ECO's hand-off (`signoff/pending`, row `pme_eco1-handoff-arcs`); the
-1.5 hand-off has none.
+grade with spare cells).** `make release` from a clean checkout of commit
+`bb5f460` with an empty build folder (run `rel11`, 41 minutes) built 1.0, the
+1.1 ECO and its abstract, and release 1.5 (`r15`), and gave SIGNOFF PASS on
+`pme_r15` under the release bars, 31 checks with lock, record, the period
+goal of 0.833 ns and three planted faults, and the frozen ports, pins, pin
+order and outline of the routed 1.1 DEF. Every own check on the routed 1.5
+layout passed. The routed databases of 1.0 and 1.1 came out with the sha256
+of run `rel9`, and the 1.5 database and DEF with those of the recorded
+sign-off run `r15-s1`. CI passed on the same commit in 14 minutes. Releases
+1.0 to 1.4 stay as released by run `rel9` at commit `3c1a635`. The one
+own-check miss, listed since 1.1, is in the ECO's hand-off
+(`signoff/pending`, row `pme_eco1-handoff-arcs`); the 1.5 hand-off has none.
 
 Release 1.5 repairs three faults of the 1.4 RTL, each of which the 1.4 bench
 did not see (`runs/r15.rst`). The AXI4-Lite slave no longer carries out an
@@ -118,15 +120,16 @@ and `signoff/pending` holds the one own-check miss of 1.1.
 
 ### Release 1.5 (repaired sources on the grade with spares `r15`)
 
-Figures of 1.5 are from the whole sign-off run `r15-s1` (`make signoff` at
-commit `14d4ded`), which recorded them in `runs/signoff.csv`; those of 1.4
-are from release run `rel9`. `runs/r15.rst` records the repairs and the
-layout.
+Figures of 1.5 are from the release run `rel11` (commit `bb5f460`), which
+rebuilt the layout that the whole sign-off run `r15-s1` (`make signoff` at
+commit `14d4ded`) judged and recorded in `runs/signoff.csv`, with the same
+figures; those of 1.4 are from release run `rel9`. `runs/r15.rst` records
+the repairs and the layout, and `runs/release.rst` the release run.
 
 | Target | Limit or goal | 1.4 | 1.5 | State of 1.5 |
 |---|---|---|---|---|
-| Every sign-off check, frozen ports, pins, pin order and outline of the routed 1.1 DEF | SIGNOFF PASS | PASS (31 checks) | PASS (30 checks, three faults included) | met |
-| `make release` from a clean checkout | SIGNOFF PASS under the release bars | PASS (`rel9`) | not run yet | open |
+| Every sign-off check, frozen ports, pins, pin order and outline of the routed 1.1 DEF | SIGNOFF PASS | PASS (31 checks) | PASS (31 checks in `rel11`, lock, record and three faults included) | met |
+| `make release` from a clean checkout | SIGNOFF PASS under the release bars | PASS (`rel9`, 168 minutes, five configurations) | PASS (`rel11`, 41 minutes, lock and record included) | met |
 | `clk` period | own goal 0.833 ns | 0.833 ns | 0.833 ns | met |
 | Setup at SS, func and shift | no violation | +10.2 ps | +23.6 ps | met |
 | Hold at SS and FF, func and shift | no violation | +7.6 ps (shift, SS) | +8.9 ps (func and shift, FF) | met |
@@ -151,7 +154,7 @@ layout.
 | Abstract against 1.1's (both written by the repaired hand-off) | equal | equal | equal | met |
 | Abstract over the keep-out: nothing below M8, M8 as drawn, landing open | pass (own check) | blocked on every layer | pass; its six faulty copies each fail | met |
 | Hand-off views, model arcs against the block's own timing | pass, 10 ps | pass, 8.42 ps against 1.3 | pass, within 5.7 ps (hold of `s_axis_tvalid`, shift at SS) | met |
-| CI (`make ci`), empty home folder | at most 30 minutes, stop at 40 | 21 minutes | 15 minutes on `14d4ded`, beside the sign-off run | met |
+| CI (`make ci`), empty home folder | at most 30 minutes, stop at 40 | 21 minutes | 14 minutes on `bb5f460`, beside release run `rel11` | met |
 
 ### Release 1.4 (limit-hit bit by metal alone `eco2`)
 
@@ -338,8 +341,6 @@ repaired after global routing (`runs/hold_buffers.rst`).
 
 ## Open
 
-- Release 1.5 has passed a whole sign-off run and CI, but no release run
-  from a clean checkout under the release bars yet.
 - In 1.5 the slave's hold registers still take a handshake at the edge at
   which the configuration reset reaches the first plain stage; it is never
   served and the delayed reset clears it, and the ports never show it. Taking
@@ -424,8 +425,8 @@ repaired after global routing (`runs/hold_buffers.rst`).
 - The endpoint classes at the grade's global route in `runs/g1200.rst` come
   from the placement's wire estimate, since the class script does not load
   the global route.
-- CI took 15 minutes on commit `14d4ded` with an empty home folder, beside
-  a sign-off run, inside the bound of 30 minutes and the stop of 40 that
+- CI took 14 minutes on commit `bb5f460` with an empty home folder, beside
+  release run `rel11`, inside the bound of 30 minutes and the stop of 40 that
   `.ci/run` sets (21 minutes alone on `5c1074c` with the 1.4 bench). CI runs
   the benches of 1.0 and 1.1 without their coverage and mutant draw whenever
   their sources and benches are byte for byte those of the recorded releases

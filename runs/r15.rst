@@ -256,9 +256,11 @@ Open points
 - The first-beat enable falls one configuration cycle before ENABLE clears,
   so a first beat offered in that cycle waits until ENABLE is set again.
   The interface allows it, since a ready may fall at any time.
-- A body accepted in the core cycle just before the memory test's busy flag
-  rises, when the test is started from the pin, still runs beside the test,
-  as in 1.4. No run covers it.
+- A memory test started from the pin does not wait for the engine to be
+  idle. A body accepted after ``mbist_start`` rises but before the test
+  starts, two core cycles later, runs beside the test, as in 1.4; the
+  directed probe showed it on both the 1.4 and the 1.5 RTL. No bench run
+  covers it.
 - Staging words 0 to 6 that an access cut by the configuration reset could
   load are not checked by the bench; only the commit word is.
 - The bench reads the committed case files, so the gzip bodies with reserved

@@ -349,9 +349,10 @@ repaired after global routing (`runs/hold_buffers.rst`).
   (`runs/r15.rst`).
 - The 1.5 first-beat enable falls one configuration cycle before ENABLE
   clears, so a first beat offered in that cycle waits for ENABLE to be set
-  again. A body whose first beat is accepted in the cycle in which a memory
-  test is started from the pin still runs beside the test, as in 1.4; no
-  bench run covers that cycle.
+  again. A memory test started from the pin does not wait for the engine to
+  be idle: a body accepted after `mbist_start` rises but before the test
+  starts, two core cycles later, runs beside the test, as in 1.4. No bench
+  run covers it.
 - The 1.5 bench checks the commit word of a table row cut by a
   configuration reset, not the staging words 0 to 6. It reads the committed
   case files, so its gzip bodies with reserved flag bits are built in the
